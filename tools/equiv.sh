@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Proves a synthesized netlist equal to the RTL it came from.
+# equiv.sh TOP SYNTH_DIR SOURCES OUT
+set -euo pipefail
+top=$1
+synth=$2
+sources=$3
+out=$(realpath -m "$4")
+threads=${TOOL_THREADS:-4}
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+mkdir -p "$out/in"
+mapfile -t libraries < "$synth/libraries.txt"
+lib_words=()
+for library in "${libraries[@]}"; do lib_words+=(--lib "$library"); done
+
+# reference
+gatesyn ref --top "$top" "${lib_words[@]}" --threads "$threads" \
+  -o "$out/in/ref.v" --findings "$out/in/ref.findings" $(cat "$sources") > "$out/ref.log" 2>&1 \
+  || { tail -20 "$out/ref.log"; exit 1; }
+cp "$synth/netlist.v" "$out/in/net.v"
+cp -r "$synth/hints" "$out/in/hints"
+
+# An x in the RTL (undriven bits, full_case) may take any value in the netlist.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equiv: the RTL holds x values (ref.findings), so golden_x is dont_care"
+fi
+
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > "$out/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+clock_gates: as_enables
+hints: ['in/hints']
+threads: $threads
+budget_wall_s: 1500
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+# Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 and up a refusal.
+cd "$out"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -5 eqcheck.out
+if [ "$status" -ne 0 ]; then
+  echo "equiv: $top not proved (exit $status)" >&2
+  exit 1
+fi
