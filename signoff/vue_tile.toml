@@ -1,0 +1,30 @@
+# vue_tile, hardened partition
+include = "signoff/vue_tile.limits.toml"
+design = "designs/vue_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vue_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vue_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
+
+[files]
+synth = "build/synth/vue_tile/netlist.v"
+def = "build/layout/vue_tile/final.def"
+gds = "build/layout/vue_tile/final.gds"
