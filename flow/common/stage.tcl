@@ -1,0 +1,11 @@
+# settings common to every stage
+
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/scan_procs.tcl
+
+set level [flow_setting FLOW_LEVEL]
+set results_dir [flow_setting FLOW_RESULTS]
+file mkdir $results_dir
+source $flow_dir/$level/setup.tcl
+set_thread_count [flow_setting FLOW_THREADS 4]

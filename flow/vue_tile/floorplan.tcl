@@ -1,0 +1,81 @@
+# vue_tile floorplan, master placement (tile 0, R0)
+#
+# The eight SRAMs stand upright in five columns of at most 84 um along the
+# north edge, from the west corner. Their pins are on one long edge, and
+# only M5 may cross them, so no signal can leave a pin edge sideways past
+# another column. Each column's pins therefore face either a shared pin
+# channel that opens south or the lanes in the east, and the band under the
+# columns carries every route between them and the south-east corner.
+
+lassign [derive_outline $target_utilization $aspect_ratio $die_margin_x $die_margin_y] die_width die_height
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y [expr {$die_width - $die_margin_x}] [expr {$die_height - $die_margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+# columns from west to east: ring pair, brick pair, halo column
+set wide [instances_of fakeram_256x128]
+set narrow [instances_of fakeram_256x64]
+if {[llength $wide] != 2 || [llength $narrow] != 6} {
+  error "floorplan: expected 2 fakeram_256x128 and 6 fakeram_256x64, found [llength $wide] and [llength $narrow]"
+}
+set columns [list \
+  [list MY [lindex $wide 0]] \
+  [list R0 [lindex $wide 1]] \
+  [list MY [lindex $narrow 0] [lindex $narrow 1]] \
+  [list R0 [lindex $narrow 2] [lindex $narrow 3]] \
+  [list MY [lindex $narrow 4] [lindex $narrow 5]]]
+
+# A column whose pins face east (MY) is followed by the pin channel, one
+# whose pins face west (R0) by a back-to-back gap of two halos.
+set x $core_left
+set macro_bottom $core_top
+foreach column $columns {
+  set orientation [lindex $column 0]
+  set top $core_top
+  foreach inst [lrange $column 1 end] {
+    set height [microns [[$inst getMaster] getHeight]]
+    set width [microns [[$inst getMaster] getWidth]]
+    place_sram $inst $x [expr {$top - $height}] $orientation
+    set top [microns [[$inst getBBox] yMin]]
+  }
+  set macro_bottom [expr {min($macro_bottom, $top)}]
+  set x [microns [[$inst getBBox] xMax]]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $pin_channel}]
+  } else {
+    set x [expr {$x + 2 * $macro_halo}]
+  }
+}
+set macro_right [microns [[$inst getBBox] xMax]]
+if {$macro_right > $core_right - 30.0 || $macro_bottom < $core_bottom + 30.0} {
+  error [format "floorplan: SRAM block reaches %.1f x %.1f um and leaves no room for the lanes" $macro_right $macro_bottom]
+}
+
+# Pins near the south-east corner, which faces the die centre: links
+# across on the east edge, everything else on the south edge. Mirroring
+# brings them to the central cross in every tile.
+set across [ports_matching {lkx_*}]
+set south [ports_matching {feed_* dlt_* sts_* ctl_* cfg_* lky_* tile_index* rst_n scan_*}]
+set south_span [expr {[llength $south] * $pin_pitch * 1.5}]
+set east_span [expr {[llength $across] * $pin_pitch * 1.5}]
+set corner 2.0
+set_io_pin_constraint -pin_names $south \
+  -region [format "bottom:%.3f-%.3f" [expr {$die_width - $corner - $south_span}] [expr {$die_width - $corner}]]
+set_io_pin_constraint -pin_names $across -region [format "right:%.3f-%.3f" $corner [expr {$corner + $east_span}]]
+
+# The clock tap of the top's H-tree lands on an M5 pin above the middle
+# of the lanes' band.
+set clock_x [expr {($core_left + $core_right) / 2}]
+set clock_y [expr {($core_bottom + $macro_bottom) / 2}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x $clock_y] -pin_size {0.048 0.480}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_pitch -corner_avoidance $corner

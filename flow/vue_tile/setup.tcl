@@ -1,0 +1,21 @@
+# vue_tile settings
+
+set design vue_tile
+set target_utilization 0.54
+# height over width of the core, fixed by the engine outline: two tiles and
+# the hub stack in the same height as two tiles and the cross span across
+set aspect_ratio 0.843
+set die_margin_x 1.296
+set die_margin_y 1.080
+
+set macro_halo 1.0
+set pin_channel 12.0
+set tap_spacing 25.0
+set place_density 0.60
+set scan_chains 3
+
+set routing_layers M1-M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 0.096
+set strap_pitch 5.376
