@@ -1,0 +1,801 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of the engine. Every run drives packets on the ingress
+// port and checks every egress beat against the reference model, which
+// replays the same packets in ingress order. The ordering rules of the
+// interface make that replay exact: a group sees the configuration and the
+// memories left by every packet that came before its gradient header.
+module vue_tb;
+
+  import vue_pkg::*;
+  import vue_model_pkg::*;
+
+  localparam int BEAT_BITS = 256;
+  localparam int RESET_CYCLES = 16;
+  localparam int FIRST_BEAT_LIMIT = 8;
+  localparam int STATUS_GAP_LIMIT = 12;
+  localparam int WATCHDOG_IDLE = 6000;
+  localparam int WATCHDOG_TOTAL = 400000;
+
+  localparam int PATTERN_SMOOTH = 0;
+  localparam int PATTERN_CORNER = 1;
+  localparam int GRADIENT_TYPICAL = 0;
+  localparam int GRADIENT_CORNER = 1;
+  localparam int GRADIENT_HEADERLIKE = 2;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic [BEAT_BITS-1:0] in_data;
+  logic out_valid;
+  logic out_ready;
+  logic [BEAT_BITS-1:0] out_data;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vue_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .scan_en(1'b0),
+    .scan_in({SCAN_CHAINS{1'b0}}),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  real period_ns = 0.943;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // random streams, one for each process so that the order in which a
+  // simulator schedules them never changes the stimulus
+  logic [31:0] data_random = 32'h1234_5677;
+  logic [31:0] gap_random = 32'h0bad_cafe;
+  logic [31:0] ready_random = 32'h5eed_0001;
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int pick(inout logic [31:0] state, input int range);
+    logic [31:0] value;
+    value = next_random(state);
+    return int'(value % range);
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] random_beat(inout logic [31:0] state);
+    logic [BEAT_BITS-1:0] beat;
+    for (int i = 0; i < BEAT_BITS / 32; i++)
+      beat[32 * i +: 32] = next_random(state);
+    return beat;
+  endfunction
+
+  // bench state
+  typedef struct packed {
+    logic [BEAT_BITS-1:0] data;
+    logic [15:0] gap;
+    logic gradient_header;
+  } ingress_t;
+
+  typedef struct packed {
+    logic [BEAT_BITS-1:0] data;
+    logic [31:0] group;
+    logic [15:0] beat;
+  } egress_t;
+
+  ingress_t ingress [$];
+  egress_t expected [$];
+  engine_model model;
+  string test_name = "workload";
+
+  int cycle = 0;
+  int reset_edges = 0;
+  int idle_edges = 0;
+  bit progress = 1'b0;
+  int ingress_taken = 0;
+  int egress_taken = 0;
+  int groups_sent = 0;
+  int statuses_taken = 0;
+  int head_wait = -1;
+  bit junk_in_reset = 1'b0;
+  bit measuring_first_beat = 1'b0;
+  int release_cycle = 0;
+  int first_beat_worst = 0;
+
+  // ingress and egress policies, set by the tests
+  int gap_percent = 0;
+  int gap_max = 0;
+  int withdraw_percent = 0;
+  int ready_percent = 100;
+  int stall_left = 0;
+  int stall_at [$];
+  int stall_length [$];
+
+  // timing records
+  int header_cycles [$];
+  int status_cycles [$];
+  int last_delta_cycle = 0;
+  bit ready_since_delta = 1'b0;
+  int status_gap_worst = 0;
+  int status_gaps_measured = 0;
+  bit held_valid = 1'b0;
+  logic [BEAT_BITS-1:0] held_data = '0;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    $finish;
+  endtask
+
+  // ingress driver
+  task automatic ingress_edge();
+    ingress_t taken;
+
+    if (in_valid && in_ready === 1'b1) begin
+      if (!rst_n) begin
+        if (reset_edges > 0)
+          fail($sformatf("ingress beat accepted in reset cycle %0d", reset_edges + 1));
+      end else if (ingress.size() == 0) begin
+        fail("ingress beat accepted with nothing offered");
+      end else begin
+        taken = ingress.pop_front();
+        ingress_taken++;
+        if (taken.gradient_header)
+          header_cycles.push_back(cycle);
+        if (measuring_first_beat) begin
+          measuring_first_beat = 1'b0;
+          if (cycle - release_cycle > first_beat_worst)
+            first_beat_worst = cycle - release_cycle;
+          if (cycle - release_cycle > FIRST_BEAT_LIMIT)
+            fail($sformatf("first beat after reset taken %0d cycles after release", cycle - release_cycle));
+        end
+        head_wait = -1;
+      end
+    end
+
+    if (!rst_n && junk_in_reset) begin
+      in_valid <= 1'b1;
+      in_data <= random_beat(gap_random);
+    end else if (ingress.size() == 0) begin
+      in_valid <= 1'b0;
+      in_data <= random_beat(gap_random);
+    end else begin
+      if (head_wait < 0) begin
+        head_wait = int'(ingress[0].gap);
+        if (gap_percent > 0 && pick(gap_random, 100) < gap_percent)
+          head_wait += 1 + pick(gap_random, gap_max);
+      end
+      if (head_wait > 0) begin
+        head_wait--;
+        in_valid <= 1'b0;
+        in_data <= random_beat(gap_random);
+      end else if (withdraw_percent > 0 && pick(gap_random, 100) < withdraw_percent) begin
+        in_valid <= 1'b0;
+        in_data <= random_beat(gap_random);
+      end else begin
+        in_valid <= 1'b1;
+        in_data <= ingress[0].data;
+      end
+    end
+  endtask
+
+  // first field of an egress beat that differs
+  function automatic string first_difference(egress_t want, logic [BEAT_BITS-1:0] got);
+    if (want.beat == DELTA_BEATS) begin
+      if (got[255:248] !== want.data[255:248])
+        return $sformatf("status mark expected %h got %h", want.data[255:248], got[255:248]);
+      if (got[15:0] !== want.data[15:0])
+        return $sformatf("status group number expected %0d got %0d", want.data[15:0], got[15:0]);
+      if (got[16] !== want.data[16])
+        return $sformatf("status color expected %0d got %0d", want.data[16], got[16]);
+      return $sformatf("status reserved bits expected 0 got %h", got);
+    end
+    for (int t = 0; t < TILES; t++)
+      for (int i = 0; i < 4; i++)
+        if (got[64 * t + 16 * i +: 16] !== want.data[64 * t + 16 * i +: 16])
+          return $sformatf("tile %0d entry %0d delta expected %0d got %0d", t, 4 * want.beat + i,
+                           $signed(want.data[64 * t + 16 * i +: 16]), $signed(got[64 * t + 16 * i +: 16]));
+    return "no difference";
+  endfunction
+
+  // egress monitor and watchdog
+  task automatic egress_edge();
+    egress_t want;
+
+    // a registered output can answer a reset only from the second edge that sees it
+    if (!rst_n && reset_edges > 0) begin
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready is %b in reset cycle %0d", in_ready, reset_edges + 1));
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid is %b in reset cycle %0d", out_valid, reset_edges + 1));
+    end
+
+    if (rst_n) begin
+      if (in_ready !== 1'b0 && in_ready !== 1'b1)
+        fail("in_ready unknown after reset");
+      if (out_valid !== 1'b0 && out_valid !== 1'b1)
+        fail("out_valid unknown after reset");
+      if (out_valid === 1'b1 && expected.size() == 0)
+        fail($sformatf("egress beat %0d offered with none expected", egress_taken));
+      if (held_valid && out_valid !== 1'b1)
+        fail($sformatf("out_valid fell while egress beat %0d waited", egress_taken));
+      if (held_valid && out_data !== held_data)
+        fail($sformatf("out_data changed while egress beat %0d waited", egress_taken));
+    end
+
+    if (rst_n && out_valid === 1'b1 && out_ready) begin
+      want = expected.pop_front();
+      if (out_data !== want.data)
+        fail($sformatf("egress beat %0d (group %0d beat %0d): %s", egress_taken, want.group, want.beat,
+                       first_difference(want, out_data)));
+      progress = 1'b1;
+      egress_taken++;
+      if (want.beat == DELTA_BEATS - 1) begin
+        last_delta_cycle = cycle;
+        ready_since_delta = 1'b1;
+      end
+      if (want.beat == DELTA_BEATS) begin
+        statuses_taken++;
+        status_cycles.push_back(cycle);
+        if (ready_since_delta) begin
+          status_gaps_measured++;
+          if (cycle - last_delta_cycle > status_gap_worst)
+            status_gap_worst = cycle - last_delta_cycle;
+          if (cycle - last_delta_cycle > STATUS_GAP_LIMIT)
+            fail($sformatf("status of group %0d came %0d cycles after its last delta beat", want.group,
+                           cycle - last_delta_cycle));
+        end
+        ready_since_delta = 1'b0;
+      end
+      if (stall_at.size() > 0 && egress_taken == stall_at[0]) begin
+        void'(stall_at.pop_front());
+        stall_left = stall_length.pop_front();
+      end
+    end
+    if (!out_ready)
+      ready_since_delta = 1'b0;
+
+    held_valid = rst_n && out_valid === 1'b1 && !out_ready;
+    held_data = out_data;
+
+    if (stall_left > 0) begin
+      stall_left--;
+      out_ready <= 1'b0;
+    end else begin
+      out_ready <= pick(ready_random, 100) < ready_percent;
+    end
+
+  endtask
+
+  // One block samples both ports, so the order of the two never depends on
+  // the simulator.
+  always @(posedge clk) begin
+    cycle++;
+    progress = 1'b0;
+    egress_edge();
+    ingress_edge();
+
+    if (!rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+
+    if (progress || (ingress.size() == 0 && expected.size() == 0))
+      idle_edges = 0;
+    else
+      idle_edges++;
+    if (idle_edges > WATCHDOG_IDLE)
+      fail($sformatf("no progress for %0d cycles, %0d ingress beats and %0d egress beats pending", idle_edges,
+                     ingress.size(), expected.size()));
+    if (cycle > WATCHDOG_TOTAL)
+      fail("run too long");
+  end
+
+  // stimulus
+  task automatic push(logic [BEAT_BITS-1:0] data, bit gradient_header, int gap);
+    ingress_t beat;
+    beat.data = data;
+    beat.gap = 16'(gap);
+    beat.gradient_header = gradient_header;
+    ingress.push_back(beat);
+  endtask
+
+  function automatic logic [31:0] hash(int a, int b, int c, int d, int e);
+    logic [31:0] value;
+    value = 32'h9e37_79b9 ^ 32'(a) * 32'h85eb_ca6b ^ 32'(b) * 32'hc2b2_ae35 ^ 32'(c) * 32'h27d4_eb2f ^
+            32'(d) * 32'h1656_67b1 ^ 32'(e) * 32'h61c8_8647;
+    for (int i = 0; i < 3; i++) begin
+      value ^= value >> 15;
+      value *= 32'h2c1b_3c6d;
+      value ^= value >> 12;
+    end
+    return value;
+  endfunction
+
+  // plane -1 and 4 are the halo planes, so the halos of the inner tiles
+  // match the neighbors' boundary planes
+  function automatic int pattern_voxel(int pattern, int seed, int tile, int plane, int x, int y);
+    int z;
+    logic [31:0] noise;
+    z = 4 * tile + plane;
+    noise = hash(seed, z, x, y, pattern);
+    if (pattern == PATTERN_SMOOTH) begin
+      if (noise[31:27] == 0)
+        return int'(noise[14:0]);
+      return clamp(6000 + 300 * x + 200 * y + 500 * z + int'(noise[9:0]) - 512, 0, VOXEL_MAX);
+    end
+    if (y < 8)
+      return ((x + y + z) % 2 == 0) ? 0 : VOXEL_MAX;
+    if (y < 16)
+      return (noise[3:0] == 0) ? 12345 + int'(noise[6:4]) : 12345;
+    if (y < 24)
+      return int'(noise[14:0]);
+    return (x < 16) ? int'(noise[1:0]) : VOXEL_MAX - int'(noise[1:0]);
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] load_beat(int pattern, int seed, int code, int address);
+    logic [BEAT_BITS-1:0] beat;
+    int plane;
+    plane = (code == int'(MEM_HALO_BELOW)) ? -1 : (code == int'(MEM_HALO_ABOVE)) ? PLANES : code;
+    for (int t = 0; t < TILES; t++)
+      for (int i = 0; i < 4; i++)
+        beat[64 * t + 16 * i +: 16] = 16'(pattern_voxel(pattern, seed, t, plane, 4 * (address % 8) + i, address / 8));
+    return beat;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] brick_header(int code, int start, int count);
+    logic [BEAT_BITS-1:0] beat;
+    beat = random_beat(data_random);
+    beat[255:248] = PKT_BRICK;
+    beat[2:0] = 3'(code);
+    beat[15:8] = 8'(start);
+    beat[24:16] = 9'(count);
+    return beat;
+  endfunction
+
+  task automatic send_brick(int code, int start, int count, logic [BEAT_BITS-1:0] words [$]);
+    push(brick_header(code, start, count), 1'b0, 0);
+    for (int i = 0; i < count; i++) begin
+      push(words[i], 1'b0, 0);
+      model.load_beat(code, (start + i) % 256, words[i]);
+    end
+  endtask
+
+  task automatic send_load(int pattern, int seed);
+    logic [BEAT_BITS-1:0] words [$];
+    for (int code = 0; code < 6; code++) begin
+      words.delete();
+      for (int a = 0; a < 256; a++)
+        words.push_back(load_beat(pattern, seed, code, a));
+      send_brick(code, 0, 256, words);
+    end
+  endtask
+
+  // one random word of valid voxels into memory code 0 to 5
+  task automatic send_random_word(int count);
+    logic [BEAT_BITS-1:0] words [$];
+    logic [BEAT_BITS-1:0] beat;
+    for (int i = 0; i < count; i++) begin
+      beat = random_beat(data_random);
+      for (int v = 0; v < 16; v++)
+        beat[16 * v + 15] = 1'b0;
+      words.push_back(beat);
+    end
+    send_brick(pick(data_random, 6), pick(data_random, 256), count, words);
+  endtask
+
+  task automatic send_config(logic [7:0] address, logic [31:0] data);
+    logic [BEAT_BITS-1:0] beat;
+    beat = random_beat(data_random);
+    beat[255:248] = PKT_CONFIG;
+    beat[7:0] = address;
+    beat[47:16] = data;
+    push(beat, 1'b0, 0);
+    model.write_config(address, data);
+  endtask
+
+  function automatic logic [31:0] gradient_entry(int style);
+    logic [15:0] g;
+    logic [15:0] h;
+    logic [31:0] noise;
+    noise = next_random(data_random);
+    if (style == GRADIENT_TYPICAL) begin
+      g = (noise[3:0] == 0) ? noise[31:16] : 16'(int'(noise[27:16]) - 2048);
+      h = (noise[7:4] == 0) ? 16'(noise[13:8]) * 16'd1024 : (noise[8:4] == 1) ? 16'd0 : 16'(noise[14:9]);
+      return {h, g};
+    end
+    case (noise[2:0])
+      3'd0: g = 16'h8000;
+      3'd1: g = 16'h7fff;
+      3'd2: g = 16'h0000;
+      3'd3: g = 16'hffff;
+      default: g = noise[31:16];
+    endcase
+    case (noise[5:3])
+      3'd0: h = 16'd0;
+      3'd1: h = 16'd0;
+      3'd2: h = 16'd1;
+      3'd3: h = 16'hffff;
+      3'd4: h = 16'(noise[19:16]);
+      default: h = noise[15:0] ^ noise[31:16];
+    endcase
+    return {h, g};
+  endfunction
+
+  // queues the gradient packet and the model's answer to it
+  task automatic send_group(bit color, int style);
+    logic [BEAT_BITS-1:0] beat;
+    egress_t answer;
+
+    if (!model.all_loaded())
+      fail("stimulus: a group would run on memories that were not loaded since reset");
+    beat = random_beat(data_random);
+    beat[255:248] = PKT_GRADIENT;
+    beat[0] = color;
+    push(beat, 1'b1, 0);
+    for (int b = 0; b < GRADIENT_BEATS; b++) begin
+      for (int t = 0; t < TILES; t++)
+        for (int e = 0; e < 2; e++)
+          beat[64 * t + 32 * e +: 32] = gradient_entry(style == GRADIENT_HEADERLIKE ? GRADIENT_TYPICAL : style);
+      if (style == GRADIENT_HEADERLIKE && b % 3 == 0)
+        beat[255:248] = (b % 2 == 0) ? PKT_BRICK : PKT_CONFIG;
+      model.gradient[b] = beat;
+      push(beat, 1'b0, 0);
+    end
+
+    model.run_group(color);
+    for (int j = 0; j <= DELTA_BEATS; j++) begin
+      answer.data = model.egress[j];
+      answer.group = 32'(groups_sent);
+      answer.beat = 16'(j);
+      expected.push_back(answer);
+    end
+    groups_sent++;
+  endtask
+
+  // waits, all on the falling edge so that they never race the driver
+  task automatic wait_drained();
+    while (ingress.size() > 0 || expected.size() > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_statuses(int count);
+    while (statuses_taken < count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_ingress(int count);
+    while (ingress_taken < count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_egress(int count);
+    while (egress_taken < count)
+      @(negedge clk);
+  endtask
+
+  // Exactly RESET_CYCLES rising edges see rst_n low. The test queues its
+  // first packets between begin_reset and end_reset, and the driver offers
+  // the first beat on the last of those edges, so that it stands in the first
+  // cycle after the release.
+  task automatic begin_reset(bit random_traffic);
+    @(negedge clk);
+    rst_n = 1'b0;
+    junk_in_reset = random_traffic;
+    ingress.delete();
+    expected.delete();
+    head_wait = -1;
+    model.reset();
+    repeat (RESET_CYCLES - 1)
+      @(negedge clk);
+    junk_in_reset = 1'b0;
+  endtask
+
+  task automatic end_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    measuring_first_beat = ingress.size() > 0;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int groups;
+    int first;
+    int span;
+    groups = 6;
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 1);
+    end_reset();
+    first = header_cycles.size();
+    for (int n = 0; n < groups; n++)
+      send_group(n % 2 == 1, GRADIENT_TYPICAL);
+    wait_drained();
+    span = status_cycles[status_cycles.size() - 1] - header_cycles[first] + 1;
+    $display("workload: %0d groups in %0d cycles from the first gradient header to the last status beat", groups, span);
+    $display("FIGURE group_cycles %0d", (span + groups - 1) / groups);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  task automatic test_stalls();
+    gap_percent = 20;
+    gap_max = 6;
+    withdraw_percent = 5;
+    ready_percent = 70;
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 2);
+    end_reset();
+    stall_at.push_back(200);
+    stall_length.push_back(350);
+    stall_at.push_back(451 + 449);
+    stall_length.push_back(320);
+    stall_at.push_back(2 * 451);
+    stall_length.push_back(400);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    wait_drained();
+    ready_percent = 100;
+    gap_percent = 0;
+    withdraw_percent = 0;
+
+    // a burst that ends, then status with in_valid low
+    send_group(1'b0, GRADIENT_TYPICAL);
+    wait_drained();
+  endtask
+
+  task automatic test_two_loads();
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 3);
+    end_reset();
+    send_load(PATTERN_CORNER, 4);
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    send_load(PATTERN_SMOOTH, 5);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    wait_drained();
+  endtask
+
+  task automatic test_config();
+    logic [BEAT_BITS-1:0] junk;
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 6);
+    end_reset();
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_config(CFG_ADDR_HUBER_T, 32'd100);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    send_group(1'b0, GRADIENT_TYPICAL);
+
+    // upper data bits are ignored
+    send_config(CFG_ADDR_BETA_XY, 32'hffff_ff28);
+    junk = random_beat(data_random);
+    junk[255:248] = 8'h55;
+    push(junk, 1'b0, 0);
+    send_config(CFG_ADDR_BETA_Z, 32'h0000_0003);
+    send_config(CFG_ADDR_HUBER_T, 32'hffff_8000 | 32'd700);
+    send_group(1'b1, GRADIENT_TYPICAL);
+
+    // the last of two writes wins
+    wait_statuses(2);
+    send_config(CFG_ADDR_HUBER_T, 32'd5);
+    send_config(CFG_ADDR_HUBER_T, 32'd2000);
+    send_config(CFG_ADDR_BETA_Z, 32'd30);
+    send_group(1'b0, GRADIENT_TYPICAL);
+    wait_drained();
+  endtask
+
+  task automatic test_corners();
+    hit_t corner;
+    begin_reset(1'b0);
+    send_load(PATTERN_CORNER, 7);
+    end_reset();
+    send_group(1'b0, GRADIENT_CORNER);
+    send_config(CFG_ADDR_HUBER_T, 32'd0);
+    send_group(1'b1, GRADIENT_CORNER);
+    send_config(CFG_ADDR_HUBER_T, 32'd1);
+    send_group(1'b0, GRADIENT_CORNER);
+    send_config(CFG_ADDR_BETA_XY, 32'd0);
+    send_config(CFG_ADDR_BETA_Z, 32'd0);
+    send_group(1'b1, GRADIENT_CORNER);
+    send_config(CFG_ADDR_HUBER_T, 32'd32767);
+    send_config(CFG_ADDR_BETA_XY, 32'd255);
+    send_config(CFG_ADDR_BETA_Z, 32'd255);
+    send_group(1'b0, GRADIENT_CORNER);
+    send_config(CFG_ADDR_HUBER_T, 32'd1);
+    send_group(1'b1, GRADIENT_CORNER);
+    wait_drained();
+    for (int kind = 0; kind < HIT_KINDS; kind++) begin
+      corner = hit_t'(kind);
+      $display("corners: %s reached %0d times", corner.name(), model.hits[kind]);
+      if (model.hits[kind] == 0)
+        fail($sformatf("stimulus never reached %s", corner.name()));
+    end
+  endtask
+
+  task automatic test_reset();
+    int base;
+    ready_percent = 60;
+    begin_reset(1'b1);
+    send_load(PATTERN_SMOOTH, 8);
+    end_reset();
+    send_group(1'b0, GRADIENT_TYPICAL);
+    base = ingress_taken + ingress.size();
+    send_group(1'b1, GRADIENT_TYPICAL);
+
+    // in the middle of a gradient stream
+    wait_ingress(base + 401);
+    begin_reset(1'b1);
+    send_load(PATTERN_SMOOTH, 9);
+    end_reset();
+    send_group(1'b1, GRADIENT_TYPICAL);
+    base = egress_taken + expected.size();
+    send_group(1'b0, GRADIENT_TYPICAL);
+
+    // in the middle of the egress of a group
+    wait_egress(base + 120);
+    begin_reset(1'b1);
+    send_load(PATTERN_CORNER, 10);
+    end_reset();
+    send_group(1'b0, GRADIENT_TYPICAL);
+    wait_drained();
+    $display("reset: first beat after each release taken within %0d cycles", first_beat_worst);
+  endtask
+
+  // the next packet at each offset after a status beat, while the tiles' clocks stop
+  task automatic test_wake();
+    int color;
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 11);
+    end_reset();
+    color = 0;
+    send_group(1'(color), GRADIENT_TYPICAL);
+    for (int offset = 0; offset <= 12; offset++)
+      for (int kind = 0; kind < 3; kind++) begin
+        wait_statuses(groups_sent);
+        repeat (offset)
+          @(negedge clk);
+        if (kind == 0)
+          send_random_word(1);
+        if (kind == 1)
+          send_config(8'(pick(data_random, 3)), 32'(1 + pick(data_random, 600)));
+        color = 1 - color;
+        send_group(1'(color), GRADIENT_TYPICAL);
+      end
+    wait_drained();
+  endtask
+
+  task automatic test_ordering();
+    logic [BEAT_BITS-1:0] words [$];
+    begin_reset(1'b0);
+    send_load(PATTERN_SMOOTH, 12);
+    end_reset();
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    send_config(CFG_ADDR_HUBER_T, 32'd40);
+    send_config(CFG_ADDR_BETA_Z, 32'd24);
+    for (int a = 80; a < 160; a++)
+      words.push_back(load_beat(PATTERN_CORNER, 13, 1, a));
+    send_brick(1, 80, 80, words);
+    words.delete();
+    for (int a = 40; a < 72; a++)
+      words.push_back(load_beat(PATTERN_CORNER, 14, int'(MEM_HALO_ABOVE), a));
+    send_brick(int'(MEM_HALO_ABOVE), 40, 32, words);
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    wait_drained();
+  endtask
+
+  task automatic send_ignored(int variant);
+    logic [BEAT_BITS-1:0] beat;
+    logic [BEAT_BITS-1:0] words [$];
+    logic [7:0] unknown [6] = '{8'h00, 8'h04, 8'h10, 8'h80, 8'hA5, 8'hFF};
+    for (int i = 0; i < 6; i++) begin
+      beat = random_beat(data_random);
+      beat[255:248] = unknown[(i + variant) % 6];
+      push(beat, 1'b0, 0);
+    end
+
+    // data beats of codes 6 and 7 that look like headers
+    for (int i = 0; i < 5; i++) begin
+      beat = random_beat(data_random);
+      beat[255:248] = (i % 2 == 0) ? PKT_GRADIENT : PKT_CONFIG;
+      words.push_back(beat);
+    end
+    send_brick(6, pick(data_random, 256), 5, words);
+    words.delete();
+    for (int i = 0; i < 256; i++)
+      words.push_back(random_beat(data_random));
+    if (variant == 0)
+      send_brick(7, 0, 256, words);
+    send_brick(pick(data_random, 6), pick(data_random, 256), 0, words);
+    send_config(8'h03, 32'd1);
+    send_config(CFG_ADDR_LAUNCH, 32'(variant % 2));
+    send_config(8'hFF, 32'd0);
+    send_config(8'h40 + 8'(variant), 32'hffff_ffff);
+  endtask
+
+  task automatic test_ignored();
+    logic [BEAT_BITS-1:0] words [$];
+    begin_reset(1'b0);
+    send_ignored(0);
+    end_reset();
+    send_load(PATTERN_SMOOTH, 15);
+    send_ignored(1);
+    send_group(1'b0, GRADIENT_HEADERLIKE);
+    send_ignored(2);
+    send_group(1'b1, GRADIENT_HEADERLIKE);
+
+    // a full load that wraps past the last word
+    for (int a = 0; a < 256; a++)
+      words.push_back(load_beat(PATTERN_CORNER, 16, 2, (200 + a) % 256));
+    send_brick(2, 200, 256, words);
+    send_ignored(3);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    wait_drained();
+  endtask
+
+  // main
+  initial begin
+    int seed;
+    int problem;
+
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      data_random ^= 32'(seed) * 32'h9e37_79b9;
+      gap_random ^= 32'(seed) * 32'h85eb_ca6b;
+      ready_random ^= 32'(seed) * 32'hc2b2_ae35;
+    end
+
+    problem = check_examples();
+    if (problem != 0)
+      fail($sformatf("reference model misses worked example %0d", problem));
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "two_loads": test_two_loads();
+      "config": test_config();
+      "corners": test_corners();
+      "reset": test_reset();
+      "wake": test_wake();
+      "ordering": test_ordering();
+      "ignored": test_ignored();
+      default: fail("unknown test");
+    endcase
+
+    // nothing more may leave the engine
+    repeat (64)
+      @(negedge clk);
+    $display("%s: %0d groups, %0d ingress beats, %0d egress beats checked, %0d cycles", test_name, groups_sent,
+             ingress_taken, egress_taken, cycle);
+    if (status_gaps_measured > 0)
+      $display("%s: status beat at most %0d cycles after the last delta beat, over %0d groups", test_name,
+               status_gap_worst, status_gaps_measured);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
