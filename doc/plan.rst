@@ -10,6 +10,70 @@ registers, the group barrier, the root clock gates and the link stations.
 What the ports do is in the interface document. This plan describes how the
 engine is built.
 
+Algorithm and schedule
+----------------------
+
+The engine refines a reconstruction one voxel at a time. For each voxel
+the projector sends the gradient ``g`` of the data term and its curvature
+``h``. A lane compares the voxel with its six face neighbors, turns each
+difference into a clipped difference and a Huber weight, and moves the
+voxel to the minimum of a quadratic that lies on or above the true cost.
+That minimum is one signed numerator over one positive denominator, and
+the result is clipped to 0 .. 32767. The exact arithmetic is in the
+interface specification, section The update.
+
+As an example, take a voxel at 1000 whose west neighbor is 1400, with
+``T = 256``. The difference of -400 is beyond the threshold, so the
+numerator gets the clipped value -256 and the weight falls from 256 to
+``ceil(65536 / 400) = 164`` (in units of 1/256). The neighbor still pulls
+the voxel up, but with less than its full weight, which is how the Huber
+prior keeps edges sharp.
+
+Voxels are split into two colors by the parity of ``x + y + z``, with
+``z`` counted over the whole super-voxel (``4k + z`` in tile ``k``). A
+group updates the active voxels of one color in all four tiles, those with
+``x`` and ``y`` in 1 .. 30, which is 30 x 30 x 4 / 2 = 1,800 voxels a tile.
+In tile 1, for instance, voxel (1, 1, 0) has global ``z = 4`` and parity
+0, so row 1 of plane 0 in a color-0 group holds ``x = 1, 3, .. 29`` and
+row 1 of plane 1 holds ``x = 2, 4, .. 30``, 15 voxels each.
+
+A face neighbor differs from its voxel by one in exactly one coordinate,
+so it always has the other color. A group therefore reads only voxels of
+the other color and writes only its own. The halo words that arrive
+during a group are the neighbor's boundary voxels of the group's color,
+which this group does not read either. Reads and writes of one group never
+touch the same voxel, so the lanes need no forwarding and the order of
+updates inside a group does not change a result. The only dependency is
+from one group to the next, and the barrier covers it by starting a group
+only after every write-back and halo word of the previous one has landed.
+
+With two lanes a tile retires 1,800 updates in 900 cycles. Each group also
+pays for filling the window and draining the lanes, since neither can
+overlap the previous group:
+
+.. list-table:: Cycles of one group, two lanes
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - first window load (three rows of each plane, 24 reads a brick SRAM,
+       plus the read latency)
+     - about 26
+   * - updates, 1,800 / 2
+     - 900
+   * - lane pipeline tail (about 24 stages), write-back and halo link
+     - about 27
+   * - barrier, from the last ``sts_busy`` to the next ``ctl_start``
+     - about 5
+   * - total
+     - about 950 to 960
+
+The limit of the specification is 980 cycles, so the margin is 20 to 30
+cycles. With one lane the same overheads on 1,800 cycles give about
+1,860 against 1,960. A gradient packet is 901 ingress beats, so at one
+beat a cycle ingress runs ahead of the tiles by about 55 cycles a group
+until the ring or the ordering rules hold it back.
+
 Levels
 ------
 
@@ -39,6 +103,10 @@ differs between the four placements comes in on pins (``tile_index``).
 Every SRAM sits behind a wrapper (``vue_sram_256x64``, ``vue_sram_256x128``)
 that registers its read data, so a read issued at edge ``n`` is available
 after edge ``n+2``. Every clock gate sits behind ``vue_clock_gate``.
+
+The kit's simulation models of both macros OR a write into the old word
+and drive X on the read port while ``ce_in`` is low. We simulate with our
+own plain-overwrite models under the macros' names instead.
 
 Links between levels
 --------------------
@@ -211,9 +279,13 @@ waits.
 A lane captures its seven voxels, gradient and curvature at issue, and
 also carries the original west and east voxels to the end of the pipeline.
 The write-back merge builds each 64-bit word of row ``y`` from the new
-values and those carried neighbors, so it needs no read of the window. A
-word is written when its last active voxel retires, and a word of plane 0
-or 3 is also sent to the neighbor's halo.
+values and those carried neighbors, so it needs no read of the window. The
+ring voxels are the exception. Where ``x = 2`` is the only active voxel of
+word 0, no lane carries ``x = 0``, and likewise ``x = 31`` where ``x = 29``
+is the only active voxel of word 7. The lanes that issue ``x = 2`` and
+``x = 29`` therefore also carry ``x = 0`` and ``x = 31``. A word is written
+when its last active voxel retires, and a word of plane 0 or 3 is also sent
+to the neighbor's halo.
 
 The gradient ring spans both 256x128 SRAMs (2,048 entries of 32 bits,
 four to a word, even words in one SRAM and odd in the other). Two feed
@@ -221,6 +293,116 @@ beats make one word.
 
 Lanes stall together. A two-entry skid buffer at the delta output holds
 what leaves the pipeline while the stall takes effect.
+
+Hub
+---
+
+The hub sits between the projector's two 256-bit streams and the four
+tiles. Ingress beats pass a parser, which applies the ordering rules and
+turns each beat into one feed beat for every tile. Deltas come back over
+the four delta links into a packer, which builds egress beats and puts the
+status beat behind the last of them. Every top-level port register is in
+the hub, on one clock sub-branch that is never gated. The rest of the hub
+gates its own datapath through ``vue_clock_gate``.
+
+Parser
+~~~~~~
+
+The ingress register is followed by a two-beat buffer, so ``in_ready`` can
+come straight from a register and still catch the beat that arrives in the
+cycle after it falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - What the hub does
+   * - gradient header
+     - sends a launch to the barrier (``cfgw_addr`` ``8'h80``, color in
+       ``cfgw_data`` bit 0)
+   * - gradient data
+     - one feed beat to each tile, kind 0, tile ``t`` getting ingress bits
+       ``64t + 63 .. 64t`` in ``feed_data`` bits 63 .. 0
+   * - brick load header
+     - latches ``memory``, ``start`` and ``count``
+   * - brick load data
+     - one feed beat to each tile, kind 1, with tile ``t``'s word, the
+       address ``(start + i) mod 256`` and the memory code; codes 6 and 7
+       send nothing
+   * - configuration write
+     - one ``cfgw_`` write to the shadow registers for addresses 0 to 2;
+       any other address is dropped here, so that a write to ``8'h80``
+       cannot pose as a launch
+   * - any other header
+     - dropped
+
+Ordering
+~~~~~~~~
+
+Two counters follow the launches: ``pending`` (launched, not yet started,
+decremented by ``bar_start``) and ``outstanding`` (launched, not yet
+completed, decremented by ``bar_done``). A header waits at the head of the
+parser, with ``in_ready`` low, until its rule holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Waits until
+   * - configuration write
+     - ``pending`` is 0
+   * - brick load
+     - ``outstanding`` is 0
+   * - gradient
+     - ``outstanding`` is below 2
+
+Since ingress is strictly in order, everything behind a waiting header
+waits too. The counters move on the barrier's pulses, which arrive after
+the event, so a configuration write always reaches the shadow registers
+after the commit of the group before it. Take a ring that already holds
+all of group ``n+1`` while group ``n`` runs, followed by a ``beta_xy``
+write meant for group ``n+2``. The write waits until ``bar_start`` of
+group ``n+1``, lands in the shadow register after that group's commit, and
+is committed at the start of group ``n+2``.
+
+Feeds and clock request
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four feeds move in step. A feed beat is launched only while the hub's
+registered copies of all four ``feed_ready`` are high and ``gck_ack`` is
+high. The hub raises ``gck_req`` as soon as it holds a gradient or brick
+beat for the tiles, waits for ``gck_ack``, and keeps the request up until
+its last feed beat has left.
+
+Packer and staging
+~~~~~~~~~~~~~~~~~~
+
+Each tile's delta beats (``LANES`` deltas) enter a small queue of their
+own. When every queue holds four deltas, the packer takes them out as one
+egress beat, tile ``t`` in bits ``64t + 63 .. 64t``. A queue lowers its
+``dlt_ready`` while it still has room for four delta beats. The status
+beat of a group is put behind its 450th delta beat once ``bar_done`` for
+that group has arrived. The group number counts in the hub and the color
+comes from the launch.
+
+The two 256x64 staging macros form an elastic buffer of
+2 x 256 x 64 bits = 128 egress beats. With two lanes the four tiles
+deliver 4 x 2 x 16 = 128 bits a cycle, one beat every two cycles, so the
+buffer absorbs an ``out_ready`` stall of about 256 cycles before the lanes
+stall.
+
+The macros are single-port, and together they move 128 bits a cycle,
+written or read. That is the full delta rate, and sending every beat
+through them would take 256 bits a cycle (a write and a read for each). A
+beat therefore goes straight from the packer to the egress register
+whenever staging is empty and egress can take it. Staging is written only
+while ``out_ready`` holds egress back. Once ``out_ready`` returns, staging
+drains at one beat every two cycles. The packer waits until staging is
+empty, so newer deltas back up into the queues and then the tiles. When
+staging fills, ``dlt_ready`` falls and the lanes stall. For example, a
+100-cycle stall stores about 50 beats. They drain in about 100 cycles with
+the tiles held, so the group ends about 100 cycles late, the length of the
+stall, and nothing is lost.
 
 Top level
 ---------
@@ -237,3 +419,410 @@ is high, while a group is being started, and for four cycles after all of
 these end. The hub waits for ``gck_ack`` before it sends a feed beat, and
 keeps ``gck_req`` high until its last feed beat has left, so no beat can
 arrive at a stopped tile.
+
+Clocks, modes and resets
+------------------------
+
+There is one clock, ``clk``, and nothing in the engine is asynchronous.
+Every flip-flop has a synchronous reset or none, because the kit's scan
+flops have no asynchronous reset.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Notes
+   * - ``func``
+     - 943 ps
+     - held at 0
+     - setup at SS, hold at SS and FF
+   * - ``shift``
+     - 10 ns
+     - free, timed as an input
+     - clocks pass the clock gates, so shift paths behind them get hold
+       repair
+
+Both modes use 30 ps of setup and 8 ps of hold uncertainty with 5% OCV.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pin is mid-south, under the hub. A scripted trunk on M7 climbs
+the lower arm of the central cross to the die center. There four root
+clock gates drive the tile branches, and an H on M6 and M7 carries each
+branch to the center of its tile, where the tile's clock pin sits on M5.
+The hub's branch leaves the same center node without a gate (a buffer of
+the gate's drive takes its place) and runs back south beside the trunk to
+the hub's center. Its length, about 158 um, matches a tile branch (about
+152 um to the center of tile 0), so all five taps share exactly the trunk.
+The top's own registers hang on a tree from the center node that is
+balanced to the same latency as the partitions' flops.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Target
+   * - pin to center node, including a root gate
+     - 180 ps
+   * - center node to each of the five taps
+     - 90 ps, taps within 15 ps of each other at SS and FF
+   * - tap to flip-flop inside a partition
+     - 230 ps in tile and hub alike, internal spread at most 45 ps
+   * - root to any flip-flop
+     - 180 + 90 + 230 = 500 ps planned, against the 595 ps limit
+   * - hub port registers
+     - within 20 ps of their mean, at SS and FF
+
+Flat skew is the spread of clock arrival over every register of the
+engine, at each corner and without derate. Its budget is taps 15 ps plus
+20 ps of insertion mismatch between partitions plus 45 ps internal spread,
+80 ps against the limit of 100 ps. OCV is carried by the timing checks
+instead. Two partitions share only the trunk, so each side of an
+inter-partition path has 90 + 230 = 320 ps of its own latency, and 5%
+derate costs about 32 ps at SS on such a path.
+
+Stations
+~~~~~~~~
+
+Every link station captures on the falling edge, so each hop of a link
+gets half a period, 471.5 ps. For setup the worst hop pays:
+
+.. list-table:: Half-cycle hop at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - half period
+     - 471.5
+   * - setup uncertainty
+     - -30
+   * - flat spread, worst pair
+     - -80
+   * - derate on 320 ps of unshared latency
+     - -32
+   * - clock-to-Q and setup, about
+     - -70
+   * - left for wire and buffers, about
+     - 260
+
+The stations of the hub links sit about halfway along the cross. The
+longest hop, a hub link to a far tile, then has about 110 um of wire on
+each side of its station, and the integration notes (section Partition
+budgets) split each hop between the station and the partition. For hold, a hop is checked against the
+edge half a period earlier, which gives 471.5 - 8 - 80 - 32, about 350 ps
+before any path delay is counted. OCV on the two long branches of the
+0-1 and 2-3 halo links, or of any hub link, therefore cannot break hold,
+and the links should need no hold buffers.
+
+A link costs one cycle end to end, the same for near and far tiles:
+
+.. list-table:: Link latencies
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - halo word issued at write-back in tile ``k``
+     - 0
+   * - tile output register
+     - 1
+   * - station
+     - 1.5
+   * - neighbor's input register
+     - 2
+   * - neighbor's halo SRAM written (limit 6)
+     - 3
+   * - ``sts_busy`` of tile ``k`` registered low, word gone
+     - 2
+   * - barrier sees it through its station
+     - 3
+   * - barrier registers ``bar_done``
+     - 4
+   * - hub input register
+     - 5
+   * - status beat in the egress register
+     - 6
+
+The status beat therefore leaves about 3 cycles after the last halo write
+of the group, against the limit of 8, with ``out_ready`` high.
+
+Port timing
+~~~~~~~~~~~
+
+The 425 ps ingress and egress budgets are measured from the clock at the
+hub's port registers, not from the ``clk`` pin. From the pin they cannot
+close: the egress registers see their clock about 500 ps after the pin,
+while the budget leaves 943 - 30 - 425 = 488 ps for that latency and the
+whole path. Ingress, with a minimum input delay of 0, would need about
+500 ps of hold delay on each input. The constraints therefore time the
+ports against a clock whose latency is the mean arrival of the hub's port
+registers, and the projector must clock its own port registers at that
+arrival. The integration notes give the figure for SS and FF.
+
+Root gate enables
+~~~~~~~~~~~~~~~~~
+
+Each root gate's enable comes from a top register placed beside the gate
+and driving ``E`` directly. That register is on the top's tree at about
+500 ps, while the gate's own clock pin is at about 130 ps, 370 ps earlier.
+The enable path therefore has 943 - 370 = 573 ps, which leaves about
+360 ps after clock-to-Q, the gate's setup, uncertainty, derate and a short
+wire. The enable changes while the gate's clock is high and its latch is
+closed, so hold is not a concern. A tile whose enable register rises at
+edge ``m`` gets edge ``m+1``, which is why the hub waits for ``gck_ack``
+rather than relying on the feed's valid to wake a tile.
+
+Resets
+~~~~~~
+
+``rst_n`` is first registered in the hub and then fanned out by registers.
+
+.. list-table:: Reset fan-out
+   :header-rows: 1
+
+   * - Stage
+     - Cycles after ``rst_n`` changes
+   * - hub input register
+     - 1
+   * - second hub register (``rst_sync_n``)
+     - 2
+   * - top reset register at the center, through a station
+     - 3
+   * - tile reset input registers, through a station
+     - 4
+   * - tile local reset tree (one more register stage at most)
+     - 5
+
+The root gate enables are reset to on by the top reset register, and their
+four-cycle tail keeps the tile clocks running until at least cycle 7, two
+cycles after the last tile stage has seen the change. At the 16-cycle
+minimum length every flop at the end of the fan-out sees at least 11 edges
+with reset asserted, and a register without reset behind it is flushed by
+its source within two edges. The hub raises ``in_ready`` at cycle 6 after
+``rst_n`` rises, inside the 8 cycles that the interface allows.
+
+Floorplan
+---------
+
+The outline is square, about 317 um on a side, with the four tiles two by
+two in slab order, a central cross between them and the hub on the south
+edge under the cross. The outline is fixed at RTL freeze from the measured
+cell areas, and the sizes below are the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - tiles
+     - about 153 x 129 um each
+     - one slab each
+   * - central cross
+     - arms 10 to 12 um wide
+     - root gates, H-tree buffers, stations, barrier, reset fan-out
+   * - hub
+     - about 150 x 48 um, centered on the south edge
+     - two upright staging SRAMs, ingress, feeds, packer, egress
+   * - corners beside the hub
+     - about 83 x 48 um each
+     - configuration block, decoupling
+
+Across, two tiles and the cross give 2 x 153 + 11 = 317 um. Up, the hub,
+two tiles and the cross give 48 + 2 x 129 + 11 = 317 um. The corners are
+(317 - 150) / 2, about 83 um wide.
+
+.. list-table:: Tile placement
+   :header-rows: 1
+
+   * - Tile
+     - Position
+     - Orientation
+   * - 0
+     - top left
+     - R0 (N), the master
+   * - 1
+     - top right
+     - MY (FN)
+   * - 2
+     - bottom right
+     - MX plus MY (S)
+   * - 3
+     - bottom left
+     - MX (FS)
+
+Tiles are mirrored and never turned by 90 degrees, so every layer keeps
+its direction. The master tile puts the feed, delta, status, control and
+column-link pins on its south edge and the across-link pins on its east
+edge, both at the corner nearest the die center. Mirroring brings every
+tile's pins to the cross, and one tile constraint set holds in all four
+placements.
+
+The SRAMs have their pins on one long edge on M4, and their M4 supply
+stripes must cross the partition's M5 straps, so they stand upright only.
+In the master tile they form four columns along the west edge, each one
+macro wide (16.7 um), about 70 um deep in all:
+
+.. list-table:: Tile SRAM columns, west to east
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Height
+   * - 1
+     - 256x128 and 256x64
+     - 84 + 42 = 126 um
+   * - 2
+     - 256x128 and 256x64
+     - 84 + 42 = 126 um
+   * - 3
+     - three 256x64
+     - 3 x 42 = 126 um
+   * - 4
+     - one 256x64
+     - 42 um
+
+Pin edges face the lanes or a shared pin channel. The lanes, window and
+ring control fill the east part of the tile, close to the pins. In the
+hub the two staging macros stand upright at the two ends of the strip with
+their pins facing inward, because a 42 um macro in a 48 um strip leaves no
+room for routes beside it.
+
+Utilization is standard-cell area, taps included, plus macro area, over
+the core area. The planning averages are 0.15 um2 a tile cell and
+0.13 um2 a hub cell.
+
+.. list-table:: Partition areas
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - Macros
+     - Target
+     - Core area
+   * - tile
+     - 24,000 x 0.15 = 3,600 um2
+     - 6 x 702 + 2 x 1,404 = 7,022 um2
+     - 54%
+     - 10,622 / 0.54, about 19,700 um2 (153 x 129)
+   * - hub
+     - 18,000 x 0.13 = 2,340 um2
+     - 2 x 702 = 1,404 um2
+     - 52%
+     - 3,744 / 0.52, about 7,200 um2 (150 x 48)
+
+Both figures are re-derived at RTL freeze from synthesized areas. Channels
+without cells are at most 12 um.
+
+All external pins land on the die's south edge under the hub, ingress west
+of the clock pin and egress east of it, with reset and scan beside the
+clock. Each stream has about 258 pins in about 75 um, one pin every
+0.29 um, about six M5 tracks.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routing
+     - Power
+   * - tile, hub
+     - M1 to M5
+     - grid ends on M5 straps, which are the partition's supply pins
+   * - top
+     - M1 to M7, H-tree on M6 and M7
+     - M8/M9 mesh joined to the partitions' M5 straps by via stacks,
+       fed at bump points on M9 at a 40 um pitch
+
+The bump pitch gives about 8 x 8 points over the engine, half of them
+``VDD`` and half ``VSS``.
+
+Static IR drop is 2.5% per rail in all. The drops of the two levels add,
+so the budget is split 1.5% for the top grid and 1.0% inside each
+partition. SRAMs are counted at 2.0 mW per 256x64 and 3.5 mW per 256x128:
+
+.. list-table:: Macro power
+   :header-rows: 1
+
+   * - Partition
+     - Macros
+     - Power
+   * - tile
+     - 6 x 2.0 + 2 x 3.5
+     - 19 mW
+   * - hub
+     - 2 x 2.0
+     - 4 mW
+   * - engine
+     - 4 x 19 + 4
+     - 80 mW
+
+Power and idle
+--------------
+
+The engine is idle when it is configured and waiting at the barrier. The
+target is idle standard-cell power at most 15% of the sustained
+workload's.
+
+Gating works at two levels. The root gates stop a tile's whole branch
+when the tile has no work (the rule is in the section Top level). Inside
+the partitions, datapath registers are gated by their valid bits through
+``vue_clock_gate``, so a lane stage with nothing in it holds still even
+while its tile runs. The hub gates everything except its port registers
+and control.
+
+The tiles hold 4 x 24,000 of the 124,000 cells, about 77%, so in idle
+their clock and flop power is gone and only their leakage remains. What
+still switches is the trunk, the hub's branch with its port registers and
+control, and the top's control. Leakage of all cells is then the largest
+part of idle power, which is one more reason to keep the SLVT share low.
+The ratio is taken from the workload run's activity and an idle run.
+
+Scan and test
+-------------
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - tile
+     - 3 each, 12 in all
+   * - hub
+     - 2
+   * - top
+     - 2
+   * - engine
+     - 16
+
+Synthesis keeps plain flip-flops. Scan flops are swapped in after the
+floorplan, and chains are stitched by location after the first global
+placement, in each partition and at the top. The scan ports stand in each
+partition's RTL with their outputs tied low, so the abstract and the RTL
+agree. Clock gates take ``scan_en`` on ``SE``, so every flop shifts. Shift
+runs at 100 MHz.
+
+Only the top has falling-edge flops (the stations), and they go together
+at the end of its chains. Where a rising-edge flop ``P`` feeds a
+falling-edge flop ``N`` directly, one captured bit is lost. After a
+capture ``P`` holds ``a`` and ``N`` holds ``b``. At the first shift edge
+``P`` takes a new value, and half a cycle later ``N`` copies that value,
+so ``a`` is never seen. A lockup latch that is transparent while the clock
+is low is therefore placed between the last rising-edge flop and the first
+falling-edge flop. ``N`` then still sees ``a`` at the falling edge, and
+``P``'s new value passes only after it. The falling-to-rising step needs
+no latch, since it already has half a cycle. Every chain ends on one
+rising-edge flop ahead of ``scan_out``, so ``scan_out`` keeps a full-cycle
+path in ``func``.
+
+The chain order of a mixed chain is then:
+
+#. rising-edge flops, stitched by location;
+#. the lockup latch;
+#. the station flops, falling edge;
+#. one rising-edge flop;
+#. ``scan_out``.
