@@ -1,0 +1,262 @@
+Design review
+=============
+
+Before any design work the plan was read against the requirements by
+reviewers who had no part in it. They tried to break it by working
+concrete cases through it step by step: data flow and bandwidth, area and
+pin counts against the floorplan, timing budgets across the partition
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each case that held led to a fix. A second review of the
+corrected plan found five more cases (S1 to S5). A case that both reviews
+found is listed once.
+
+The fixes are now part of the interface specification and the design
+plan, which the table cites by section, and some are already in the
+repository, as noted. The constraints and sign-off configurations of each
+level exist, but no test or sign-off run named below has run yet, so each
+is marked planned. The bench runs are those of the top-level testbench,
+and the assertions are in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight 17-bit deltas a cycle (136 bits) all passed through two
+       single-port 256x64 staging macros, which move 128 bits a cycle in
+       all, while a write and a read of every delta need 272. With no ready
+       on the delta link, a 300-cycle ``out_ready`` stall dropped about 470
+       deltas, and about 1,670 with one lane.
+     - serious
+     - Voxels are kept in 0 .. 32767, so a delta fits in 16 bits
+       (interface specification, Voxels and memories). A beat goes from
+       the packer straight to egress, and staging is written only while
+       ``out_ready`` holds egress back (design plan, Hub). ``dlt_ready`` is
+       a stop signal, and a skid buffer holds the lanes' output while they
+       stall (design plan, Links between levels and Schedule inside a
+       tile).
+     - Bench runs workload and stalls, with every delta and status checked
+       against the model in the shipped lane build (planned). Assertion of
+       one access per SRAM per cycle (planned).
+   * - R2
+     - The hub's branch was gated once no packet was pending, and only
+       ``in_valid`` woke it. Three cycles after the last gradient beat of
+       a burst its clock stopped, with about 30 cycles of deltas and the
+       status still owed, so a projector waiting for the status deadlocked.
+       Root gates that reset off also gave the partitions no clock edge in
+       reset.
+     - serious
+     - The hub has no root gate and gates only its own datapath. Root
+       gates come out of reset enabled, and a tile's gate stays on while it
+       or a neighbor is busy, while ``gck_req`` is high and while a group
+       starts, plus four cycles, which outlasts the reset fan-out (design
+       plan, Top level and Clocks, modes and resets).
+     - Bench runs workload (each burst ends with ``in_valid`` low until
+       the status arrives), reset (mid-traffic, at the minimum length) and
+       wake (planned). Assertion that no feed beat reaches a tile in reset
+       or with its clock stopped (planned).
+   * - R3
+     - Brick loads filled only the outer halos of tiles 0 and 3. In the
+       first group after a load, tile 1's update of voxel (1, 1, 4) read
+       plane 3 of the previous super-voxel from its lower halo, and 2,700
+       of the 7,200 updates used stale values.
+     - serious
+     - A super-voxel load writes both halo planes of every tile (memory
+       codes 4 and 5). A brick load waits at ingress until every earlier
+       group has completed, and its last word is written before the next
+       group starts (interface specification, Voxels and memories and
+       Ordering).
+     - Bench run two loads, with the first group of the second
+       super-voxel checked against the model (planned).
+   * - R4
+     - A window of 4.6 kbit, holding only half of row ``y+1``, could not
+       enter row step ``y+1`` with 8 reads per brick SRAM per step.
+     - minor
+     - The window holds three full rows of each plane and row ``y`` of
+       both halo planes, so each brick row is read once per group (design
+       plan, Schedule inside a tile).
+     - Assertion of one access per SRAM per cycle, and the workload run's
+       cycles per group (planned).
+   * - R5
+     - The kit's models of both SRAMs OR a write into the old word and
+       drive X on the read port while ``ce_in`` is low. A write-back that
+       lowers a voxel would read back wrong in simulation.
+     - minor
+     - Our own plain-overwrite models stand under the macros' names, and
+       the wrappers register the read data (design plan, Levels). Both are
+       in the repository (``model/sram`` and the SRAM wrappers in
+       ``rtl``).
+     - Every bench run, and the bench on the synthesized netlists in the
+       sign-off runs (planned).
+   * - R6
+     - With ``T = 1``, ``x`` at full scale and a neighbor at 0, a weight
+       rounded up in both numerator and denominator made the surrogate
+       fall below the Huber cost one step away, so it no longer
+       majorized the prior.
+     - serious
+     - The numerator uses the exact clipped difference, only the
+       denominator's weights are rounded up, and a zero denominator leaves
+       the voxel unchanged (interface specification, The update).
+     - Bench run arithmetic corners: ``T`` at 0 and 1, all neighbors
+       equal, ``x`` at 0 and 32767, largest gradient with zero curvature
+       (planned).
+   * - R7
+     - With ``scan_en`` held at 1 in ``shift``, no clock edge passed a
+       clock gate in timing, so registers behind gates got no shift hold
+       repair (one hop read -28 ps at FF). A chain ending on a falling-edge
+       station flop left ``scan_out`` about 16 ps of slack in ``func``
+       against the 425 ps output budget.
+     - serious
+     - ``scan_en`` is free in ``shift`` and timed as an input, and every
+       chain ends on a rising-edge flop (design plan, Clocks, modes and
+       resets and Scan and test). The shift constraints of each level
+       already leave ``scan_en`` free.
+     - Sign-off runs in ``func`` and ``shift`` at each level, and the scan
+       shift simulation through every chain (planned).
+   * - R8
+     - A ``huber_t`` written right after a group's gradient packet reached
+       the lanes while up to 900 entries of that group were still queued.
+       The group then split between old and new values at a point that
+       depended on the lane count and on stalls.
+     - serious
+     - Configuration writes go to shadow registers that are committed when
+       the next group starts, and a write waits at ingress until every
+       earlier group has started (interface specification, Ordering).
+     - Bench run config mid-group, checking that the running group uses
+       the old values and the next group the new ones (planned).
+   * - R9
+     - The SRAM pins are on one long edge on M4. Macros lining the tile's
+       north edge with pins inward would have to turn 90 degrees, and
+       their M4 supply stripes would then run parallel to the M5 straps
+       and could not be joined.
+     - serious
+     - Macros stand upright only, in four columns along the master tile's
+       west edge, about 70 um deep, in a tile of about 153 x 129 um
+       (design plan, Floorplan).
+     - Floorplan check script in CI (macro orientation) and the tile's
+       sign-off runs (planned).
+   * - R10
+     - A hub strip 24 um high forced the staging SRAMs to turn, and the
+       fallback broke both utilization targets.
+     - serious
+     - The hub is about 150 x 48 um with upright SRAMs, centered on the
+       south edge under the cross, and the corners beside it are top area.
+       The outline is about 317 um (design plan, Floorplan).
+     - Floorplan check script in CI (utilization, channels, keep-outs),
+       with the outline fixed at RTL freeze (planned).
+   * - R11
+     - The flat skew budget took 5% derate on the 320 ps that two tiles do
+       not share, adding 32 ps, and the stack came to 117 ps against
+       100 ps.
+     - serious
+     - Flat skew is the spread of clock arrival over every register at
+       each corner without derate, and internal spread is held to 45 ps,
+       giving 80 ps. OCV is carried by the timing checks, where the
+       half-cycle stations absorb it (design plan, Clocks, modes and
+       resets).
+     - Flat skew script at SS and FF, which also reports the derated
+       skew, and the flat timing script (planned).
+   * - R12
+     - A wake register and a reset register at the die center, on
+       top-level port paths and balanced only to the flat budget, could
+       sit 60 ps from the mean of the hub's port registers, against the
+       30 ps window of sign-off.
+     - serious
+     - Every register on a top-level port path is in the hub, on one
+       ungated sub-branch, within 20 ps of its mean at SS and FF
+       (interface specification, Ports, and design plan, Clocks, modes and
+       resets).
+     - Sign-off run in ``func`` at the top, and the tap-arrival script's
+       report of port-register arrivals at SS and FF (planned).
+   * - S1
+     - Ingress needs 901 beats a group while a group takes about 940
+       cycles, so ingress gains about 39 cycles a group. After about 24
+       groups, or one long egress stall, the ring holds all of group
+       ``n+1`` before group ``n`` ends. A ``beta_xy`` write meant for group
+       ``n+2`` then reaches the shadow register before group ``n+1``
+       starts and is committed there. A brick load behind it can also
+       overwrite the brick that group ``n+1`` still needs, since the engine
+       is idle at the barrier between the two groups. Short tests pass.
+     - serious
+     - A configuration write waits at ingress until every earlier gradient
+       packet's group has started, a brick load until those groups have
+       completed, and a gradient header while two gradient packets are
+       outstanding (interface specification, Ordering). The hub counts
+       started and completed groups from the barrier's pulses (design plan,
+       Hub).
+     - Bench run ordering, which fills the ring before sending a
+       configuration write and a brick load, together with the runs config
+       mid-group and two loads (planned).
+   * - S2
+     - A tile waits at the barrier with an empty ring, so its gate may
+       close. The enable falls at edge ``n``, and at the same edge the hub
+       launches the next group's first gradient beat. The station takes it
+       at ``n+0.5``, the tile gets no edge ``n+1``, and the station is
+       overwritten at ``n+1.5``. The tile is two entries short and the
+       group never completes. Waking on the station's valid is too late,
+       and brick beats and halo words from a slower neighbor are exposed
+       in the same way.
+     - serious
+     - The hub raises ``gck_req``, sends no feed beat before ``gck_ack``,
+       and holds the request until its last feed beat has left. A tile's
+       gate stays on while ``gck_req`` is high or a neighbor is busy, plus
+       four cycles (design plan, Hub and Top level).
+     - Bench run wake, with a feed beat in each cycle around the gate
+       closing (planned). Assertion that no feed beat reaches a tile in
+       reset or with its clock stopped (planned).
+   * - S3
+     - After a long ``out_ready`` stall the hub's ready register falls at
+       edge ``n``, and the tile sees it at ``n+1``. Deltas launched at
+       ``n`` and ``n+1`` reach the hub after it has closed, the tile counts
+       them as sent, and a hub following the usual valid/ready rule drops
+       them. Stalls under about 250 cycles pass because staging absorbs
+       them. The feed has the same fault when the gradient ring fills.
+     - serious
+     - ``feed_ready`` and ``dlt_ready`` are stop signals. The receiver
+       accepts every beat that arrives with valid high and lowers ready
+       while it still has room for four beats (design plan, Links between
+       levels).
+     - Bench run stalls, with ``out_ready`` stalls longer than 256 cycles
+       and streaming until the gradient ring fills (planned).
+   * - S4
+     - The 425 ps port budgets had no stated clock reference. Measured
+       from the ``clk`` pin, egress leaves 943 - 30 - 425 = 488 ps, while
+       the egress registers see their clock about 500 ps after the pin.
+       Ingress would need about 500 ps of hold delay on each of 257
+       inputs. Constraints that assume a late projector clock sign off
+       clean, but a projector clocked in phase with the pin fails in
+       silicon.
+     - serious
+     - The ports are timed against the mean clock arrival of the hub's
+       port registers, and the projector must clock its port registers at
+       that arrival (interface specification, Ports, and design plan,
+       Clocks, modes and resets). The constraints of each level already
+       count the port delays from that mean. The integration notes, section
+       Projector clock, will give the arrival for SS and FF once the clock
+       tree exists (planned).
+     - Sign-off run in ``func`` at the top at SS and FF, and the
+       tap-arrival script's report of the port-register mean (planned).
+   * - S5
+     - The last rising-edge flop ``P`` of a chain fed the first
+       falling-edge flop ``N`` directly. After a capture, ``P`` holds
+       ``a`` and ``N`` holds ``b``. In the first shift cycle ``N`` copies
+       ``P``'s new value at the falling edge, so ``a`` is lost and after a
+       load ``N`` always equals ``P``. A shift simulation still sees its
+       pattern at ``scan_out``, a cycle early, and can pass. The planned
+       lockup latch sat at the falling-to-rising step, which does not need
+       one.
+     - serious
+     - A lockup latch, transparent while the clock is low, sits between
+       the last rising-edge flop and the first falling-edge flop of a mixed
+       chain, and every chain ends on a rising-edge flop (design plan, Scan
+       and test). The partitions' scan stitching already orders chains this
+       way. The top's stitching, where the station flops are, is
+       planned.
+     - Scan shift simulation with a capture between load and unload and a
+       pattern that tells every flop apart, and the sign-off run in
+       ``shift`` at the top (planned).
