@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# Proves a synthesized netlist equal to the RTL it came from.
-# equiv.sh TOP SYNTH_DIR SOURCES OUT
+# Proves a netlist equal to the RTL, guided by the stages of its synthesis.
+# equiv.sh TOP SYNTH_DIR SOURCES OUT [NETLIST]
+# NETLIST defaults to the synthesized one; a placed netlist with scan works
+# too, since the scan outputs are left out of both sides.
 set -euo pipefail
 top=$1
 synth=$2
 sources=$3
 out=$(realpath -m "$4")
+netlist=${5:-$synth/netlist.v}
 threads=${TOOL_THREADS:-4}
 
 # The checker refuses paths through links and inputs in its own folder, so
@@ -16,10 +19,25 @@ lib_words=()
 for library in "${libraries[@]}"; do lib_words+=(--lib "$library"); done
 
 # reference
-gatesyn ref --top "$top" "${lib_words[@]}" --threads "$threads" \
+gatesyn ref --top "$top" "${lib_words[@]}" --threads "$threads" --remove-port scan_out \
   -o "$out/in/ref.v" --findings "$out/in/ref.findings" $(cat "$sources") > "$out/ref.log" 2>&1 \
   || { tail -20 "$out/ref.log"; exit 1; }
-cp "$synth/netlist.v" "$out/in/net.v"
+# The scan outputs carry chains in the netlist and zeros in the RTL, and are
+# no function of the engine: the netlist's copy turns them into a wire.
+python3 - "$netlist" "$out/in/net.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:]
+text = open(source).read()
+start = text.index(f"module {top}")
+end = text.index(");", start)
+header = re.sub(r"\s*scan_out\s*,|,\s*scan_out\b", "", text[start:end], count=1)
+if header == text[start:end]:
+    sys.exit("equiv: no scan_out port in the netlist")
+body, count = re.subn(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text[end:], count=1)
+if count != 1:
+    sys.exit("equiv: no scan_out declaration in the netlist")
+open(target, "w").write(text[:start] + header + body)
+PY
 cp -r "$synth/hints" "$out/in/hints"
 
 # An x in the RTL (undriven bits, full_case) may take any value in the netlist.

@@ -53,6 +53,10 @@ set_reset_gates -where_needed
 # clock gates on shared enables
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
+# Port delays count from the mean clock arrival at the registers (the SDC
+# uses the sign-off helper), so no clock tree depth is charged at the ports.
+set_layout_estimate -figures {latency 0}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages

@@ -2,6 +2,11 @@
 # The Makefile calls these and names no tool itself.
 
 TOOL_THREADS ?= 4
+export TOOL_THREADS
+
+# the OpenROAD flow's platforms, for the ASAP7 Liberty and cell models
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES)
 # A constraint that synthesis could not apply (SDC-*) fails the step.
@@ -20,9 +25,13 @@ run_bench = bash tools/bench.sh $(1) $(2) $(3)
 # equivalence of a synthesized netlist with the RTL: $(call prove,TOP,SYNTH_DIR,SOURCES,OUT)
 prove = bash tools/equiv.sh $(1) $(2) $(3) $(4)
 
-# layout tool, with OpenROAD's command line
+# layout stage, a script of flow/ run by the layout tool from the repository
+# root: $(call run_stage,LEVEL,SCRIPT,RESULTS,NETLIST,SDC,LOG)
 LAYOUT_EXE = laypnr
-layout = $(LAYOUT_EXE) -no_splash -threads $(TOOL_THREADS) -exit
+run_stage = FLOW_LEVEL=$(1) FLOW_RESULTS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_THREADS=$(TOOL_THREADS) \
+	$(LAYOUT_EXE) -no_splash -threads $(TOOL_THREADS) -exit $(2) > $(6) 2>&1 \
+	|| { tail -30 $(6); exit 1; }; \
+	if grep -E '^\[?ERROR' $(6); then exit 1; fi
 
 # versions, for the build record
 tool_versions = { gatesyn --version; laypnr -version; poppy --version; eqcheck --version; } 2>&1
