@@ -12,10 +12,14 @@ found is listed once.
 
 The fixes are now part of the interface specification and the design
 plan, which the table cites by section, and some are already in the
-repository, as noted. The constraints and sign-off configurations of each
-level exist, but no test or sign-off run named below has run yet, so each
-is marked planned. The bench runs are those of the top-level testbench,
-and the assertions are in the RTL.
+repository, as noted. The top-level testbench and the reference model
+exist, with the nine runs named below (``workload``, ``stalls``,
+``two_loads``, ``config``, ``corners``, ``reset``, ``wake``, ``ordering``
+and ``ignored``). They are marked written, because none has run yet, as
+the RTL is not complete. The constraints and sign-off configurations of
+each level also exist, but no sign-off run has been made. The RTL
+assertions, the sign-off runs and the project's own scripts are marked
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +44,9 @@ and the assertions are in the RTL.
        a stop signal, and a skid buffer holds the lanes' output while they
        stall (design plan, Links between levels and Schedule inside a
        tile).
-     - Bench runs workload and stalls, with every delta and status checked
-       against the model in the shipped lane build (planned). Assertion of
-       one access per SRAM per cycle (planned).
+     - Bench runs ``workload`` and ``stalls``, which check every delta and
+       status against the model in the shipped lane build (written).
+       Assertion of one access per SRAM per cycle (planned).
    * - R2
      - The hub's branch was gated once no packet was pending, and only
        ``in_valid`` woke it. Three cycles after the last gradient beat of
@@ -56,10 +60,11 @@ and the assertions are in the RTL.
        or a neighbor is busy, while ``gck_req`` is high and while a group
        starts, plus four cycles, which outlasts the reset fan-out (design
        plan, Top level and Clocks, modes and resets).
-     - Bench runs workload (each burst ends with ``in_valid`` low until
-       the status arrives), reset (mid-traffic, at the minimum length) and
-       wake (planned). Assertion that no feed beat reaches a tile in reset
-       or with its clock stopped (planned).
+     - Bench runs ``stalls`` (its last burst ends with ``in_valid`` low
+       until the status arrives), ``reset`` (in a gradient stream and in
+       egress, at the minimum length) and ``wake`` (written). Assertion
+       that no feed beat reaches a tile in reset or with its clock stopped
+       (planned).
    * - R3
      - Brick loads filled only the outer halos of tiles 0 and 3. In the
        first group after a load, tile 1's update of voxel (1, 1, 4) read
@@ -71,8 +76,8 @@ and the assertions are in the RTL.
        group has completed, and its last word is written before the next
        group starts (interface specification, Voxels and memories and
        Ordering).
-     - Bench run two loads, with the first group of the second
-       super-voxel checked against the model (planned).
+     - Bench run ``two_loads``, which checks the first group of the second
+       super-voxel against the model (written).
    * - R4
      - A window of 4.6 kbit, holding only half of row ``y+1``, could not
        enter row step ``y+1`` with 8 reads per brick SRAM per step.
@@ -80,8 +85,8 @@ and the assertions are in the RTL.
      - The window holds three full rows of each plane and row ``y`` of
        both halo planes, so each brick row is read once per group (design
        plan, Schedule inside a tile).
-     - Assertion of one access per SRAM per cycle, and the workload run's
-       cycles per group (planned).
+     - Assertion of one access per SRAM per cycle (planned), and the cycles
+       per group of bench run ``workload`` (written).
    * - R5
      - The kit's models of both SRAMs OR a write into the old word and
        drive X on the read port while ``ce_in`` is low. A write-back that
@@ -91,8 +96,8 @@ and the assertions are in the RTL.
        the wrappers register the read data (design plan, Levels). Both are
        in the repository (``model/sram`` and the SRAM wrappers in
        ``rtl``).
-     - Every bench run, and the bench on the synthesized netlists in the
-       sign-off runs (planned).
+     - Every bench run (written), and the bench on the synthesized
+       netlists in the sign-off runs (planned).
    * - R6
      - With ``T = 1``, ``x`` at full scale and a neighbor at 0, a weight
        rounded up in both numerator and denominator made the surrogate
@@ -102,9 +107,9 @@ and the assertions are in the RTL.
      - The numerator uses the exact clipped difference, only the
        denominator's weights are rounded up, and a zero denominator leaves
        the voxel unchanged (interface specification, The update).
-     - Bench run arithmetic corners: ``T`` at 0 and 1, all neighbors
-       equal, ``x`` at 0 and 32767, largest gradient with zero curvature
-       (planned).
+     - Bench run ``corners``, which fails unless the stimulus reaches
+       every corner the model counts, with ``T`` at 0, 1 and 32767 and the
+       weights at 0 and 255 (written).
    * - R7
      - With ``scan_en`` held at 1 in ``shift``, no clock edge passed a
        clock gate in timing, so registers behind gates got no shift hold
@@ -127,8 +132,8 @@ and the assertions are in the RTL.
      - Configuration writes go to shadow registers that are committed when
        the next group starts, and a write waits at ingress until every
        earlier group has started (interface specification, Ordering).
-     - Bench run config mid-group, checking that the running group uses
-       the old values and the next group the new ones (planned).
+     - Bench run ``config``, with writes right behind a gradient packet,
+       checked against the model (written).
    * - R9
      - The SRAM pins are on one long edge on M4. Macros lining the tile's
        north edge with pins inward would have to turn 90 degrees, and
@@ -189,9 +194,9 @@ and the assertions are in the RTL.
        outstanding (interface specification, Ordering). The hub counts
        started and completed groups from the barrier's pulses (design plan,
        Hub).
-     - Bench run ordering, which fills the ring before sending a
-       configuration write and a brick load, together with the runs config
-       mid-group and two loads (planned).
+     - Bench run ``ordering``, with configuration writes and brick loads
+       right behind two gradient packets, and the runs ``config`` and
+       ``two_loads`` (written).
    * - S2
      - A tile waits at the barrier with an empty ring, so its gate may
        close. The enable falls at edge ``n``, and at the same edge the hub
@@ -206,9 +211,11 @@ and the assertions are in the RTL.
        and holds the request until its last feed beat has left. A tile's
        gate stays on while ``gck_req`` is high or a neighbor is busy, plus
        four cycles (design plan, Hub and Top level).
-     - Bench run wake, with a feed beat in each cycle around the gate
-       closing (planned). Assertion that no feed beat reaches a tile in
-       reset or with its clock stopped (planned).
+     - Bench run ``wake``, which sends a brick word, a configuration
+       write or a gradient packet at each offset from 0 to 12 cycles after
+       a status beat, while the tile clocks stop (written). Assertion that
+       no feed beat reaches a tile in reset or with its clock stopped
+       (planned).
    * - S3
      - After a long ``out_ready`` stall the hub's ready register falls at
        edge ``n``, and the tile sees it at ``n+1``. Deltas launched at
@@ -221,8 +228,9 @@ and the assertions are in the RTL.
        accepts every beat that arrives with valid high and lowers ready
        while it still has room for four beats (design plan, Links between
        levels).
-     - Bench run stalls, with ``out_ready`` stalls longer than 256 cycles
-       and streaming until the gradient ring fills (planned).
+     - Bench run ``stalls``, with ``out_ready`` stalls of 320 to 400
+       cycles, longer than staging absorbs, while ingress keeps streaming
+       (written).
    * - S4
      - The 425 ps port budgets had no stated clock reference. Measured
        from the ``clk`` pin, egress leaves 943 - 30 - 425 = 488 ps, while
@@ -247,9 +255,9 @@ and the assertions are in the RTL.
        ``a`` and ``N`` holds ``b``. In the first shift cycle ``N`` copies
        ``P``'s new value at the falling edge, so ``a`` is lost and after a
        load ``N`` always equals ``P``. A shift simulation still sees its
-       pattern at ``scan_out``, a cycle early, and can pass. The planned
-       lockup latch sat at the falling-to-rising step, which does not need
-       one.
+       pattern at ``scan_out``, a cycle early, and can pass. The first plan
+       put its lockup latch at the falling-to-rising step, which does not
+       need one.
      - serious
      - A lockup latch, transparent while the clock is low, sits between
        the last rising-edge flop and the first falling-edge flop of a mixed
