@@ -1,7 +1,7 @@
 package vue_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // voxels and super-voxel
   localparam int VOXEL_W = 16;

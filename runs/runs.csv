@@ -1,0 +1,5 @@
+run,level,stage,lanes,cells,registers,slvt_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+synth-1,vue_tile,synthesis,2,59128,16581,0.0,-64,,,,,16417.5,first_synthesis.rst
+synth-1,vue_tile,synthesis,1,38220,12741,0.0,-79,,,,,13325.3,first_synthesis.rst
+synth-1,vue_hub,synthesis,1,12642,6332,0.0,-23,,,,,3829.5,first_synthesis.rst
+synth-1,vue_top,synthesis,1,2726,1317,0.0,-7,,,,,455.3,first_synthesis.rst
