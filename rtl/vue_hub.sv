@@ -52,6 +52,7 @@ module vue_hub
   vue_hub_ingress u_ingress (
     .clk        (clk),
     .rst_n      (hub_rst_n),
+    .port_rst_n (rst_n),
     .feed_enable(rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
@@ -114,6 +115,7 @@ module vue_hub
   vue_hub_egress u_egress (
     .clk       (clk),
     .rst_n     (hub_rst_n),
+    .port_rst_n(rst_n),
     .scan_en   (scan_en),
     .beat_valid(beat_valid),
     .beat_data (beat_data),

@@ -9,6 +9,7 @@ module vue_hub_egress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
@@ -56,7 +57,7 @@ module vue_hub_egress
   assign queue_pop = out_free && queue_count != 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= queue_count != 3'd0;

@@ -8,6 +8,7 @@ module vue_hub_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    feed_enable,
   input  logic                    scan_en,
 
@@ -58,7 +59,7 @@ module vue_hub_ingress
       bar_done_q <= 1'b0;
       gck_ack_q <= 1'b0;
     end else begin
-      in_taken <= in_valid && in_ready;
+      in_taken <= in_valid && in_ready && port_rst_n;
       feed_ready_q <= feed_ready;
       bar_start_q <= bar_start;
       bar_done_q <= bar_done;
@@ -116,18 +117,23 @@ module vue_hub_ingress
   end
 
   // Ready is registered, so it assumes a beat is taken in the current cycle
-  // and in the next one before the queue count shows either. It also stays
-  // low for a few cycles after reset until every tile is out of reset.
+  // and in the next one before the queue count shows either. The port reset
+  // drops it at the first edge of a reset, ahead of the synchronized copy,
+  // and it stays low after reset until every tile is out of reset.
   logic [1:0] warmup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       warmup <= 2'(WARMUP_CYCLES);
+    end else if (warmup != 2'd0) begin
+      warmup <= warmup - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      if (warmup != 2'd0) begin
-        warmup <= warmup - 2'd1;
-      end
       in_ready <= warmup == 2'd0 && 4'(queue_count_next) + 4'(in_ready) + 4'd1 <= 4'(DEPTH);
     end
   end
