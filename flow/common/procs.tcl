@@ -244,3 +244,47 @@ proc report_utilization {label} {
   puts [format "flow: %s utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2)" \
           $label [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area]
 }
+
+# SRAM clock pins come off the net while the tree is built, so that the
+# tree builder does not give them a macro tree of their own, and go back on
+# the register tree afterwards.
+proc detach_macro_clocks {pin} {
+  set detached {}
+  foreach inst [block_instances] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend detached $inst
+      $iterm disconnect
+    }
+  }
+  puts "flow: [llength $detached] SRAM clock pins detached"
+  return $detached
+}
+
+# Each SRAM joins the leaf net of the nearest register, so it is clocked at
+# the registers' latency.
+proc attach_macro_clocks {insts pin} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach register $registers {
+      lassign [scan_center $register] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    set net [[$best findITerm CLK] getNet]
+    $iterm connect $net
+    puts [format "flow: %s clocked from %s, %.1f um away" [$inst getName] [$net getName] [microns $best_distance]]
+  }
+}

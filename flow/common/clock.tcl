@@ -1,0 +1,27 @@
+# clock tree stage: tree, SRAM clocks on the leaves, timing repair
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/stage.tcl
+
+load_stage 4_place
+source $flow_dir/$level/clock.tcl
+
+set srams [detach_macro_clocks $macro_clock_pin]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+attach_macro_clocks $srams $macro_clock_pin
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_utilization clock
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+save_stage 5_clock 1
