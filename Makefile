@@ -8,6 +8,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.SECONDARY:
 .SUFFIXES:
 
 include tools/tools.mk
@@ -18,7 +19,9 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile ci signoff clean-stamps FORCE
+	floorplan-check place-tile place-hub ci signoff clean-stamps FORCE \
+	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
+	$(addprefix signoff-,$(LEVELS))
 
 all: synth sim equiv layout
 
@@ -77,55 +80,95 @@ $(SIM_DIR)/pass: $(STAMPS)/sim.sha
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR),$(BENCH_PERIOD))
 	touch $@
 
-# equivalence of the tile's synthesized netlist with its RTL
-equiv: $(BUILD)/equiv/vue_tile/pass
+# equivalence with the RTL
+# The placed tile's netlist, the last of the flow in CI, and each level's
+# synthesized netlist on its own target.
+equiv: $(BUILD)/equiv/vue_tile.placed/pass
 
-$(STAMPS)/equiv-%.sha: $(BUILD)/synth/%/netlist.v FORCE
+$(STAMPS)/equiv-%.placed.sha: $(BUILD)/layout/%/4_place.def FORCE
+	$(call stamp,$(BUILD)/layout/$*/4_place.v $(BUILD)/synth/$*/netlist.v $(call sources,$*) tools/equiv.sh tools/tools.mk Makefile)
+
+$(BUILD)/equiv/%.placed/pass: $(STAMPS)/equiv-%.placed.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call prove,$*,$(BUILD)/synth/$*,$(BUILD)/synth/$*/sources.txt,$(@D),$(BUILD)/layout/$*/4_place.v)
+	touch $@
+
+equiv-synth-%: $(BUILD)/equiv/%.synth/pass ;
+
+$(STAMPS)/equiv-%.synth.sha: $(BUILD)/synth/%/netlist.v FORCE
 	$(call stamp,$< $(call sources,$*) tools/equiv.sh tools/tools.mk Makefile)
 
-$(BUILD)/equiv/%/pass: $(STAMPS)/equiv-%.sha
+$(BUILD)/equiv/%.synth/pass: $(STAMPS)/equiv-%.synth.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call prove,$*,$(BUILD)/synth/$*,$(BUILD)/synth/$*/sources.txt,$(@D))
 	touch $@
 
-# layout
-# The floorplan, grid, placement, scan and clock scripts plug in here. Until
-# they exist these targets fail rather than pass.
-layout place-tile floorplan-check:
-	@echo "$@: the layout flow is not in the repository yet" >&2
+# layout of the partitions, through placement
+# Each stage is a script of flow/common that reads the previous stage's
+# database from the level's results folder.
+LAYOUT_STAGES := 1_floorplan 2_grid 3_scan 4_place
+stage_script = flow/common/$(word 2,$(subst _, ,$(1))).tcl
+LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
+	constraints/$(1).func.sdc constraints/$(1).layout.sdc tools/tools.mk Makefile
+
+$(STAMPS)/layout-%.sha: $(BUILD)/synth/%/netlist.v FORCE
+	$(call stamp,$< $(call LAYOUT_INPUTS,$*))
+
+define layout_stage
+$(BUILD)/layout/%/$(1).def: $(2)
+	mkdir -p $$(@D)
+	$$(call run_stage,$$*,$(call stage_script,$(1)),$$(@D),$(BUILD)/synth/$$*/netlist.v,constraints/$$*.layout.sdc,$$(@D)/$(1).log)
+	test -s $$@
+endef
+$(eval $(call layout_stage,1_floorplan,$(STAMPS)/layout-%.sha))
+$(eval $(call layout_stage,2_grid,$(BUILD)/layout/%/1_floorplan.def))
+$(eval $(call layout_stage,3_scan,$(BUILD)/layout/%/2_grid.def))
+$(eval $(call layout_stage,4_place,$(BUILD)/layout/%/3_scan.def))
+
+place-tile: $(BUILD)/layout/vue_tile/4_place.def
+place-hub: $(BUILD)/layout/vue_hub/4_place.def
+
+# The stages after placement, the top level and the views are not in the
+# repository yet, so these targets fail rather than pass.
+layout: place-tile place-hub
+	@echo "layout: clock tree, routing, the top level and the views are not in the flow yet" >&2
 	@exit 1
 
+# floorplan and scan targets of the placed tile
+floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
+	python3 checks/floorplan_check.py --level vue_tile --def $< --settings flow/vue_tile/setup.tcl
+
 # sign-off
-# Each level runs on its own; a run empties its out folder.
-signoff-design:
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.design \
-			|| exit 1; \
-	done
+# Each run has its own out folder, which the run empties first.
+define signoff_rules
+signoff-design-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).design
 
-signoff-mutants:
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only mutants --out $(BUILD)/signoff/$$level.mutants \
-			|| exit 1; \
-	done
+signoff-mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1).mutants
 
-# Until a placed database exists, the early check reads each level's
-# synthesized netlist.
-early_input = $(BUILD)/synth/$(1)/netlist.v
+signoff-early-$(1): $(call early_input,$(1))
+	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
-signoff-early: synth
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --early $(call early_input,$$level) \
-			--out $(BUILD)/signoff/$$level.early || exit 1; \
-	done
+signoff-$(1): layout
+	signoff run signoff/$(1).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
+endef
 
-ci: signoff-design signoff-mutants synth equiv signoff-early place-tile floorplan-check
+# The early check reads the placed tile, and the synthesized netlist of the
+# levels that CI does not place.
+early_input = $(if $(filter vue_tile,$(1)),$(BUILD)/layout/vue_tile/4_place.def,$(BUILD)/synth/$(1)/netlist.v)
 
-signoff: layout
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; \
-	done
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+signoff-design: $(addprefix signoff-design-,$(LEVELS))
+signoff-mutants: $(addprefix signoff-mutants-,$(LEVELS))
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+ci: signoff-design signoff-mutants place-tile equiv signoff-early floorplan-check
+
+signoff: $(addprefix signoff-,$(LEVELS))
 
 clean-stamps:
 	rm -rf $(STAMPS)

@@ -14,6 +14,11 @@ sdc = ["constraints/vue_hub.shift.sdc"]
 name = "fakeram_256x64"
 model = ["model/sram/fakeram_256x64.sv"]
 
+# in the tiles, which the hub's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
