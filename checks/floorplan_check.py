@@ -33,10 +33,11 @@ TARGETS = {
     },
 }
 
-# Placed utilization may sit above the floorplan's target by what repair
-# and scan add, never below it by more than the outline's snapping.
-UTILIZATION_BELOW = 1.5
-UTILIZATION_ABOVE = 4.0
+# The floorplan (synthesized cells and taps, before scan) must meet the
+# target within the outline's snapping. Scan, repair and the tree add area
+# later, so the placed design is held only to a ceiling that still routes.
+UTILIZATION_TOLERANCE = 1.0
+PLACED_CEILING = 70.0
 CHANNEL_LIMIT = 12.0
 TOP_LAYER = "M5"
 GOOD_ORIENTATIONS = {"N": "R0", "FN": "MY"}
@@ -201,7 +202,7 @@ def check_settings(report, settings, target):
     report.line("settings.macro_halo", halo > 0, f"{halo} um around every SRAM")
 
 
-def check_utilization(report, design, masters, settings, target):
+def utilization(design, masters, settings):
     die = design["die"]
     margin_x = float(settings["die_margin_x"])
     margin_y = float(settings["die_margin_y"])
@@ -211,16 +212,22 @@ def check_utilization(report, design, masters, settings, target):
         master = masters.get(component["master"])
         if master is None or master["size"] is None:
             raise Unreadable(f"no LEF size for {component['master']} ({name})")
-        if master["class"] and master["class"].startswith(("CORE SPACER", "CORE ANTENNACELL")):
-            continue
         if component["master"].startswith(("FILLER", "DECAP")):
             continue
         used += master["size"][0] * master["size"][1]
-    value = 100.0 * used / core
-    low = target["utilization"] - UTILIZATION_BELOW
-    high = target["utilization"] + UTILIZATION_ABOVE
-    report.line("utilization", low <= value <= high,
-                f"{value:.2f}% of a {core:.1f} um2 core, allowed {low:.1f} to {high:.1f}%")
+    return 100.0 * used / core, core
+
+
+def check_utilization(report, floorplan, design, masters, settings, target):
+    value, core = utilization(floorplan, masters, settings)
+    scan = [n for n, c in floorplan["components"].items() if c["master"].startswith("SDF")]
+    report.line("utilization.floorplan",
+                abs(value - target["utilization"]) <= UTILIZATION_TOLERANCE and not scan,
+                f"{value:.2f}% of a {core:.1f} um2 core, target {target['utilization']:.1f} "
+                f"+- {UTILIZATION_TOLERANCE}" + (f", but {len(scan)} scan flops already in" if scan else ""))
+    value, core = utilization(design, masters, settings)
+    report.line("utilization.placed", value <= PLACED_CEILING,
+                f"{value:.2f}% after scan and repair, ceiling {PLACED_CEILING:.0f}%")
 
 
 def macros_of(design, masters):
@@ -451,6 +458,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="the level's flow setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's")
     arguments = parser.parse_args()
@@ -465,9 +473,10 @@ def main():
         masters = read_lef(lefs)
         settings = read_settings(arguments.settings)
         design = read_def(arguments.def_file)
+        floorplan = read_def(arguments.floorplan)
         target = TARGETS[arguments.level]
         check_settings(report, settings, target)
-        check_utilization(report, design, masters, settings, target)
+        check_utilization(report, floorplan, design, masters, settings, target)
         check_macros(report, design, masters, settings)
         check_pins(report, design, target)
         check_layers(report, design)

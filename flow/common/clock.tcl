@@ -9,6 +9,11 @@ source $flow_dir/$level/clock.tcl
 set srams [detach_macro_clocks $macro_clock_pin]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 attach_macro_clocks $srams $macro_clock_pin
+
+# Port delays count from the registers' mean clock arrival, which the
+# constraints can only give once the tree stands.
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

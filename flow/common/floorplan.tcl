@@ -1,4 +1,4 @@
-# floorplan stage: outline, macros, pins, taps and scan flops
+# floorplan stage: outline, macros, pins and taps
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/stage.tcl
@@ -16,6 +16,4 @@ tapcell -distance $tap_spacing -tapcell_master $tap_master -endcap_master $tap_m
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 repair_row_taps
 report_utilization floorplan
-
-scan_swap_flops
 save_stage 1_floorplan
