@@ -233,11 +233,12 @@ package vue_model_pkg;
     if (probe.updated_voxel(0, equal, 100, 1) != 0)
       return 3;
 
-    // west at 0: p = 256, w = ceil(65536 / 1000) = 66, N = 4096, D = 17440, q = 60
+    // west at 0: p = 256, w = ceil(65536 / 1000) = 66, N = 2110, D = 17440,
+    // q = 30 (a weight rounded down would give 31)
     foreach (mixed[j])
       mixed[j] = 1000;
     mixed[0] = 0;
-    if (probe.updated_voxel(1000, mixed, 0, 0) != 940)
+    if (probe.updated_voxel(1000, mixed, -1986, 0) != 970)
       return 4;
 
     // T = 0: p = 0 everywhere, w = 0 for west, D = 64 * 256, q = floor(1280000 / 16384) = 78

@@ -138,7 +138,13 @@ module vue_tb;
   bit held_valid = 1'b0;
   logic [BEAT_BITS-1:0] held_data = '0;
 
+  // only the first failure is printed, since $finish lets the time step end
+  bit failed = 1'b0;
+
   task automatic fail(string message);
+    if (failed)
+      return;
+    failed = 1'b1;
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
     $finish;
   endtask
@@ -591,8 +597,9 @@ module vue_tb;
     send_config(CFG_ADDR_HUBER_T, 32'hffff_8000 | 32'd700);
     send_group(1'b1, GRADIENT_TYPICAL);
 
-    // the last of two writes wins
+    // the last of two writes wins, the first right behind a header-only brick load
     wait_statuses(2);
+    push(brick_header(pick(data_random, 6), pick(data_random, 256), 0), 1'b0, 0);
     send_config(CFG_ADDR_HUBER_T, 32'd5);
     send_config(CFG_ADDR_HUBER_T, 32'd2000);
     send_config(CFG_ADDR_BETA_Z, 32'd30);
