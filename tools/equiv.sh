@@ -47,6 +47,14 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.findings"; th
   echo "equiv: the RTL holds x values (ref.findings), so golden_x is dont_care"
 fi
 
+# Layout repair may use any Vt, so the job reads all three.
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+for vt in RVT LVT SLVT; do
+  for library in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_2*.lib.gz \
+                 "$lib_dir"/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib; do
+    case " ${libraries[*]} " in *" $library "*) ;; *) libraries+=("$library") ;; esac
+  done
+done
 quoted=$(printf "'%s', " "${libraries[@]}")
 cat > "$out/job.yaml" <<JOB
 input_paths:
