@@ -22,8 +22,9 @@ count_cells = bash tools/count_cells.sh $(1) $(2) $(3)
 # DIR holds files.f and runs.txt (one line of plusargs a run).
 run_bench = bash tools/bench.sh $(1) $(2) $(3)
 
-# equivalence of a synthesized netlist with the RTL: $(call prove,TOP,SYNTH_DIR,SOURCES,OUT)
-prove = bash tools/equiv.sh $(1) $(2) $(3) $(4)
+# equivalence of a netlist with the RTL, guided by the synthesis stages:
+# $(call prove,TOP,SYNTH_DIR,SOURCES,OUT[,NETLIST])
+prove = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
 # layout stage, a script of flow/ run by the layout tool from the repository
 # root: $(call run_stage,LEVEL,SCRIPT,RESULTS,NETLIST,SDC,LOG)
