@@ -138,7 +138,8 @@ layout: place-tile place-hub
 
 # floorplan and scan targets of the placed tile
 floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
-	python3 checks/floorplan_check.py --level vue_tile --def $< --settings flow/vue_tile/setup.tcl
+	python3 checks/floorplan_check.py --level vue_tile --def $< \
+		--floorplan $(BUILD)/layout/vue_tile/1_floorplan.def --settings flow/vue_tile/setup.tcl
 
 # sign-off
 # Each run has its own out folder, which the run empties first.

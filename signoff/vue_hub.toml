@@ -10,6 +10,36 @@ sdc = ["constraints/vue_hub.func.sdc"]
 name = "shift"
 sdc = ["constraints/vue_hub.shift.sdc"]
 
+# Partition budgets (integration notes, Partition budgets): every pin meets a
+# falling-edge station that takes 250 ps of the half period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# the pins toward the engine's ports: 425 ps for the projector, 50 ps for the top
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/sram/fakeram_256x64.sv"]
