@@ -3,3 +3,5 @@ synth-1,vue_tile,synthesis,2,59128,16581,0.0,-64,,,,,16417.5,first_synthesis.rst
 synth-1,vue_tile,synthesis,1,38220,12741,0.0,-79,,,,,13325.3,first_synthesis.rst
 synth-1,vue_hub,synthesis,1,12642,6332,0.0,-23,,,,,3829.5,first_synthesis.rst
 synth-1,vue_top,synthesis,1,2726,1317,0.0,-7,,,,,455.3,first_synthesis.rst
+place-1,vue_tile,placement,1,,,,-197.9,-1136424.8,,,,,scan_enable_budget.rst
+place-2,vue_tile,placement,1,,,,-33.8,-1882.7,,,,,scan_enable_budget.rst
