@@ -25,6 +25,13 @@ proc corner_libraries {corner} {
   foreach master $macro_masters {
     lappend files $lib_dir/$master.lib
   }
+  # hardened partitions, at the level that places them
+  global partitions partition_views
+  if {[info exists partitions]} {
+    foreach master $partitions {
+      lappend files $partition_views/$master/${master}_$corner.lib
+    }
+  }
   return $files
 }
 

@@ -43,13 +43,18 @@ proc read_libraries {} {
 }
 
 proc read_physical_libraries {} {
-  global tech_lef cell_lefs platform_dir macro_masters
+  global tech_lef cell_lefs platform_dir macro_masters partitions partition_views
   read_lef $tech_lef
   foreach file $cell_lefs {
     read_lef $file
   }
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
+  }
+  if {[info exists partitions]} {
+    foreach master $partitions {
+      read_lef $partition_views/$master/$master.lef
+    }
   }
 }
 

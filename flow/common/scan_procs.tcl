@@ -23,8 +23,12 @@ proc scan_swap_flops {} {
       set location [$inst getLocation]
       set orient [$inst getOrient]
       set status [$inst getPlacementStatus]
+      set group [$inst getGroup]
       odb::dbInst_destroy $inst
       set twin [odb::dbInst_create $block $scan_master $name]
+      if {$group ne "NULL"} {
+        $group addInst $twin
+      }
       foreach {pin net} $nets {
         if {$net ne "NULL"} {
           [$twin findITerm $pin] connect $net
@@ -140,6 +144,9 @@ proc scan_split {items count} {
 # a rising edge. Clock gates take scan_en on SE.
 proc scan_stitch {chain_count order_file {band_height 8.0}} {
   global lockup_master port_buffer_master
+  # At a level with partitions the low scan ports belong to them, and this
+  # level's own chains take the ports above (scan_first_port in setup.tcl).
+  set first_port [expr {[info exists ::scan_first_port] ? $::scan_first_port : 0}]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [scan_net_of_port scan_en]
@@ -191,10 +198,11 @@ proc scan_stitch {chain_count order_file {band_height 8.0}} {
       }
     }
 
-    set previous [scan_net_of_port "scan_in\[$chain\]"]
+    set port_index [expr {$first_port + $chain}]
+    set previous [scan_net_of_port "scan_in\[$port_index\]"]
     set previous_inst ""
     set position 0
-    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $elements]"
+    puts $out "chain $chain scan_in\[$port_index\] scan_out\[$port_index\] [llength $elements]"
     foreach element $elements {
       lassign $element inst edge
       if {$edge eq "latch"} {
@@ -222,16 +230,16 @@ proc scan_stitch {chain_count order_file {band_height 8.0}} {
     }
 
     # scan_out was tied low in the RTL
-    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$port_index\]"]
     if {$port eq "NULL"} {
-      error "scan: port scan_out\[$chain\] is missing"
+      error "scan: port scan_out\[$port_index\] is missing"
     }
     set tied [$port getNet]
     if {$tied ne "NULL"} {
       $port disconnect
       scan_remove_idle_driver $tied
     }
-    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_$port_index"]
     $port connect $port_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
