@@ -49,44 +49,13 @@ proc instance_pin_of_port {port_name inst} {
   return ""
 }
 
-# x of every pin of an instance that lies on the given edge (bottom only)
-proc bottom_pin_positions {inst} {
-  set bottom [[$inst getBBox] yMin]
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    if {[$box yMin] == $bottom} {
-      lappend found [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  return [lsort -integer $found]
-}
-
-# Free slots on the track grid (pitch apart, in dbu), outwards from centre,
-# at least pitch away from every taken position.
-proc free_slots {centre pitch taken count} {
+# Positions on the track grid, pitch apart (dbu), outwards from centre.
+proc track_slots {centre pitch count} {
   set slots {}
-  set step 0
-  while {[llength $slots] < $count} {
-    foreach x [list [expr {$centre + $step * $pitch}] [expr {$centre - ($step + 1) * $pitch}]] {
-      set clear 1
-      foreach other $taken {
-        if {abs($other - $x) < $pitch} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear && [llength $slots] < $count} {
-        lappend slots $x
-        lappend taken $x
-      }
-    }
-    incr step
-    if {$step > 100000} {
-      error "floorplan: no room for $count more pins"
+  for {set step 0} {[llength $slots] < $count} {incr step} {
+    lappend slots [expr {$centre + $step * $pitch}]
+    if {[llength $slots] < $count} {
+      lappend slots [expr {$centre - ($step + 1) * $pitch}]
     }
   }
   return $slots

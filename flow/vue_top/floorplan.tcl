@@ -95,7 +95,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 lassign $loose_pin_tracks offset pitch
 set middle [expr {round(([dbu $side] / 2 - [dbu $offset]) / double([dbu $pitch])) * [dbu $pitch] + [dbu $offset]}]
-set slots [free_slots $middle [expr {2 * [dbu $pitch]}] {} [llength $loose]]
+set slots [track_slots $middle [expr {2 * [dbu $pitch]}] [llength $loose]]
 foreach name $loose x $slots {
   place_pin -pin_name $name -layer $loose_pin_layer -location [list [microns $x] 0] -force_to_die_boundary
 }
