@@ -137,9 +137,29 @@ layout: place-tile place-hub
 	@exit 1
 
 # floorplan and scan targets of the placed tile
+# An item that fails and that signoff/pending lists as
+# floorplan_check.vue_tile.ITEM is open and does not fail the target. An
+# unlisted failure fails it, and so does a listed row under which nothing
+# fails, or a check that ends badly without naming an item.
+FLOORPLAN_REPORT := $(BUILD)/layout/vue_tile/floorplan_check.txt
+
 floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
+	status=0; \
 	python3 checks/floorplan_check.py --level vue_tile --def $< \
-		--floorplan $(BUILD)/layout/vue_tile/1_floorplan.def --settings flow/vue_tile/setup.tcl
+		--floorplan $(BUILD)/layout/vue_tile/1_floorplan.def --settings flow/vue_tile/setup.tcl \
+		> $(FLOORPLAN_REPORT) 2>&1 || status=$$?; \
+	cat $(FLOORPLAN_REPORT); \
+	failed=$$(sed -n 's/^FAIL \([^: ]*\):.*/floorplan_check.vue_tile.\1/p' $(FLOORPLAN_REPORT) | sort -u); \
+	listed=$$(awk '$$1 ~ /^floorplan_check\.vue_tile\./ { print $$1 }' signoff/pending | sort -u); \
+	unlisted=$$(comm -23 <(printf '%s\n' $$failed) <(printf '%s\n' $$listed)); \
+	stale=$$(comm -13 <(printf '%s\n' $$failed) <(printf '%s\n' $$listed)); \
+	if [ "$$status" -ne 0 ] && [ -z "$$failed" ]; then \
+		echo "floorplan-check: the check ended with $$status and named no item" >&2; exit 1; fi; \
+	if [ "$$status" -eq 0 ] && [ -n "$$failed" ]; then \
+		echo "floorplan-check: the check passed yet printed FAIL lines" >&2; exit 1; fi; \
+	if [ -n "$$unlisted" ]; then echo "floorplan-check: failed and not pending: $$unlisted" >&2; exit 1; fi; \
+	if [ -n "$$stale" ]; then echo "floorplan-check: pending but passing, remove: $$stale" >&2; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "floorplan-check: open items: $$failed"; fi
 
 # sign-off
 # Each run has its own out folder, which the run empties first.
