@@ -136,6 +136,10 @@ Constraints of each level
      - shift
      - 10 ns
      - free, timed as an input
+   * - ``constraints/vue_tile.layout.sdc``, ``constraints/vue_hub.layout.sdc``
+     - layout
+     - 943 ps
+     - free, launched at the rising edge
 
 In the shift mode ``scan_en`` is left free so that every clock gate passes
 the clock and the shift paths behind the gates are timed and repaired for
@@ -143,6 +147,18 @@ hold. The case analysis on ``scan_en`` in the functional mode is the only
 timing exception so far. Each file sources the sign-off helper and takes
 its port delays from ``at_mean_arrival``, which adds the reference pin once
 the clock tree is built.
+
+The partition layout reads its own file, which is the functional one with
+``scan_en`` free, so that placement and the clock tree repair the shift
+paths for hold at the functional clock. It launches ``scan_en`` at the
+rising edge rather than within the station budget, because ``scan_en``
+changes only during shift and its tree reaches every scan flop. Sign-off
+never reads the layout files.
+
+The SRAMs have only a typical timing view, so the partition constraints
+derate them by 10% each way instead of 5%. The partitions' sign-off
+configurations repeat the port budgets above as their port limits, so the
+early and full runs hold the constraints to them.
 
 Projector clock
 ---------------
