@@ -19,7 +19,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile place-hub ci signoff clean-stamps FORCE \
+	floorplan-check place-tile place-hub place-top views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -105,10 +105,9 @@ $(BUILD)/equiv/%.synth/pass: $(STAMPS)/equiv-%.synth.sha
 	$(call prove,$*,$(BUILD)/synth/$*,$(BUILD)/synth/$*/sources.txt,$(@D))
 	touch $@
 
-# layout of the partitions, through placement
+# layout of the partitions, through the clock tree
 # Each stage is a script of flow/common that reads the previous stage's
 # database from the level's results folder.
-LAYOUT_STAGES := 1_floorplan 2_grid 3_scan 4_place
 stage_script = flow/common/$(word 2,$(subst _, ,$(1))).tcl
 LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
 	constraints/$(1).func.sdc constraints/$(1).layout.sdc tools/tools.mk Makefile
@@ -116,24 +115,45 @@ LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
 $(STAMPS)/layout-%.sha: $(BUILD)/synth/%/netlist.v FORCE
 	$(call stamp,$< $(call LAYOUT_INPUTS,$*))
 
+# The top reads the partitions' views, which join its stamp.
+VIEWS := $(BUILD)/views
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEWS)/$(level),.lef _SS.lib _TT.lib _FF.lib))
+
+$(STAMPS)/layout-vue_top.sha: $(BUILD)/synth/vue_top/netlist.v $(PARTITION_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(call LAYOUT_INPUTS,vue_top))
+
 define layout_stage
 $(BUILD)/layout/%/$(1).def: $(2)
 	mkdir -p $$(@D)
-	$$(call run_stage,$$*,$(call stage_script,$(1)),$$(@D),$(BUILD)/synth/$$*/netlist.v,constraints/$$*.layout.sdc,$$(@D)/$(1).log)
+	$$(call run_stage,$$*,$(call stage_script,$(1)),$$(@D),$(BUILD)/synth/$$*/netlist.v,constraints/$$*.layout.sdc,$$(@D)/$(1).log,FLOW_ABSTRACTS=$(VIEWS))
 	test -s $$@
 endef
 $(eval $(call layout_stage,1_floorplan,$(STAMPS)/layout-%.sha))
 $(eval $(call layout_stage,2_grid,$(BUILD)/layout/%/1_floorplan.def))
 $(eval $(call layout_stage,3_scan,$(BUILD)/layout/%/2_grid.def))
 $(eval $(call layout_stage,4_place,$(BUILD)/layout/%/3_scan.def))
+$(eval $(call layout_stage,5_clock,$(BUILD)/layout/%/4_place.def))
 
 place-tile: $(BUILD)/layout/vue_tile/4_place.def
 place-hub: $(BUILD)/layout/vue_hub/4_place.def
+place-top: $(BUILD)/layout/vue_top/4_place.def
 
-# The stages after placement, the top level and the views are not in the
-# repository yet, so these targets fail rather than pass.
-layout: place-tile place-hub
-	@echo "layout: clock tree, routing, the top level and the views are not in the flow yet" >&2
+# partition views, one session each, from the clock tree stage
+define view_rule
+$(VIEWS)/$(1)$(2): $(BUILD)/layout/$(1)/5_clock.def
+	mkdir -p $$(@D)
+	$$(call run_stage,$(1),flow/common/abstract.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(BUILD)/layout/$(1)/view$(2).log,FLOW_VIEW=$(3) FLOW_VIEWS=$(VIEWS) FLOW_ABSTRACT_SOURCE=5_clock)
+	test -s $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,lef)) \
+	$(foreach corner,SS TT FF,$(eval $(call view_rule,$(level),_$(corner).lib,$(corner)))))
+
+views: $(PARTITION_VIEWS)
+
+# Routing, the final databases and GDS are not in the flow yet, so this
+# target fails rather than pass once the rest is built.
+layout: place-top $(foreach level,$(PARTITIONS),$(BUILD)/layout/$(level)/5_clock.def)
+	@echo "layout: routing, the final databases and the GDS are not in the flow yet" >&2
 	@exit 1
 
 # floorplan and scan targets of the placed tile
