@@ -267,14 +267,16 @@ Every neighbor that a group reads is of the other color, and the group
 writes only its own color. A read therefore never needs a value written in
 the same group, and the window holds only values loaded from the SRAMs.
 
-The window keeps three full rows for each plane (``y-1``, ``y`` and
-``y+1``) and row ``y`` of each halo plane. As soon as the last entry of a
-plane's row step has been issued, that plane's ``y-1`` buffer is free and
-is loaded with row ``y+2`` (eight reads). The halo buffers are reloaded the
-same way after planes 0 and 3. Each buffer has a loaded flag, and an entry
-is issued only when all the buffers it reads are loaded. A halo word that
-arrives from a neighbor takes its halo SRAM in its cycle, and the prefetch
-waits.
+The window keeps three full rows for each plane (north ``y-1``, center
+``y`` and south ``y+1``) and row ``y`` of each halo plane. At the end of a
+row step the rows shift (south to center to north) and the south row is
+loaded with row ``y+2`` (eight reads), so no window flip-flop needs a data
+multiplexer. Plane ``z`` shifts only once plane ``z+1`` has finished row
+``y``, because that plane still reads row ``y`` of plane ``z`` as its
+neighbor below. Each row buffer keeps a count of the words loaded, and an
+entry is issued only when every word it reads is in. During the first load
+of a group rows 0 to 2 are read back to back. A halo word that arrives from
+a neighbor takes its halo SRAM in its cycle, and the prefetch waits.
 
 A lane captures its seven voxels, gradient and curvature at issue, and
 also carries the original west and east voxels to the end of the pipeline.
@@ -606,10 +608,13 @@ its source within two edges. The hub raises ``in_ready`` at cycle 6 after
 Floorplan
 ---------
 
-The outline is square, about 317 um on a side, with the four tiles two by
+The outline is square, 360.72 um on a side, with the four tiles two by
 two in slab order, a central cross between them and the hub on the south
-edge under the cross. The outline is fixed at RTL freeze from the measured
-cell areas, and the sizes below are the first estimate.
+edge under the cross. The first estimate of the plan was 317 um. The tile
+came out of its first synthesis at 6,300 um2 of standard cells with one
+lane, against 3,600 um2 planned, so the outline grew with it. The sizes
+below are those of the current floorplan scripts, which derive them from
+the synthesized areas.
 
 .. list-table::
    :header-rows: 1
@@ -618,21 +623,23 @@ cell areas, and the sizes below are the first estimate.
      - Size
      - Contents
    * - tiles
-     - about 153 x 129 um each
+     - 174.528 x 146.880 um each
      - one slab each
    * - central cross
-     - arms 10 to 12 um wide
+     - 11.664 um (vertical arm) and 10.800 um (horizontal arm)
      - root gates, H-tree buffers, stations, barrier, reset fan-out
    * - hub
-     - about 150 x 48 um, centered on the south edge
+     - 168.048 x 47.520 um, centered on the south edge
      - two upright staging SRAMs, ingress, feeds, packer, egress
    * - corners beside the hub
-     - about 83 x 48 um each
+     - about 96.8 x 56.2 um each
      - configuration block, decoupling
 
-Across, two tiles and the cross give 2 x 153 + 11 = 317 um. Up, the hub,
-two tiles and the cross give 48 + 2 x 129 + 11 = 317 um. The corners are
-(317 - 150) / 2, about 83 um wide.
+Across, two tiles and the narrowest arm give 2 x 174.528 + 10 = 359.056 um,
+rounded up to the partitions' 2.16 um step as 360.72 um. Up, the hub, two
+tiles and the horizontal arm take 47.52 + 2 x 146.88 + 10.8 = 352.08 um,
+which leaves an 8.64 um channel between the hub and the lower tiles. The
+tile's aspect ratio (0.843) was chosen so that both sums meet in a square.
 
 .. list-table:: Tile placement
    :header-rows: 1
@@ -662,33 +669,42 @@ placements.
 
 The SRAMs have their pins on one long edge on M4, and their M4 supply
 stripes must cross the partition's M5 straps, so they stand upright only.
-In the master tile they form four columns along the west edge, each one
-macro wide (16.7 um), about 70 um deep in all:
+A partition routes only up to M5, and M5 is the only layer that can cross
+a macro, so a pin edge that faces another macro column has no way out.
+The first plan of four columns along the west edge (126 um tall) failed
+on that: in a tile about 130 um high its pin edges faced each other with
+no exit. The master tile therefore holds five columns of at most 84 um
+along its north edge, from the west corner:
 
 .. list-table:: Tile SRAM columns, west to east
    :header-rows: 1
 
    * - Column
      - Macros
-     - Height
+     - Pins face
    * - 1
-     - 256x128 and 256x64
-     - 84 + 42 = 126 um
+     - ring SRAM (256x128)
+     - east, into a 12 um pin channel
    * - 2
-     - 256x128 and 256x64
-     - 84 + 42 = 126 um
+     - ring SRAM (256x128)
+     - west, into the same channel
    * - 3
-     - three 256x64
-     - 3 x 42 = 126 um
+     - two 256x64
+     - east, into a second channel
    * - 4
-     - one 256x64
-     - 42 um
+     - two 256x64
+     - west, into that channel
+   * - 5
+     - two 256x64
+     - east, toward the lanes
 
-Pin edges face the lanes or a shared pin channel. The lanes, window and
-ring control fill the east part of the tile, close to the pins. In the
-hub the two staging macros stand upright at the two ends of the strip with
-their pins facing inward, because a 42 um macro in a 48 um strip leaves no
-room for routes beside it.
+Each channel opens south onto the band under the columns, which carries
+the routes between the SRAMs, the lanes and the pins at the south-east
+corner. The tile's clock pin is on M5 above the middle of that band, at
+the same point of the outline in every mirrored copy, so the H-tree taps
+stay symmetric. In the hub the two staging macros stand upright at the two
+ends of the strip with their pins facing inward, because a 42 um macro in
+a 48 um strip leaves no room for routes beside it.
 
 Utilization is standard-cell area, taps included, plus macro area, over
 the core area. The planning averages are 0.15 um2 a tile cell and
@@ -713,7 +729,10 @@ the core area. The planning averages are 0.15 um2 a tile cell and
      - 52%
      - 3,744 / 0.52, about 7,200 um2 (150 x 48)
 
-Both figures are re-derived at RTL freeze from synthesized areas. Channels
+These planning figures were re-derived from the first synthesis: the
+tile's standard cells take 6,304 um2 (one lane) and the hub's about
+3,830 um2, which gives the tile and hub outlines in the table above at 54%
+and 52%. The areas are fixed again at RTL freeze. Channels
 without cells are at most 12 um.
 
 All external pins land on the die's south edge under the hub, ingress west
