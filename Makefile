@@ -19,7 +19,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile place-hub place-top views ci signoff clean-stamps FORCE \
+	floorplan-check place-tile place-hub place-top route-tile route-hub final views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -109,7 +109,9 @@ $(BUILD)/equiv/%.synth/pass: $(STAMPS)/equiv-%.synth.sha
 # Each stage is a script of flow/common that reads the previous stage's
 # database from the level's results folder.
 stage_script = flow/common/$(word 2,$(subst _, ,$(1))).tcl
-LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(wildcard flow/$(1)/*.tcl) \
+ROUTE_SCRIPTS := flow/common/route.tcl flow/common/finish.tcl flow/common/eco.tcl flow/common/gds_merge.py
+LAYOUT_INPUTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/common/*.tcl)) \
+	$(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) \
 	constraints/$(1).func.sdc constraints/$(1).layout.sdc tools/tools.mk Makefile
 
 $(STAMPS)/layout-%.sha: $(BUILD)/synth/%/netlist.v FORCE
@@ -138,6 +140,50 @@ place-tile: $(BUILD)/layout/vue_tile/4_place.def
 place-hub: $(BUILD)/layout/vue_hub/4_place.def
 place-top: $(BUILD)/layout/vue_top/4_place.def
 
+# routing and finish of the partitions
+# Global route with its repair is judged before the detailed route starts.
+# An ECO stage runs on the routed database where the level has a script
+# for one, and the final database, DEF, netlist and GDS come from the last
+# routed stage.
+$(STAMPS)/route-%.sha: $(BUILD)/layout/%/5_clock.def FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(wildcard flow/$*/eco.tcl) tools/tools.mk Makefile)
+
+$(BUILD)/layout/%/6_global.def: $(STAMPS)/route-%.sha
+	$(call run_stage,$*,flow/common/route.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/6_global.log,FLOW_ROUTE_STEP=global)
+	test -s $@
+
+$(BUILD)/layout/%/7_route.def: $(BUILD)/layout/%/6_global.def
+	$(call run_stage,$*,flow/common/route.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/7_route.log,FLOW_ROUTE_STEP=detailed)
+	test -s $@
+
+finish_source = $(if $(wildcard flow/$(1)/eco.tcl),8_eco,7_route)
+
+$(BUILD)/layout/%/8_eco.def: $(BUILD)/layout/%/7_route.def
+	$(call run_stage,$*,flow/common/eco.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/8_eco.log)
+	test -s $@
+
+$(foreach level,$(PARTITIONS),$(eval $(BUILD)/layout/$(level)/final.def: \
+	$(BUILD)/layout/$(level)/$(call finish_source,$(level)).def))
+
+$(BUILD)/layout/%/final.def:
+	$(call run_stage,$*,flow/common/finish.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/final.log,FLOW_FINISH_SOURCE=$(call finish_source,$*))
+	test -s $@
+
+# GDS: the DEF streamed with the kit's layer map and merged with the cells'
+# GDS, which stay instances: $(call merge_gds,DEF,GDS,TOP,LYT,LEFS,CELL_GDS,LOG)
+KIT_LAYOUT := $(FLOW_HOME)/platforms/asap7
+merge_gds = $(PYTHON_EXE) flow/common/gds_merge.py $(1) $(2) $(3) $(4) $(5) -- $(6) > $(7) 2>&1 \
+	|| { cat $(7); exit 1; }; tail -1 $(7)
+$(BUILD)/layout/%/final.gds: $(BUILD)/layout/%/final.def
+	$(call merge_gds,$<,$@,$*,$(KIT_LAYOUT)/KLayout/asap7.lyt,\
+		$(KIT_LAYOUT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LAYOUT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(addprefix $(KIT_LAYOUT)/lef/,$(addsuffix .lef,$(notdir $(basename $(macro_models))))),\
+		$(foreach vt,R L SL,$(KIT_LAYOUT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds),$(@D)/gds.log)
+
+route-tile: $(BUILD)/layout/vue_tile/final.gds
+route-hub: $(BUILD)/layout/vue_hub/final.gds
+final: route-tile route-hub
+
 # partition views, one session each, from the clock tree stage
 define view_rule
 $(VIEWS)/$(1)$(2): $(BUILD)/layout/$(1)/5_clock.def
@@ -150,10 +196,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,lef)) \
 
 views: $(PARTITION_VIEWS)
 
-# Routing, the final databases and GDS are not in the flow yet, so this
-# target fails rather than pass once the rest is built.
-layout: place-top $(foreach level,$(PARTITIONS),$(BUILD)/layout/$(level)/5_clock.def)
-	@echo "layout: routing, the final databases and the GDS are not in the flow yet" >&2
+# The top's routing and GDS are not in the flow yet, so this target fails
+# rather than pass once the partitions are finished.
+layout: place-top final
+	@echo "layout: the top's routing, final database and GDS are not in the flow yet" >&2
 	@exit 1
 
 # floorplan and scan targets of the placed tile
