@@ -119,7 +119,7 @@ $(STAMPS)/layout-%.sha: $(BUILD)/synth/%/netlist.v FORCE
 
 # The top reads the partitions' views, which join its stamp.
 VIEWS := $(BUILD)/views
-PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEWS)/$(level),.lef _SS.lib _TT.lib _FF.lib))
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEWS)/$(level)/$(level),.lef _SS.lib _TT.lib _FF.lib))
 
 $(STAMPS)/layout-vue_top.sha: $(BUILD)/synth/vue_top/netlist.v $(PARTITION_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(call LAYOUT_INPUTS,vue_top))
@@ -186,9 +186,9 @@ final: route-tile route-hub
 
 # partition views, one session each, from the clock tree stage
 define view_rule
-$(VIEWS)/$(1)$(2): $(BUILD)/layout/$(1)/5_clock.def
+$(VIEWS)/$(1)/$(1)$(2): $(BUILD)/layout/$(1)/5_clock.def
 	mkdir -p $$(@D)
-	$$(call run_stage,$(1),flow/common/abstract.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(BUILD)/layout/$(1)/view$(2).log,FLOW_VIEW=$(3) FLOW_VIEWS=$(VIEWS) FLOW_ABSTRACT_SOURCE=5_clock)
+	$$(call run_stage,$(1),flow/common/abstract.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(BUILD)/layout/$(1)/view$(2).log,FLOW_VIEW=$(3) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_ABSTRACT_SOURCE=5_clock)
 	test -s $$@
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,lef)) \

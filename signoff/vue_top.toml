@@ -20,15 +20,15 @@ model = ["model/sram/fakeram_256x128.sv"]
 
 [[macro]]
 name = "vue_tile"
-lef = "build/views/vue_tile.lef"
+lef = "build/views/vue_tile/vue_tile.lef"
 gds = "build/layout/vue_tile/final.gds"
-lib = { slow = "build/views/vue_tile_SS.lib", typical = "build/views/vue_tile_TT.lib", fast = "build/views/vue_tile_FF.lib" }
+lib = { slow = "build/views/vue_tile/vue_tile_SS.lib", typical = "build/views/vue_tile/vue_tile_TT.lib", fast = "build/views/vue_tile/vue_tile_FF.lib" }
 
 [[macro]]
 name = "vue_hub"
-lef = "build/views/vue_hub.lef"
+lef = "build/views/vue_hub/vue_hub.lef"
 gds = "build/layout/vue_hub/final.gds"
-lib = { slow = "build/views/vue_hub_SS.lib", typical = "build/views/vue_hub_TT.lib", fast = "build/views/vue_hub_FF.lib" }
+lib = { slow = "build/views/vue_hub/vue_hub_SS.lib", typical = "build/views/vue_hub/vue_hub_TT.lib", fast = "build/views/vue_hub/vue_hub_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
