@@ -253,7 +253,7 @@ signoff-design: $(addprefix signoff-design-,$(LEVELS))
 signoff-mutants: $(addprefix signoff-mutants-,$(LEVELS))
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
-ci: signoff-design signoff-mutants place-tile equiv signoff-early floorplan-check
+ci: signoff-design sim signoff-mutants place-tile equiv signoff-early floorplan-check
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
