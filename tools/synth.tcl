@@ -7,7 +7,10 @@ set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREAD
 
 # libraries: the first Vt gives flops and clock gates, macros come last
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set vts [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : "RVT LVT"}]
+set vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)] && [string trim $::env(SYNTH_VTS)] ne ""} {
+  set vts $::env(SYNTH_VTS)
+}
 set libraries {}
 foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {

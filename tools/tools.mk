@@ -8,9 +8,10 @@ export TOOL_THREADS
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES)
+# synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES,VTS)
+# VTS lists the Vt flavours, the first giving flops and clock gates.
 # A constraint that synthesis could not apply (SDC-*) fails the step.
-synthesize = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 \
+synthesize = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VTS="$(6)" gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }; \
 	if grep -E '\[SDC-[0-9]+\]' $(2)/synth.log; then exit 1; fi; \
 	grep -E '\[FLOW-04[0-2]\]' $(2)/synth.log
