@@ -19,7 +19,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile place-hub place-top route-tile route-hub final views ci signoff clean-stamps FORCE \
+	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top gds-top views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -42,6 +42,10 @@ define stamp
 endef
 
 # synthesis
+# Every level maps to RVT and LVT. The tile adds SLVT, which its divider
+# steps need (runs/tile_slvt.rst); SLVT must stay under 28% of a level's cells.
+synth_vts = RVT LVT $(if $(filter vue_tile,$(1)),SLVT)
+
 SYNTH_INPUTS = $(call sources,$(1)) $(call design_file,$(1)) constraints/$(1).func.sdc \
 	tools/synth.tcl tools/count_cells.sh tools/tools.mk Makefile
 
@@ -49,13 +53,13 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/netlist.v)
 synth-%: $(BUILD)/synth/%/netlist.v ;
 
 $(STAMPS)/synth-%.sha: FORCE
-	$(call stamp,$(call SYNTH_INPUTS,$*),$(call blackboxes,$*))
+	$(call stamp,$(call SYNTH_INPUTS,$*),$(call blackboxes,$*) $(call synth_vts,$*))
 
 $(BUILD)/synth/%/netlist.v: $(STAMPS)/synth-%.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	printf '%s\n' $(call sources,$*) > $(@D)/sources.txt
-	$(call synthesize,$*,$(@D),constraints/$*.func.sdc,$(@D)/sources.txt,$(call blackboxes,$*))
+	$(call synthesize,$*,$(@D),constraints/$*.func.sdc,$(@D)/sources.txt,$(call blackboxes,$*),$(call synth_vts,$*))
 	$(call count_cells,$*,$(@D),$(@D)/counts.tsv)
 	cat $(@D)/counts.tsv
 
@@ -109,7 +113,7 @@ $(BUILD)/equiv/%.synth/pass: $(STAMPS)/equiv-%.synth.sha
 # Each stage is a script of flow/common that reads the previous stage's
 # database from the level's results folder.
 stage_script = flow/common/$(word 2,$(subst _, ,$(1))).tcl
-ROUTE_SCRIPTS := flow/common/route.tcl flow/common/finish.tcl flow/common/eco.tcl flow/common/gds_merge.py
+ROUTE_SCRIPTS := $(wildcard flow/common/route.tcl flow/common/finish.tcl flow/common/eco.tcl flow/common/gds_merge.py)
 LAYOUT_INPUTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/common/*.tcl)) \
 	$(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) \
 	constraints/$(1).func.sdc constraints/$(1).layout.sdc tools/tools.mk Makefile
@@ -196,11 +200,46 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,lef)) \
 
 views: $(PARTITION_VIEWS)
 
-# The top's routing and GDS are not in the flow yet, so this target fails
-# rather than pass once the partitions are finished.
-layout: place-top final
-	@echo "layout: the top's routing, final database and GDS are not in the flow yet" >&2
-	@exit 1
+# top level: scripted clock tree, routing, final database and GDS
+# The top's clock and routing stages are scripts of its own, because its
+# trunk and H are built by hand and it routes up to M7. Its GDS carries the
+# partitions' final GDS, merged in by cell name.
+TOP := $(BUILD)/layout/vue_top
+TOP_STAGE = $(call run_stage,vue_top,$(1),$(TOP),$(BUILD)/synth/vue_top/netlist.v,constraints/vue_top.layout.sdc,$(TOP)/$(2).log,FLOW_ABSTRACTS=$(VIEWS) $(3))
+
+$(TOP)/5_clock.def: $(TOP)/4_place.def
+	$(call TOP_STAGE,flow/vue_top/clock.tcl,5_clock)
+	test -s $@
+
+$(STAMPS)/route-vue_top.sha: $(TOP)/5_clock.def FORCE
+	$(call stamp,$< flow/vue_top/route.tcl flow/common/finish.tcl tools/tools.mk Makefile)
+
+$(TOP)/6_global.def: $(STAMPS)/route-vue_top.sha
+	$(call TOP_STAGE,flow/vue_top/route.tcl,6_global,FLOW_ROUTE_STEP=global)
+	test -s $@
+
+$(TOP)/7_route.def: $(TOP)/6_global.def
+	$(call TOP_STAGE,flow/vue_top/route.tcl,7_route,FLOW_ROUTE_STEP=detailed)
+	test -s $@
+
+$(TOP)/final.def: $(TOP)/7_route.def
+	$(call TOP_STAGE,flow/common/finish.tcl,final,FLOW_FINISH_SOURCE=7_route)
+	test -s $@
+
+PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/layout/$(level)/final.gds)
+$(TOP)/final.gds: $(TOP)/final.def $(PARTITION_GDS) flow/common/assemble_gds.py flow/common/gds_merge.py
+	python3 flow/common/assemble_gds.py $< $@ vue_top $(KIT_LAYOUT)/KLayout/asap7.lyt \
+		$(KIT_LAYOUT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LAYOUT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(addprefix $(KIT_LAYOUT)/lef/,$(addsuffix .lef,$(notdir $(basename $(macro_models))))) \
+		$(foreach level,$(PARTITIONS),$(VIEWS)/$(level)/$(level).lef) \
+		-- $(foreach vt,R L SL,$(KIT_LAYOUT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		-- $(PARTITION_GDS) > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }; tail -1 $(TOP)/gds.log
+
+clock-top: $(TOP)/5_clock.def
+route-top: $(TOP)/7_route.def
+gds-top: $(TOP)/final.gds
+
+layout: gds-top
 
 # floorplan and scan targets of the placed tile
 # An item that fails and that signoff/pending lists as

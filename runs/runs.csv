@@ -6,3 +6,5 @@ synth-1,vue_top,synthesis,1,2726,1317,0.0,-7,,,,,455.3,first_synthesis.rst
 place-1,vue_tile,placement,1,,,,-197.9,-1136424.8,,,,,scan_enable_budget.rst
 place-2,vue_tile,placement,1,,,,-33.8,-1882.7,,,,,scan_enable_budget.rst
 place-1,vue_top,placement,1,5064,1319,9.3,50.3,0,,,,760.5,top_placement.rst
+synth-2,vue_tile,synthesis,1,37877,12064,0.0,-81,,,,,13160.0,tile_slvt.rst
+synth-3,vue_tile,synthesis,1,37142,12064,8.5,-49,,,,,13098.7,tile_slvt.rst
