@@ -1,0 +1,127 @@
+# vue_top routing stage: global route with timing repair, or detailed route
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/stage.tcl
+
+set step [flow_setting FLOW_ROUTE_STEP global]
+set ::clock_tree_built 1
+set hold_margin 10
+
+# The top routes M2 to M7 and the partitions close M1 to M5 over their
+# areas, so most long wires climb to M6 and M7 over them. The trunk and the
+# H keep to M6 and M7, where the clock stage estimated them.
+proc set_route_layers {} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.10
+}
+
+proc report_stage_timing {label} {
+  puts "flow: $label timing"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 5 -format end -digits 1
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+if {$step eq "global"} {
+  load_stage 5_clock
+  set_propagated_clock [all_clocks]
+  set_route_layers
+
+  # The clock and scan ports stand on M7 at the die edge above the hub,
+  # whose blockage leaves their nets only M6 and M7 for the first 48 um.
+  # The few gcells there stay over capacity in global routing, and the
+  # detailed router is left to settle them.
+  global_route -congestion_iterations 100 -verbose -allow_congestion \
+    -congestion_report_file $results_dir/6_global_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing "global route, before repair"
+
+  # repair on global routes
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $results_dir/6_global_congestion_repaired.rpt
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_top_utilization routed
+  report_stage_timing "global route, after repair"
+  check_antennas
+  write_guides $results_dir/6_global.guide
+  save_stage 6_global
+  exit
+}
+
+if {$step ne "detailed"} {
+  error "route: FLOW_ROUTE_STEP must be global or detailed, not $step"
+}
+
+load_stage 6_global
+set_propagated_clock [all_clocks]
+set_route_layers
+read_guides $results_dir/6_global.guide
+
+# Tracks over mirrored partitions
+# A partition's pins sit on its own tracks, 12 nm into a 48 nm pitch. In a
+# copy mirrored across x (MY, R180) the M5 pins then land 36 nm into the
+# pitch, half a track off the top's M5 tracks, and likewise the M4 pins of a
+# copy mirrored across y (MX, R180). The router finds no way into such pins,
+# so each mirrored copy gets a second set of tracks of that layer over its
+# own span, through its pins. The partition closes M4 and M5 everywhere but
+# at its pins, so these tracks carry nothing else.
+proc add_mirrored_tracks {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set added {}
+  foreach inst [block_instances] {
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    foreach {layer_name axis mirrored} {M5 x {MY R180} M4 y {MX R180}} {
+      if {[lsearch -exact $mirrored $orient] < 0} {
+        continue
+      }
+      set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+      if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+        set low [$box xMin]
+        set span [$box dx]
+      } else {
+        lassign [$grid getGridPatternY 0] origin count step
+        set low [$box yMin]
+        set span [$box dy]
+      }
+      set offset [expr {($low + $span - $origin) % $step}]
+      set first [expr {$low - ($low % $step) + $offset}]
+      if {$first < $low} {
+        incr first $step
+      }
+      set tracks [expr {($low + $span - $first) / $step + 1}]
+      if {[lsearch -exact $added [list $layer_name $first $tracks]] >= 0} {
+        continue
+      }
+      lappend added [list $layer_name $first $tracks]
+      if {$axis eq "x"} {
+        $grid addGridPatternX $first $tracks $step
+      } else {
+        $grid addGridPatternY $first $tracks $step
+      }
+      puts [format "flow: %s %s gets %d %s tracks from %.3f" [$inst getName] $orient $tracks $layer_name [microns $first]]
+    }
+  }
+}
+add_mirrored_tracks
+
+detailed_route -output_drc $results_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+save_stage 7_route 1
