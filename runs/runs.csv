@@ -8,3 +8,5 @@ place-2,vue_tile,placement,1,,,,-33.8,-1882.7,,,,,scan_enable_budget.rst
 place-1,vue_top,placement,1,5064,1319,9.3,50.3,0,,,,760.5,top_placement.rst
 synth-2,vue_tile,synthesis,1,37877,12064,0.0,-81,,,,,13160.0,tile_slvt.rst
 synth-3,vue_tile,synthesis,1,37142,12064,8.5,-49,,,,,13098.7,tile_slvt.rst
+clock-1,vue_top,clock tree,1,,,,-65.5,-258.7,-11.2,,,890.7,top_clock.rst
+route-1,vue_top,detailed route,1,,,,-111.9,-486.0,10.0,969,7106,1043.4,top_clock.rst
