@@ -37,3 +37,9 @@ run_stage = FLOW_LEVEL=$(1) FLOW_RESULTS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FL
 
 # versions, for the build record
 tool_versions = { gatesyn --version; laypnr -version; poppy --version; eqcheck --version; } 2>&1
+
+# simulator, one run of a probe module around the bench, unpacked arrays
+# included in any dump it writes: $(call run_probe,TOP,FILES,PLUSARGS,LOG)
+# The log ends with the simulator's exit status, which the checks read.
+run_probe = status=0; poppy sim --threads 1 -f $(2) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	--top $(1) +vcd_arrays $(3) --seed 1 > $(4) 2>&1 || status=$$?; echo "exit status $$status" >> $(4)
