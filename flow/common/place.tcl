@@ -4,7 +4,10 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/stage.tcl
 
 load_stage 3_scan
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# Every switching port gets its own buffer, which sign-off asks for.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
 estimate_parasitics -placement
 repair_design
 detailed_placement

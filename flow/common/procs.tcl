@@ -252,13 +252,14 @@ proc report_utilization {label} {
 
 # SRAM clock pins come off the net while the tree is built, so that the
 # tree builder does not give them a macro tree of their own, and go back on
-# the register tree afterwards.
+# the register tree afterwards. Each keeps the name of the net it came off,
+# which may be a clock gate's output.
 proc detach_macro_clocks {pin} {
   set detached {}
   foreach inst [block_instances] {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend detached $inst
+      lappend detached [list $inst [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
@@ -266,21 +267,65 @@ proc detach_macro_clocks {pin} {
   return $detached
 }
 
-# Each SRAM joins the leaf net of the nearest register, so it is clocked at
-# the registers' latency.
-proc attach_macro_clocks {insts pin} {
+# The net above a leaf net, through the tree's buffers: the clock port's
+# net or a clock gate's output.
+proc clock_source_net {net} {
+  global clock_buffers clock_root_buffer
+  set buffers [concat $clock_buffers [list $clock_root_buffer]]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] getMaster] eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni $buffers} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Each SRAM joins the leaf net of the nearest register below the same
+# source net, so it is clocked at the registers' latency and behind the
+# same gate. With no such register it goes back on its own net.
+proc attach_macro_clocks {detached pin} {
+  set source_of [dict create]
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
-      lappend registers $inst
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $source_of $name]} {
+        dict set source_of $name [[clock_source_net $net] getName]
+      }
+      lappend registers [list $inst [dict get $source_of $name]]
     }
   }
-  foreach inst $insts {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry inst original
     set iterm [$inst findITerm $pin]
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
-    foreach register $registers {
+    foreach pair $registers {
+      lassign $pair register source
+      if {$source ne $original} {
+        continue
+      }
       lassign [scan_center $register] rx ry
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -288,8 +333,13 @@ proc attach_macro_clocks {insts pin} {
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      $iterm connect [$block findNet $original]
+      puts "flow: [$inst getName] back on $original, which clocks no register"
+      continue
+    }
     set net [[$best findITerm CLK] getNet]
     $iterm connect $net
-    puts [format "flow: %s clocked from %s, %.1f um away" [$inst getName] [$net getName] [microns $best_distance]]
+    puts [format "flow: %s clocked from %s below %s, %.1f um away" [$inst getName] [$net getName] $original [microns $best_distance]]
   }
 }

@@ -26,11 +26,68 @@ proc report_stage_timing {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Sign-off bounds the slew at clock pins at the typical corner. Drivers of
+# clock nets whose pins exceed the bound here, at the slow corner, get the
+# next larger cell of their family, several rounds if need be.
+proc next_drive {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Za-z]+)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> family drive flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" $name -> size]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {!$banned && $size > $drive && ($best eq "" || $size < $best_drive)} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+proc upsize_clock_drivers {limit} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+      if {[get_property $pin slew_max] > $limit} {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set master [get_property [get_cells $name] ref_name]
+      set bigger [next_drive $master]
+      if {$bigger ne ""} {
+        replace_cell $name $bigger
+        incr resized
+      }
+    }
+    puts "flow: clock slew round $round, [dict size $drivers] drivers over $limit ps, $resized resized"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+}
+
 if {$step eq "global"} {
   load_stage 5_clock
   source $flow_dir/$level/clock.tcl
   set_propagated_clock [all_clocks]
   set_route_layers
+  set clock_slew_limit 85
 
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $results_dir/6_global_congestion.rpt
@@ -39,6 +96,7 @@ if {$step eq "global"} {
 
   # repair on global routes
   global_route -start_incremental
+  upsize_clock_drivers $clock_slew_limit
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

@@ -37,6 +37,7 @@ set columns [list \
 # whose pins face west (R0) by a back-to-back gap of two halos.
 set x $core_left
 set macro_bottom $core_top
+set channels {}
 foreach column $columns {
   set orientation [lindex $column 0]
   set top $core_top
@@ -49,12 +50,23 @@ foreach column $columns {
   set macro_bottom [expr {min($macro_bottom, $top)}]
   set x [microns [[$inst getBBox] xMax]]
   if {$orientation eq "MY"} {
+    lappend channels [list $x $top [expr {$x + $pin_channel}] $core_top]
     set x [expr {$x + $pin_channel}]
   } else {
     set x [expr {$x + 2 * $macro_halo}]
   }
 }
 set macro_right [microns [[$inst getBBox] xMax]]
+
+# The pin channels between columns carry only the SRAMs' wires and
+# buffers: logic placed there took the tracks that the pins need to escape.
+# The blockages are soft, because the row-end taps lie inside them.
+foreach channel [lrange $channels 0 end-1] {
+  lassign $channel left bottom right top
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+  $blockage setSoft
+  puts [format "flow: pin channel %.3f %.3f .. %.3f %.3f kept free of cells" $left $bottom $right $top]
+}
 if {$macro_right > $core_right - 30.0 || $macro_bottom < $core_bottom + 30.0} {
   error [format "floorplan: SRAM block reaches %.1f x %.1f um and leaves no room for the lanes" $macro_right $macro_bottom]
 }
