@@ -268,3 +268,73 @@ planned.
      - Scan shift simulation with a capture between load and unload and a
        pattern that tells every flop apart, and the sign-off run in
        ``shift`` at the top (planned).
+
+Review of the changes after the first synthesis
+-----------------------------------------------
+
+The first synthesis and layout changed the design: one lane a tile, a
+larger tile with its SRAMs in five columns along the north edge, a
+360.72 um outline, a window that shifts rows, the clock request and
+acknowledge of the root gates, stop signals on the feed and delta links,
+the ingress ordering rules, port timing from the mean arrival of the hub's
+port registers and the scan chain order. A reviewer who had no part in
+the design read only the requirements, the design plan and the interface
+specification and worked cases through these changes. The cases that held
+include one-lane throughput (about 1,858 cycles against 1,960), the
+window's reload times with one and two lanes, the ring against ingress,
+deadlock between the ordering rules, the stop signals' four beats of room,
+the root gate wake-up, the station margins, the halo and status
+latencies, reset with gated tiles and the scan order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan gave the hub's standard cells as 3,830 um2, which made a
+       168 x 47.5 um hub 65% full against the 52% target.
+     - serious as written
+     - The figure included the two staging macros. The hub's cells take
+       about 2,410 um2 and its floorplan is 51.8% full (design plan,
+       Floorplan, corrected).
+     - Floorplan check in CI (utilization of the hub's floorplan).
+   * - C2
+     - In the derived floorplan the lower tiles' clock pins lie about
+       55 um of M6/M7 closer to the die center than the upper tiles'
+       and the hub's, against a 15 ps tap window.
+     - serious
+     - The root gates and the H's center node sit at the crossing of the
+       arms, which makes the four tile branches equal, and the hub's
+       longer branch is matched in delay by the size of its last buffer
+       (design plan, Clocks, modes and resets; the top's clock stage).
+     - The top's clock stage report: five taps within 6.0 ps at SS and
+       1.5 ps at FF, estimated wires (run record of the top's clock tree).
+   * - C3
+     - The interface specification still named two lanes as shipped, so a
+       bench written from it would expect 980 cycles a group.
+     - serious
+     - The specification and the plan now give one lane as shipped and
+       the 1,960-cycle bound, with the one-lane figures for the schedule
+       and the staging buffer.
+     - Bench ``workload`` run, which prints the lanes with the cycles.
+   * - C4
+     - The 12 um pin channels between the ring SRAM columns carry up to
+       534 signal nets in 583 vertical tracks if the write data are not
+       shared, too full to route.
+     - minor
+     - Open. The tile's routing shows whether the channels route; if
+       not, the wrapper's registers move into the channels or the write
+       buses are shared.
+     - Tile routing run (planned).
+   * - C5
+     - Small errors in the plan's arithmetic: the arm width, the step of
+       the outline, the corner width and the bump count (9 x 9, not
+       8 x 8).
+     - minor
+     - Corrected in the design plan, Floorplan and Layers and power.
+     -

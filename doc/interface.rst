@@ -311,9 +311,9 @@ rules where they meet on one resource:
 Timing of a group
 -----------------
 
-A tile retires ``LANES`` updates a cycle (``LANES`` is 2 in the shipped
-build). With ``out_ready`` high and gradients streamed back to back, a
-group takes at most 980 cycles with two lanes and 1,960 with one, counted
+A tile retires ``LANES`` updates a cycle (``LANES`` is 1 in the shipped
+build, and 2 is also supported). With ``out_ready`` high and gradients
+streamed back to back, a group takes at most 980 cycles with two lanes and 1,960 with one, counted
 over at least four groups from the first gradient beat to the last status
 beat.
 

@@ -69,10 +69,12 @@ overlap the previous group:
      - about 950 to 960
 
 The limit of the specification is 980 cycles, so the margin is 20 to 30
-cycles. With one lane the same overheads on 1,800 cycles give about
-1,860 against 1,960. A gradient packet is 901 ingress beats, so at one
-beat a cycle ingress runs ahead of the tiles by about 55 cycles a group
-until the ring or the ordering rules hold it back.
+cycles. The shipped build has one lane (``LANES = 1``, chosen from the
+first synthesis, see the run record of that synthesis), and the same
+overheads on 1,800 cycles give about 1,860 against 1,960. The workload run
+of the bench measures 1,851. A gradient packet is 901 ingress beats, so at
+one beat a cycle ingress runs about twice as fast as one lane consumes,
+until the ring (2,048 entries) or the ordering rules hold it back.
 
 Levels
 ------
@@ -388,10 +390,10 @@ that group has arrived. The group number counts in the hub and the color
 comes from the launch.
 
 The two 256x64 staging macros form an elastic buffer of
-2 x 256 x 64 bits = 128 egress beats. With two lanes the four tiles
-deliver 4 x 2 x 16 = 128 bits a cycle, one beat every two cycles, so the
-buffer absorbs an ``out_ready`` stall of about 256 cycles before the lanes
-stall.
+2 x 256 x 64 bits = 128 egress beats. With one lane the four tiles
+deliver 4 x 16 = 64 bits a cycle, one beat every four cycles, so the
+buffer absorbs an ``out_ready`` stall of about 512 cycles before the lanes
+stall (256 cycles with two lanes).
 
 The macros are single-port, and together they move 128 bits a cycle,
 written or read. That is the full delta rate, and sending every beat
@@ -632,11 +634,13 @@ the synthesized areas.
      - 168.048 x 47.520 um, centered on the south edge
      - two upright staging SRAMs, ingress, feeds, packer, egress
    * - corners beside the hub
-     - about 96.8 x 56.2 um each
+     - about 96.3 x 56.2 um each
      - configuration block, decoupling
 
-Across, two tiles and the narrowest arm give 2 x 174.528 + 10 = 359.056 um,
-rounded up to the partitions' 2.16 um step as 360.72 um. Up, the hub, two
+Across, two tiles and a 10 um arm give 2 x 174.528 + 10 = 359.056 um.
+The outline is rounded up to a multiple of 2.16 um (the row height times
+eight) as 360.72 um, which makes the vertical arm 360.72 - 2 x 174.528 =
+11.664 um. Up, the hub, two
 tiles and the horizontal arm take 47.52 + 2 x 146.88 + 10.8 = 352.08 um,
 which leaves an 8.64 um channel between the hub and the lower tiles. The
 tile's aspect ratio (0.843) was chosen so that both sums meet in a square.
@@ -731,7 +735,7 @@ the core area. The planning averages are 0.15 um2 a tile cell and
 
 These planning figures were re-derived from the first synthesis: the
 tile's standard cells take 6,304 um2 (one lane) and the hub's about
-3,830 um2, which gives the tile and hub outlines in the table above at 54%
+2,410 um2 (3,815 um2 with its two macros), which gives the tile and hub outlines in the table above at 54%
 and 52%. The areas are fixed again at RTL freeze. Channels
 without cells are at most 12 um.
 
@@ -757,7 +761,7 @@ Layers and power
      - M8/M9 mesh joined to the partitions' M5 straps by via stacks,
        fed at bump points on M9 at a 40 um pitch
 
-The bump pitch gives about 8 x 8 points over the engine, half of them
+The bump pitch gives 9 x 9 points over the engine, half of them
 ``VDD`` and half ``VSS``.
 
 Static IR drop is 2.5% per rail in all. The drops of the two levels add,
