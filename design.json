@@ -55,6 +55,7 @@
       "+test=config",
       "+test=corners",
       "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=wake",
       "+test=ordering",
       "+test=ignored"

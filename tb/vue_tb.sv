@@ -515,6 +515,7 @@ module vue_tb;
 
   task automatic end_reset();
     @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     release_cycle = cycle;
     measuring_first_beat = ingress.size() > 0;
@@ -664,7 +665,8 @@ module vue_tb;
     $display("reset: first beat after each release taken within %0d cycles", first_beat_worst);
   endtask
 
-  // the next packet at each offset after a status beat, while the tiles' clocks stop
+  // The next packet at each offset after a status beat, while the tiles'
+  // clocks stop. The offsets run to 21 so that the group number passes 64.
   task automatic test_wake();
     int color;
     begin_reset(1'b0);
@@ -672,7 +674,7 @@ module vue_tb;
     end_reset();
     color = 0;
     send_group(1'(color), GRADIENT_TYPICAL);
-    for (int offset = 0; offset <= 12; offset++)
+    for (int offset = 0; offset <= 21; offset++)
       for (int kind = 0; kind < 3; kind++) begin
         wait_statuses(groups_sent);
         repeat (offset)
@@ -718,6 +720,16 @@ module vue_tb;
       push(beat, 1'b0, 0);
     end
 
+    // every type one bit away from a real one
+    if (variant == 1)
+      for (int kind = 1; kind <= 3; kind++)
+        for (int b = 0; b < 8; b++)
+          if (!((kind ^ (1 << b)) inside {[1:3]})) begin
+            beat = random_beat(data_random);
+            beat[255:248] = 8'(kind ^ (1 << b));
+            push(beat, 1'b0, 0);
+          end
+
     // data beats of codes 6 and 7 that look like headers
     for (int i = 0; i < 5; i++) begin
       beat = random_beat(data_random);
@@ -762,6 +774,10 @@ module vue_tb;
     int seed;
     int problem;
 
+    // From a random start the design's checks read their own reset
+    // registers before the reset has reached them, so they stay off until
+    // the first reset has been held for its full length.
+    $assertoff;
     rst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
