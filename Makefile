@@ -188,11 +188,11 @@ route-tile: $(BUILD)/layout/vue_tile/final.gds
 route-hub: $(BUILD)/layout/vue_hub/final.gds
 final: route-tile route-hub
 
-# partition views, one session each, from the clock tree stage
+# partition views, one session each, from the final database
 define view_rule
-$(VIEWS)/$(1)/$(1)$(2): $(BUILD)/layout/$(1)/5_clock.def
+$(VIEWS)/$(1)/$(1)$(2): $(BUILD)/layout/$(1)/final.def
 	mkdir -p $$(@D)
-	$$(call run_stage,$(1),flow/common/abstract.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(BUILD)/layout/$(1)/view$(2).log,FLOW_VIEW=$(3) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_ABSTRACT_SOURCE=5_clock)
+	$$(call run_stage,$(1),flow/common/abstract.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(BUILD)/layout/$(1)/view$(2).log,FLOW_VIEW=$(3) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_ABSTRACT_SOURCE=final)
 	test -s $$@
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,lef)) \

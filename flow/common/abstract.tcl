@@ -31,14 +31,21 @@ read_db $results_dir/$source_stage.odb
 # The constraints leave out the driving cell when abstract_views is set,
 # because the timing model would count it into every arc.
 set ::abstract_views 1
-if {$source_stage eq "5_clock"} {
+set tree_built [expr {$source_stage in {5_clock final}}]
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_constraints
-if {$source_stage eq "5_clock"} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$source_stage eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/view_$view.spef
+  read_spef $results_dir/view_$view.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 puts "flow: wrote $views_dir/${design}_$view.lib from $source_stage"
