@@ -71,7 +71,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/vue_top/setup.tcl",
     "sdc": [
       "constraints/vue_top.func.sdc"
     ]

@@ -68,7 +68,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/vue_hub/setup.tcl",
     "sdc": [
       "constraints/vue_hub.func.sdc"
     ]

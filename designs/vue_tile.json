@@ -69,7 +69,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/vue_tile/setup.tcl",
     "sdc": [
       "constraints/vue_tile.func.sdc"
     ]
