@@ -10,3 +10,7 @@ synth-2,vue_tile,synthesis,1,37877,12064,0.0,-81,,,,,13160.0,tile_slvt.rst
 synth-3,vue_tile,synthesis,1,37142,12064,8.5,-49,,,,,13098.7,tile_slvt.rst
 clock-1,vue_top,clock tree,1,,,,-65.5,-258.7,-11.2,,,890.7,top_clock.rst
 route-1,vue_top,detailed route,1,,,,-111.9,-486.0,10.0,969,7106,1043.4,top_clock.rst
+route-1,vue_tile,global route,1,,,,,,,9981,,,vue_tile_signoff.rst
+route-2,vue_tile,global route,1,,,,-153.2,-7337.9,-62.4,0,,,vue_tile_signoff.rst
+route-1,vue_hub,sign-off,1,12389,,,38.8,0,8.0,0,0,7944.6,vue_hub_signoff.rst
+route-2,vue_hub,sign-off,1,12389,,,40.6,0,7.7,0,0,7944.6,vue_hub_signoff.rst
