@@ -43,3 +43,7 @@ tool_versions = { gatesyn --version; laypnr -version; poppy --version; eqcheck -
 # The log ends with the simulator's exit status, which the checks read.
 run_probe = status=0; poppy sim --threads 1 -f $(2) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	--top $(1) +vcd_arrays $(3) --seed 1 > $(4) 2>&1 || status=$$?; echo "exit status $$status" >> $(4)
+
+# the project's own harnesses in the simulator, four states from X:
+# $(call gate_sim,DIR,TOP,WORD); DIR holds files.f, cells.f and delays.sdf
+gate_sim = bash tools/gate_sim.sh $(1) $(2) $(3)
