@@ -84,6 +84,59 @@ $(SIM_DIR)/pass: $(STAMPS)/sim.sha
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR),$(BENCH_PERIOD))
 	touch $@
 
+# scan shift and capture through every chain, on the latest stitched netlist
+# of each level; the same test on a copy with one link cut must fail
+SCAN_DIR := $(BUILD)/scan
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+scan_netlist = $(lastword $(wildcard $(addprefix $(BUILD)/layout/$(1)/,3_scan.v 4_place.v 5_clock.v final.v)))
+scan_models = $(addprefix --model ,$(macro_models))
+scan_partitions_vue_top = --partition u_hub:12:$(BUILD)/layout/vue_hub/scan_chains.txt:$(call scan_netlist,vue_hub) \
+	$(foreach k,0 1 2 3,--partition u_tile$(k):$(shell echo $$((3 * $(k)))):$(BUILD)/layout/vue_tile/scan_chains.txt:$(call scan_netlist,vue_tile))
+
+.PHONY: sim-scan sim-xreset $(addprefix sim-scan-,$(LEVELS))
+
+sim-scan: $(addprefix sim-scan-,$(LEVELS))
+
+define scan_rule
+sim-scan-$(1):
+	@test -n "$$(call scan_netlist,$(1))" || { echo "sim-scan-$(1): no stitched netlist under $(BUILD)/layout/$(1)" >&2; exit 1; }
+	python3 tests/scan/make_harness.py --top $(1) --netlist $$(call scan_netlist,$(1)) \
+		--chains $(BUILD)/layout/$(1)/scan_chains.txt --harness tests/scan/scan_tb.sv $$(scan_models) \
+		--cells $(CELL_MODELS) $$(scan_partitions_$(1)) --out $(SCAN_DIR)/$(1)
+	$$(call gate_sim,$(SCAN_DIR)/$(1),scan_tb,SCAN)
+	python3 tests/scan/make_harness.py --top $(1) --netlist $$(call scan_netlist,$(1)) \
+		--chains $(BUILD)/layout/$(1)/scan_chains.txt --harness tests/scan/scan_tb.sv $$(scan_models) \
+		--cells $(CELL_MODELS) $$(scan_partitions_$(1)) --cut 0:100 --out $(SCAN_DIR)/$(1).cut
+	if $$(call gate_sim,$(SCAN_DIR)/$(1).cut,scan_tb,SCAN) > /dev/null 2>&1; then \
+		echo "sim-scan-$(1): the copy with a cut link passed" >&2; exit 1; fi
+	grep -q '^SCAN FAIL' $(SCAN_DIR)/$(1).cut/sim.log
+	@echo "sim-scan-$(1): the copy with a cut link failed, as it must"
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+
+# four-state reset of the RTL from X; a copy whose ingress queue count has
+# lost its reset must fail
+XRESET_DIR := $(BUILD)/xreset
+XRESET_SOURCES = $(call sources,vue_top) $(macro_models) tests/xreset/xreset_tb.sv
+XRESET_BROKEN := rtl/vue_hub_ingress.sv
+
+sim-xreset:
+	rm -rf $(XRESET_DIR)
+	mkdir -p $(XRESET_DIR)/rtl $(XRESET_DIR)/broken
+	printf '%s\n' $(XRESET_SOURCES) > $(XRESET_DIR)/rtl/files.f
+	echo $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(XRESET_DIR)/rtl/cells.f
+	$(call gate_sim,$(XRESET_DIR)/rtl,xreset_tb,XRESET)
+	sed "/^      queue_count <= 3'd0;/d" $(XRESET_BROKEN) > $(XRESET_DIR)/broken/$(notdir $(XRESET_BROKEN))
+	! cmp -s $(XRESET_BROKEN) $(XRESET_DIR)/broken/$(notdir $(XRESET_BROKEN))
+	sed 's#^$(XRESET_BROKEN)$$#$(XRESET_DIR)/broken/$(notdir $(XRESET_BROKEN))#' $(XRESET_DIR)/rtl/files.f \
+		> $(XRESET_DIR)/broken/files.f
+	cp $(XRESET_DIR)/rtl/cells.f $(XRESET_DIR)/broken/
+	if $(call gate_sim,$(XRESET_DIR)/broken,xreset_tb,XRESET) > /dev/null 2>&1; then \
+		echo "sim-xreset: the copy without the queue count's reset passed" >&2; exit 1; fi
+	grep -q '^XRESET FAIL' $(XRESET_DIR)/broken/sim.log
+	@echo "sim-xreset: the copy without the queue count's reset failed, as it must"
+
+
 # equivalence with the RTL
 # The placed tile's netlist, the last of the flow in CI, and each level's
 # synthesized netlist on its own target.
