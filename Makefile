@@ -349,7 +349,10 @@ signoff-design: $(addprefix signoff-design-,$(LEVELS))
 signoff-mutants: $(addprefix signoff-mutants-,$(LEVELS))
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
-ci: signoff-design sim signoff-mutants place-tile equiv signoff-early floorplan-check
+# CI draws mutants at the top only. Its draw covers the modules of every
+# level, and the partitions' own draws, which take four more minutes, run
+# in their whole sign-off.
+ci: signoff-design sim signoff-mutants-vue_top place-tile equiv signoff-early floorplan-check
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
