@@ -335,8 +335,8 @@ signoff-$(1): $(call signoff_input,$(1))
 	signoff run signoff/$(1).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
 endef
 
-# A whole run needs the level's finished layout; the top's is not in the
-# flow yet, so its run fails at the layout target.
+# A whole run needs the level's finished layout, which for the top is the
+# whole layout target with both partitions.
 signoff_input = $(if $(filter vue_top,$(1)),layout,$(BUILD)/layout/$(1)/final.gds)
 
 # The early check reads the placed tile, and the synthesized netlist of the
