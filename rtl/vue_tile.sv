@@ -67,6 +67,7 @@ module vue_tile
   end
 
   // input registers
+  logic [1:0]          tile_index_q;
   logic                feed_valid_q;
   logic                feed_kind_q;
   logic [74:0]         feed_data_q;
@@ -109,6 +110,11 @@ module vue_tile
     if (ctl_start) begin
       color_q <= ctl_color;
     end
+  end
+
+  // tile index strap, unreset
+  always_ff @(posedge clk) begin
+    tile_index_q <= tile_index;
   end
 
   always_ff @(posedge clk) begin
@@ -444,7 +450,7 @@ module vue_tile
   vue_tile_merge u_merge (
     .clk           (clk),
     .reset         (reset),
-    .tile_index    (tile_index),
+    .tile_index    (tile_index_q),
     .accept        (accept),
     .result        (out_voxel),
     .result_z      (out_z),
