@@ -43,9 +43,18 @@ module vue_hub_delta_queue
   logic        word_complete;
   logic        partial_clk;
 
+  // Write each slot through a constant part-select, decoded from the fill
+  // level. A variable-offset write comes back from the mutation front end
+  // as a part-select with a negative base, which the simulator reads as 0.
   always_comb begin
     assembled = partial;
-    assembled[16*fill +: DLT_W] = beat_data;
+    for (int slot = 0; slot < PER_WORD; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (3'(fill) + 3'(lane) == 3'(slot)) begin
+          assembled[16*slot +: 16] = beat_data[16*lane +: 16];
+        end
+      end
+    end
   end
 
   assign word_complete = beat_valid && 3'(fill) + 3'(LANES) == 3'(PER_WORD);
@@ -69,7 +78,8 @@ module vue_hub_delta_queue
   end
 
   // word queue
-  logic [63:0] words [WORDS];
+  logic [WORDS-1:0][63:0] words;
+  logic [63:0] read_word;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
   logic [3:0]  count;
@@ -96,7 +106,22 @@ module vue_hub_delta_queue
   end
 
   assign word_valid = count != 4'd0;
-  assign word_data = words[read_index];
+  assign word_data = read_word;
+
+  // read mux
+  always_comb begin
+    case (read_index)
+      3'd0: read_word = words[0];
+      3'd1: read_word = words[1];
+      3'd2: read_word = words[2];
+      3'd3: read_word = words[3];
+      3'd4: read_word = words[4];
+      3'd5: read_word = words[5];
+      3'd6: read_word = words[6];
+      default: read_word = words[7];
+    endcase
+  end
+
   assign count_next = count + 4'(word_complete) - 4'(word_pop);
   assign room_next = 6'(PER_WORD) * (6'(WORDS) - 6'(count_next)) - 6'(fill_next);
 

@@ -55,10 +55,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
 
-[[mutants.keep]]
-module = "vue_hub_delta_queue"
-reason = "Yosys writes the variable-offset write assembled[16*fill +: DLT_W] (line 48) as beat_data[$signed(-{fill, 4'h0}) +: 64], a part-select with a negative base, which Verilator 5.046 reads as base 0, so deltas 1 to 3 of every word come out 0 in the mutated netlist while the RTL is right (Icarus gives the standard result)"
-
 [files]
 synth = "build/synth/vue_hub/netlist.v"
 def = "build/layout/vue_hub/final.def"
