@@ -8,8 +8,9 @@ source constraints/vue_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan_en only moves during shift, at 10 ns, where it has 7 ns after its
-# 3 ns port budget. Here it launches at the rising edge, which gives its
-# tree a full functional cycle rather than what the 425 ps budget leaves.
+# 3 ns port budget. Here it launches at the clock port's edge, not at the
+# registers' mean arrival (484 ps at SS), so that its tree into the tiles
+# has a full functional cycle plus the clock's insertion.
 unset_input_delay [get_ports scan_en]
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay -clock clk -max 0 [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
