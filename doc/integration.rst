@@ -174,13 +174,22 @@ measured from the engine's ``clk`` pin.
    :header-rows: 1
 
    * - Corner
-     - Arrival from ``clk``
+     - Hub port registers, from ``clk``
+     - Top's own registers (the SDC reference)
    * - SS, 0.63 V, 100 C
-     - to be measured (planned at about 500 ps)
+     - about 493 ps (estimate)
+     - 484.2 ps
    * - TT
+     - to be measured
      - to be measured
    * - FF
      - to be measured
+     - 244.4 ps
 
-These figures come from the routed top with the hardened partitions, once
-the clock tree exists.
+The SS figure for the hub's port registers is the hub's tap (259.1 ps) plus
+their mean latency inside the hub's clock tree database (234.2 ps). Both
+columns come from the first clock tree of the top, with estimated wires
+and partition views written from their clock tree stage, so they are
+estimates until the routed top is extracted. The projector should aim its
+port registers at the SS and FF arrivals of the hub's port registers once
+they are measured on the extracted layout.
