@@ -136,7 +136,6 @@ sim-xreset:
 	grep -q '^XRESET FAIL' $(XRESET_DIR)/broken/sim.log
 	@echo "sim-xreset: the copy without the queue count's reset failed, as it must"
 
-
 # equivalence with the RTL
 # The placed tile's netlist, the last of the flow in CI, and each level's
 # synthesized netlist on its own target.
@@ -358,3 +357,100 @@ signoff: $(addprefix signoff-,$(LEVELS))
 
 clean-stamps:
 	rm -rf $(STAMPS)
+
+# the project's own sign-off checks
+# Each reads the netlists and extracted parasitics that the sign-off runs
+# leave under build/signoff. With CHECK_SOURCE=estimate they read the
+# layout databases named below instead, with parasitics estimated from
+# placement, and every figure is marked as an estimate. make -k checks runs
+# them all.
+CHECKS := $(BUILD)/checks
+CHECK_SOURCE ?= final
+CHECK_LAYOUT_vue_tile ?= $(BUILD)/layout/vue_tile/5_clock
+CHECK_LAYOUT_vue_hub ?= $(BUILD)/layout/vue_hub/5_clock
+CHECK_LAYOUT_vue_top ?= $(BUILD)/layout/vue_top/5_clock
+CHECK_PARTITION_LEFS ?= $(VIEWS)/vue_tile.lef $(VIEWS)/vue_hub.lef
+CHECK_PARTITION_LIBS ?= $(VIEWS)/vue_tile_SS.lib $(VIEWS)/vue_hub_SS.lib
+CHECK_INSTANCES := .=vue_top u_hub=vue_hub u_tile0=vue_tile u_tile1=vue_tile u_tile2=vue_tile u_tile3=vue_tile
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef
+
+ifeq ($(CHECK_SOURCE),estimate)
+check_netlist = $(CHECK_LAYOUT_$(1)).v
+check_spef = $(CHECKS)/parasitics/$(1).spef
+CHECK_FLAGS := --estimate
+CHECK_PARASITICS := check-parasitics
+else
+check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_spef = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
+CHECK_FLAGS :=
+CHECK_PARASITICS :=
+endif
+
+CHECK_DESIGN = $(CHECK_FLAGS) $(foreach level,$(LEVELS),--netlist $(call check_netlist,$(level))) \
+	$(foreach pair,$(CHECK_INSTANCES),--parasitics $(word 1,$(subst =, ,$(pair)))=$(call check_spef,$(word 2,$(subst =, ,$(pair)))))
+
+.PHONY: checks check-parasitics check-flat-timing check-cell-shares check-clock-arrivals \
+	check-idle-power check-ir-share check-latency
+
+checks: check-flat-timing check-cell-shares check-clock-arrivals check-idle-power check-ir-share check-latency
+
+check-parasitics:
+	mkdir -p $(CHECKS)/parasitics
+	$(foreach level,$(PARTITIONS),CHECK_DEF=$(CHECK_LAYOUT_$(level)).def CHECK_SPEF=$(CHECKS)/parasitics/$(level).spef \
+		CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" \
+		openroad -no_splash -threads 1 -exit checks/estimate_parasitics.tcl > $(CHECKS)/parasitics/$(level).log 2>&1 \
+		|| { tail -5 $(CHECKS)/parasitics/$(level).log; exit 1; };)
+	CHECK_DEF=$(CHECK_LAYOUT_vue_top).def CHECK_SPEF=$(CHECKS)/parasitics/vue_top.spef \
+		CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEFS)" CHECK_LIBS="$(CHECK_PARTITION_LIBS)" \
+		openroad -no_splash -threads 1 -exit checks/estimate_parasitics.tcl > $(CHECKS)/parasitics/vue_top.log 2>&1 \
+		|| { tail -5 $(CHECKS)/parasitics/vue_top.log; exit 1; }
+
+check-flat-timing: $(CHECK_PARASITICS)
+	mkdir -p $(CHECKS)/flat_timing
+	python3 checks/flat_timing.py $(CHECK_DESIGN) --out $(CHECKS)/flat_timing \
+		--sdc func=constraints/vue_top.func.sdc --sdc shift=constraints/vue_top.shift.sdc \
+		| tee $(CHECKS)/flat_timing.txt
+
+check-clock-arrivals: $(CHECK_PARASITICS)
+	mkdir -p $(CHECKS)/clock_arrivals
+	python3 checks/clock_arrivals.py $(CHECK_DESIGN) --out $(CHECKS)/clock_arrivals \
+		--sdc constraints/vue_top.func.sdc --hub u_hub $(foreach tile,0 1 2 3,--tap u_tile$(tile)) --tap u_hub \
+		| tee $(CHECKS)/clock_arrivals.txt
+
+check-cell-shares:
+	mkdir -p $(CHECKS)
+	python3 checks/cell_shares.py $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEFS),--lef $(lef)) \
+		$(foreach level,$(LEVELS),$(level)=$(call check_netlist,$(level))) | tee $(CHECKS)/cell_shares.txt
+
+# The probes run the bench unchanged, with its own checks and assertions.
+PROBE_FILES = $(macro_models) $(call sources,vue_top) $(BENCH_FILES)
+
+check-idle-power: $(CHECK_PARASITICS)
+	rm -rf $(CHECKS)/power
+	mkdir -p $(CHECKS)/power
+	printf '%s\n' $(PROBE_FILES) checks/harness/vue_power_probe.sv > $(CHECKS)/power/files.f
+	$(foreach window,busy idle,$(call run_probe,vue_power_probe,$(CHECKS)/power/files.f,+test=workload \
+		+period_ns=$(BENCH_PERIOD) +window=$(window) +dump=$(CHECKS)/power/$(window).vcd,$(CHECKS)/power/$(window).log);)
+	python3 checks/idle_power.py $(CHECK_DESIGN) --rtl-activity --out $(CHECKS)/power --sdc constraints/vue_top.func.sdc \
+		--busy $(CHECKS)/power/busy.vcd $(CHECKS)/power/busy.log --idle $(CHECKS)/power/idle.vcd $(CHECKS)/power/idle.log \
+		| tee $(CHECKS)/idle_power.txt
+
+check-ir-share:
+	mkdir -p $(CHECKS)
+	python3 checks/ir_share.py --top $(BUILD)/signoff/vue_top/report.json \
+		$(foreach level,$(PARTITIONS),--partition $(BUILD)/signoff/$(level)/report.json) | tee $(CHECKS)/ir_share.txt
+
+check-latency:
+	rm -rf $(CHECKS)/latency
+	mkdir -p $(CHECKS)/latency
+	printf '%s\n' $(PROBE_FILES) checks/harness/vue_latency_probe.sv > $(CHECKS)/latency/files.f
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+		> $(CHECKS)/latency/runs.txt
+	test -s $(CHECKS)/latency/runs.txt
+	index=0; while IFS= read -r plusargs; do index=$$((index + 1)); \
+		$(call run_probe,vue_latency_probe,$(CHECKS)/latency/files.f,$$plusargs +period_ns=$(BENCH_PERIOD),$(CHECKS)/latency/run$$index.log); \
+		done < $(CHECKS)/latency/runs.txt
+	python3 checks/latency.py --rtl rtl $(CHECKS)/latency/run*.log | tee $(CHECKS)/latency.txt
