@@ -173,13 +173,15 @@ order. A copy of the netlist with one scan input tied low must fail.
      - ``5_clock.v``
      - 3 of 4,021, 4,021 and 4,022 flops
      - pass; 11,915 of 12,064 captured bits known (the rest come from
-       unloaded SRAM words)
+       unloaded SRAM words); the copy cut at chain 0 flop 100 fails
    * - ``vue_top``
-     - ``4_place.v`` with the partitions' netlists, 16 chains
-     - 12 tile chains, 2 hub chains, 658 and 659 top flops
-     - not finished when this record was written
+     - ``4_place.v`` with the partitions' netlists
+     - 16: 12 tile chains, 2 hub chains, and the top's own 658 and 659 flops
+       with their lockup latches
+     - pass, 55,905 flops; 55,756 captured bits known
 
-The hub took 47 s and the tile 2.5 min on one thread.
+The hub took 47 s and the tile 2.5 min on one thread, and the top about
+45 min. The top's copy with a cut link was not run.
 
 Four-state reset
 ----------------
@@ -201,5 +203,5 @@ Not run
 -------
 
 The gate-level bench (``gatesim``) was not run here. The top's mutant
-check was not repeated with the two new tests, and its scan simulation had
-not finished when this record was written.
+check was not repeated with the two new tests before this record was
+written, and the top's scan test on a copy with a cut link was not run.
