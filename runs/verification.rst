@@ -181,7 +181,7 @@ order. A copy of the netlist with one scan input tied low must fail.
      - pass, 55,905 flops; 55,756 captured bits known
 
 The hub took 47 s and the tile 2.5 min on one thread, and the top about
-45 min. The top's copy with a cut link was not run.
+15 min. The top's copy with a cut link was not run.
 
 Four-state reset
 ----------------
