@@ -54,14 +54,7 @@ set_reset_inputs rst_n
 set_reset_gates -where_needed
 
 # clock gates on shared enables
-# In the tile one gate serves a whole register group of up to 64 bits, the
-# size of one leaf of the clock tree, so each gate drives a single leaf.
-# Gates of 8 bits had given 1,472 gates and a deep, uneven tree there.
-set gate_bits {-min_bits 8}
-if {$top eq "vue_tile"} {
-  set gate_bits {-min_bits 16 -max_bits 64}
-}
-set_clock_gating -cells ICGx1_ASAP7_75t_R {*}$gate_bits
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # Port delays count from the mean clock arrival at the registers (the SDC
 # uses the sign-off helper), so no clock tree depth is charged at the ports.
