@@ -8,7 +8,12 @@ source $flow_dir/$level/clock.tcl
 
 set srams [detach_macro_clocks $macro_clock_pin]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-attach_macro_clocks $srams $macro_clock_pin
+if {[info exists macro_clock_buffer]} {
+  buffer_macro_clocks $srams $macro_clock_pin $macro_clock_buffer
+  detailed_placement
+} else {
+  attach_macro_clocks $srams $macro_clock_pin
+}
 
 # Port delays count from the registers' mean clock arrival, which the
 # constraints can only give once the tree stands.
@@ -16,6 +21,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists macro_clock_buffer]} {
+  balance_macro_clocks $macro_clock_late
+}
 report_clock_skew
 
 repair_timing -setup
@@ -30,3 +38,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 save_stage 5_clock 1
+
+unset_timing_derate
+report_clock_insertion clock

@@ -45,8 +45,9 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
-# Outlines snap to these so that the M4 and M5 tracks of every copy, mirrored
-# or not, land on the top's tracks (0.048 um pitch on both).
+# Outlines snap to these, whole multiples of the M4 and M5 pitch (0.048 um
+# on both). A partition that is placed mirrored adds half a pitch to each
+# side, so that its tracks mirror onto themselves (tile floorplan).
 set outline_step_x 0.432
 set outline_step_y 2.160
 set track_pitch_m4m5 0.048

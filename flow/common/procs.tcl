@@ -343,3 +343,214 @@ proc attach_macro_clocks {detached pin} {
     puts [format "flow: %s clocked from %s below %s, %.1f um away" [$inst getName] [$net getName] $original [microns $best_distance]]
   }
 }
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net
+# above the leaf buffer nearest to that pin, so it is clocked at the
+# registers' depth. A leaf net of registers would put the pin's 25 fF and
+# the wire up the SRAM column on that leaf, and clock the SRAM late.
+proc buffer_macro_clocks {detached pin master} {
+  global clock_buffers clock_root_buffer
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set buffers [concat $clock_buffers [list $clock_root_buffer]]
+
+  # leaf buffers, by the net above their gates or the port
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $buffers} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[regexp {^SDF[HL]} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {$drives_register} {
+      lappend leaves [list $inst [$input getNet] [[clock_source_net [$input getNet]] getName]]
+    }
+  }
+
+  set index 0
+  foreach entry $detached {
+    lassign $entry inst original
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_inst parent source
+      if {$source ne $original} {
+        continue
+      }
+      set box [$leaf_inst getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      $iterm connect [$block findNet $original]
+      puts "flow: [$inst getName] back on $original, which has no leaf buffer"
+      continue
+    }
+    lassign $best leaf_inst parent source
+    set name "clock_sram_$index"
+    incr index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "flow: %s clocked by %s from %s, beside leaf %s %.1f um away" \
+            [$inst getName] $name [$parent getName] [$leaf_inst getName] [microns $best_distance]]
+  }
+}
+
+# An SRAM whose buffer still lands more than the given time after the
+# registers' mean arrival moves its buffer's input one net up the tree, up
+# to four times. The buffers of the SRAMs at the top of the columns drive
+# some 80 um of wire up the pin channel, which a leaf's parent alone does
+# not make up for.
+proc balance_macro_clocks {late} {
+  global clock_buffers clock_root_buffer
+  set buffers [concat $clock_buffers [list $clock_root_buffer]]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_sram_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set sram_pin ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set arrival [get_property $sram_pin arrival_max_rise]
+      if {$arrival - $mean <= $late} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set driver ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
+        continue
+      }
+      set above [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $above
+      incr moved
+      puts [format "flow: %s %.1f ps after the registers' mean, now fed from %s" \
+              [$inst getName] [expr {$arrival - $mean}] [$above getName]]
+    }
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Latest arrival of the rising clock edge at a pin, by corner
+proc pin_clock_arrivals {pin} {
+  set arrivals [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach min_max {max min} {
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      set corner [lindex [$path tag] 1]
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $arrivals $corner] || $arrival > [dict get $arrivals $corner]} {
+        dict set arrivals $corner $arrival
+      }
+    }
+    $iterator finish
+  }
+  return $arrivals
+}
+
+# Clock insertion from the clock pin to the registers and to the SRAMs, at
+# each corner. The caller takes the derates off first, since the plan's
+# budget is nominal.
+proc report_clock_insertion {label} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set group [expr {[get_property $cell ref_name] in $::macro_masters ? "SRAMs" : "registers"}]
+    dict for {corner arrival} [pin_clock_arrivals $pin] {
+      dict lappend groups "$corner $group" $arrival
+    }
+  }
+  foreach key [lsort [dict keys $groups]] {
+    set values [dict get $groups $key]
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "flow: %s clock insertion, %s: %d pins, min %.1f mean %.1f max %.1f spread %.1f ps" \
+            $label $key [llength $values] $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+  }
+}
+
+# ECO bookkeeping
+# The master and place of every cell, so that the wires of the nets of new,
+# moved or resized cells can be taken up before they are routed again.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+proc unroute_changed_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "flow: [dict size $nets] nets of changed cells unrouted"
+}

@@ -14,6 +14,16 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4 0.20
   set_global_routing_layer_adjustment M5 0.20
+
+  # A placement blockage holds no cell pins, so the router may fill its
+  # vertical tracks. The tile's SRAM pin channels need that many.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    set region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach layer {M3 M5} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
+    }
+  }
 }
 
 proc report_stage_timing {label} {

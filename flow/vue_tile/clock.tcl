@@ -2,10 +2,14 @@
 
 # The tap on the tile's M5 pin drives the whole tile; the top's budget
 # leaves 230 ps from tap to register and 45 ps of spread inside.
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_max_skew 40
+# The tree is built of SLVT buffers. In RVT the tree reached the registers
+# at about 360 ps at the slow corner, and in LVT at about 270.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 45
 set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_late 10
 
 # The SRAMs' inputs need about 50 ps of hold at every corner.
 set hold_margin 10

@@ -8,6 +8,18 @@
 # columns carries every route between them and the south-east corner.
 
 lassign [derive_outline $target_utilization $aspect_ratio $die_margin_x $die_margin_y] die_width die_height
+
+# Mirrored copies on track
+# The M4 and M5 tracks lie 12 nm into their 48 nm pitch, so in an outline
+# that is a whole number of pitches a mirrored copy puts every pin 24 nm
+# off the top's tracks. Each side therefore gets half a pitch more: the
+# tracks then lie 12 nm from both edges, mirror onto themselves, and every
+# pin of an R0, MY, MX or R180 copy lands on a track as long as the top
+# puts the copy's lower left corner on its 48 nm track grid.
+set die_width [expr {$die_width + $track_pitch_m4m5 / 2}]
+set die_height [expr {$die_height + $track_pitch_m4m5 / 2}]
+puts [format "flow: outline %.3f x %.3f um, half a track pitch over the snapped size" $die_width $die_height]
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin_x $die_margin_y [expr {$die_width - $die_margin_x}] [expr {$die_height - $die_margin_y}]]
@@ -58,14 +70,32 @@ foreach column $columns {
 }
 set macro_right [microns [[$inst getBBox] xMax]]
 
-# The pin channels between columns carry only the SRAMs' wires and
-# buffers: logic placed there took the tracks that the pins need to escape.
-# The blockages are soft, because the row-end taps lie inside them.
+# The pin channels between columns carry only the SRAMs' wires: logic
+# placed there took the tracks that the pins need to escape. Their rows go,
+# so that no cell, tap or endcap can land there. Soft blockages had let
+# legalizing put about 200 repair and hold buffers into them, which added
+# some 150 nets to the 470 that must leave the halo channel at its south end.
+# Each SRAM's clock pin is at the top of its pin edge, so eight rows stay
+# below every SRAM top in the channel for the SRAM's own clock buffer. From
+# a row outside, that buffer drove 85 um of wire up the crowded channel.
+source $flow_dir/common/top_procs.tcl
+set sram_tops {}
+foreach inst [block_instances] {
+  lappend sram_tops [microns [[$inst getBBox] yMax]]
+}
+set sram_tops [lsort -real -unique $sram_tops]
+set pocket [expr {8 * $row_height}]
 foreach channel [lrange $channels 0 end-1] {
   lassign $channel left bottom right top
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
-  $blockage setSoft
-  puts [format "flow: pin channel %.3f %.3f .. %.3f %.3f kept free of cells" $left $bottom $right $top]
+  foreach sram_top $sram_tops {
+    if {$sram_top - $pocket > $bottom && $sram_top <= $top} {
+      clear_rows $left $bottom $right [expr {$sram_top - $pocket}]
+      set bottom $sram_top
+    }
+  }
+  if {$top > $bottom} {
+    clear_rows $left $bottom $right $top
+  }
 }
 if {$macro_right > $core_right - 30.0 || $macro_bottom < $core_bottom + 30.0} {
   error [format "floorplan: SRAM block reaches %.1f x %.1f um and leaves no room for the lanes" $macro_right $macro_bottom]
