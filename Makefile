@@ -173,12 +173,15 @@ LAYOUT_INPUTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/common/*.tcl)) \
 $(STAMPS)/layout-%.sha: $(BUILD)/synth/%/netlist.v FORCE
 	$(call stamp,$< $(call LAYOUT_INPUTS,$*))
 
-# The top reads the partitions' views, which join its stamp.
+# The top reads the partitions' views as they stand, and their content
+# joins its stamp. They are no prerequisite, so that a stage of the top
+# never starts a partition's layout; the layout target builds them first.
 VIEWS := $(BUILD)/views
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEWS)/$(level)/$(level),.lef _SS.lib _TT.lib _FF.lib))
 
-$(STAMPS)/layout-vue_top.sha: $(BUILD)/synth/vue_top/netlist.v $(PARTITION_VIEWS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call LAYOUT_INPUTS,vue_top))
+$(STAMPS)/layout-vue_top.sha: $(BUILD)/synth/vue_top/netlist.v FORCE
+	@for view in $(PARTITION_VIEWS); do test -s $$view || { echo "$$view is missing (make views)" >&2; exit 1; }; done
+	$(call stamp,$< $(PARTITION_VIEWS) $(call LAYOUT_INPUTS,vue_top))
 
 define layout_stage
 $(BUILD)/layout/%/$(1).def: $(2)
@@ -278,9 +281,14 @@ $(TOP)/final.def: $(TOP)/7_route.def
 	$(call TOP_STAGE,flow/common/finish.tcl,final,FLOW_FINISH_SOURCE=7_route)
 	test -s $@
 
+# The partitions' GDS are taken as they stand, like their views.
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/layout/$(level)/final.gds)
-$(TOP)/final.gds: $(TOP)/final.def $(PARTITION_GDS) flow/common/assemble_gds.py flow/common/gds_merge.py
-	python3 flow/common/assemble_gds.py $< $@ vue_top $(KIT_LAYOUT)/KLayout/asap7.lyt \
+$(STAMPS)/gds-vue_top.sha: $(TOP)/final.def FORCE
+	@for gds in $(PARTITION_GDS); do test -s $$gds || { echo "$$gds is missing (make final)" >&2; exit 1; }; done
+	$(call stamp,$< $(PARTITION_GDS) flow/common/assemble_gds.py flow/common/gds_merge.py)
+
+$(TOP)/final.gds: $(STAMPS)/gds-vue_top.sha
+	python3 flow/common/assemble_gds.py $(TOP)/final.def $@ vue_top $(KIT_LAYOUT)/KLayout/asap7.lyt \
 		$(KIT_LAYOUT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LAYOUT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(addprefix $(KIT_LAYOUT)/lef/,$(addsuffix .lef,$(notdir $(basename $(macro_models))))) \
 		$(foreach level,$(PARTITIONS),$(VIEWS)/$(level)/$(level).lef) \
@@ -291,7 +299,9 @@ clock-top: $(TOP)/5_clock.def
 route-top: $(TOP)/7_route.def
 gds-top: $(TOP)/final.gds
 
-layout: gds-top
+layout:
+	$(MAKE) final views
+	$(MAKE) gds-top
 
 # floorplan and scan targets of the placed tile
 # An item that fails and that signoff/pending lists as

@@ -14,3 +14,9 @@ unset_case_analysis [get_ports scan_en]
 unset_input_delay [get_ports scan_en]
 set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay -clock clk -min 0 [get_ports scan_en]
+
+# Launched at the port's edge, scan_en would have to outlast the clock's
+# whole insertion to meet hold, and repair would pad its tree by about
+# 400 ps. In shift it launches at the registers' mean arrival, after the
+# clock, so its hold is left to the sign-off shift mode.
+set_false_path -hold -from [get_ports scan_en]

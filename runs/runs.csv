@@ -14,3 +14,6 @@ route-1,vue_tile,global route,1,,,,,,,9981,,,vue_tile_signoff.rst
 route-2,vue_tile,global route,1,,,,-153.2,-7337.9,-62.4,0,,,vue_tile_signoff.rst
 route-1,vue_hub,sign-off,1,12389,,,38.8,0,8.0,0,0,7944.6,vue_hub_signoff.rst
 route-2,vue_hub,sign-off,1,12389,,,40.6,0,7.7,0,0,7944.6,vue_hub_signoff.rst
+route-2,vue_top,finish,1,,,,18.1,0,-2.0,0,0,,top_route.rst
+route-3,vue_top,finish,1,7099,,11.6,4.5,0,9.3,0,0,1046.0,top_route.rst
+route-3,vue_top,sign-off (partial),1,7099,,11.6,-5.6,-5.6,-3.0,0,0,1046.0,top_route.rst

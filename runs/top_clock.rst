@@ -199,3 +199,6 @@ What was not checked
   the views, not flat timing.
 * The top's 5_clock views were written from the partitions of the first
   top placement, not from their routed databases.
+* The tap figures above are estimates. Extracted after routing, the taps
+  spread 31.4 ps at SS, with the hub's 15 ps after the latest tile's; the
+  record Top level routing, section Clock after routing, gives the causes.

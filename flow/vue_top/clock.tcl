@@ -8,18 +8,29 @@ source $flow_dir/vue_top/htree.tcl
 load_stage 4_place
 set block [ord::get_db_block]
 
+# The port strip's M5 obstruction has kept the power grid out; the ports'
+# wires need M5 there now.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # cells and rules
 set trunk_master BUFx16f_ASAP7_75t_R
 set branch_master BUFx12f_ASAP7_75t_R
 set root_gate_master ICGx4_ASAP7_75t_R
-set hub_root_candidates {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set top_root_master BUFx12f_ASAP7_75t_R
 set top_tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set pad_master BUFx2_ASAP7_75t_R
 set trunk_stages 3
 set branch_stages 1
 
-create_ndr -name clock_double -width *2 -spacing *2
+# The trunk and the H take the second width of the M6 and M7 width tables.
+# A plain double width is not in those tables, so the router drew it at the
+# least width, and the hub's 164 um leg put the hub's tap 40 ps after the
+# tiles'.
+create_ndr -name clock_wide -width [list M6 $clock_wire_width M7 $clock_wire_width] -spacing {M6 0.064 M7 0.064}
 
 # Layers of the trunk and H
 # The trunk and the branches run on M6 and M7 over the partitions, so the
@@ -110,8 +121,12 @@ dict for {name entry} $root_gates {
   set arm_y [expr {$centre_y + 1.2 * $side_y}]
   set points [points_towards $centre_x $arm_y $pin_x $arm_y $branch_stages]
   set prefix clk_[string map {u_ {}} $name]
-  lappend branch_nets {*}[insert_clock_chain [[$gate findITerm GCLK] getNet] $points $branch_master $prefix]
-  lappend branch_nets [[$gate findITerm GCLK] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lappend branch_nets {*}[insert_clock_chain $gated_net $points $branch_master $prefix]
+  # The gate's output net comes from synthesis unmarked, and the router had
+  # taken one of the four onto M4 as a signal net.
+  $gated_net setSigType CLOCK
+  lappend branch_nets $gated_net
 }
 
 # Hub branch
@@ -157,7 +172,7 @@ foreach inst $scripted_cells {
   $inst setPlacementStatus FIRM
 }
 foreach net [concat [list $clock_net] $scripted_nets] {
-  assign_ndr -ndr clock_double -net [$net getName]
+  assign_ndr -ndr clock_wide -net [$net getName]
   if {$net ne $centre_net} {
     set_dont_touch [$net getName]
   }
@@ -179,16 +194,6 @@ proc read_clock_constraints {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
-# Arrivals without derate
-proc tap_arrivals {corner} {
-  global tiles hub
-  set arrivals {}
-  foreach inst [concat $tiles [list $hub]] {
-    dict set arrivals [$inst getName] [clock_arrival [get_pins [$inst getName]/clk] $corner]
-  }
-  return $arrivals
-}
-
 proc top_register_arrivals {corner} {
   set values {}
   foreach pin [get_pins */CLK] {
@@ -197,16 +202,6 @@ proc top_register_arrivals {corner} {
     }
   }
   return $values
-}
-
-proc tap_mismatch {} {
-  set worst 0
-  foreach corner {slow fast} {
-    set arrivals [tap_arrivals $corner]
-    set tiles_mean [lindex [statistics [lrange [dict values $arrivals] 0 3]] 0]
-    set worst [expr {max($worst, abs([dict get $arrivals u_hub] - $tiles_mean))}]
-  }
-  return $worst
 }
 
 # The top's own tree

@@ -4,26 +4,28 @@
 # the south edge under the cross, and the top's own cells in the cross, in
 # the channel above the hub and in the two south corners beside it.
 
+source $flow_dir/vue_top/htree.tcl
+
 lassign [master_size vue_tile] tile_width tile_height
 lassign [master_size vue_hub] hub_width hub_height
 
 # Outline
-# Across, two tiles and the vertical arm; the side is rounded up to the
-# partitions' 2.160 um outline step so that every copy lands on the grid.
-# With the tile at 174.528 x 146.880 um this gives 2 x 174.528 + 11.664 =
-# 360.720 um. Up, the hub, two tiles and the horizontal arm (10.800 um,
-# the arm rounded down to the row-pair step) leave 360.720 - 47.520 -
-# 2 x 146.880 - 10.800 = 8.640 um as a channel between the hub and the
-# lower tiles.
+# Across, two tiles and the vertical arm, rounded up to the partitions'
+# 2.160 um outline step: 2 x 174.528 + 10 = 359.056, so 360.720 um and a
+# vertical arm of 11.664 um. Up, from the south edge: the port strip
+# (4.320), the hub (47.520), the hub channel, two tiles and the horizontal
+# arm (10.800, the vertical arm rounded down to the same step). The channel
+# is what is left, 360.720 - 4.320 - 47.520 - 2 x 146.880 - 10.800 =
+# 4.320 um.
 set side [snap_up [expr {2 * $tile_width + $cross_min}] $outline_step_y]
 set cross_x [expr {$side - 2 * $tile_width}]
 set cross_y [snap_down $cross_x $outline_step_y]
-set hub_channel [expr {$side - $hub_height - 2 * $tile_height - $cross_y}]
-if {$cross_x > $cross_max || $cross_y < $cross_min || $hub_channel < 0} {
+set hub_channel [expr {$side - $hub_strip - $hub_height - 2 * $tile_height - $cross_y}]
+if {$cross_x > $cross_max || $cross_y < $cross_min || $hub_channel < $hub_channel_min} {
   error [format "floorplan: arms %.3f and %.3f um and hub channel %.3f um are out of range" $cross_x $cross_y $hub_channel]
 }
-puts [format "flow: die %.3f um square, arms %.3f (across) and %.3f (up), hub channel %.3f um" \
-        $side $cross_x $cross_y $hub_channel]
+puts [format "flow: die %.3f um square, arms %.3f (across) and %.3f (up), port strip %.3f um, hub channel %.3f um" \
+        $side $cross_x $cross_y $hub_strip $hub_channel]
 
 # The top's rows run over the whole die; tapcell cuts them at the partitions.
 initialize_floorplan -site $site -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side]
@@ -33,16 +35,16 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # Partitions
 # Tile 0 is the master. The others are its mirror images, never turned,
 # so that every tile's link pins face the cross.
-set east_x [expr {$tile_width + $cross_x}]
-set north_y [expr {$side - $tile_height}]
-set south_y [expr {$north_y - $cross_y - $tile_height}]
+set east_x [snap_down [expr {$side - $tile_width}] $outline_step_x]
+set north_y [snap_down [expr {$side - $tile_height}] $outline_step_y]
+set south_y [snap_down [expr {$north_y - $cross_y - $tile_height}] $outline_step_y]
 place_partition u_tile0 0 $north_y R0
 place_partition u_tile1 $east_x $north_y MY
 place_partition u_tile2 $east_x $south_y R180
 place_partition u_tile3 0 $south_y MX
 
 set hub_x [snap_nearest [expr {($side - $hub_width) / 2}] $outline_step_x]
-place_partition u_hub $hub_x 0 R0
+place_partition u_hub $hub_x $hub_strip R0
 if {[llength [block_instances]] != 5} {
   error "floorplan: expected four tiles and the hub, found [llength [block_instances]] macros"
 }
@@ -65,15 +67,23 @@ set arm_left [expr {$tile_width + $partition_halo}]
 set arm_right [expr {$tile_width + $cross_x - $partition_halo}]
 fence_instances hub_links {g_link\[*\].u_st_*} $arm_left $station_bottom $arm_right $station_top
 
+# Port strip
+# The hub stands 4.320 um above the die edge. The strip under it holds the
+# buffers of the ports that feed the hub (sign-off wants a buffer at every
+# switching port) and the straight M5 wires from the ports to them and on
+# to the hub's pins. An M5 obstruction keeps the power grid's straps out of
+# it, so its rows take their supply from the corners beside the hub; the
+# clock stage removes the obstruction before anything is routed.
+odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M5] \
+  [dbu [expr {$hub_x - $partition_halo}]] 0 [dbu [expr {$hub_x + $hub_width + $partition_halo}]] [dbu $hub_strip]
+
 # Ports
-# Every port lies on the south edge. A port that feeds the hub sits on M5
-# exactly on the hub's own pin, whose shape reaches the die edge, so the
-# two join without a wire. The rest (the clock, and the tiles' and the
-# top's scan ports) would land on the hub's M5 blockage, so they go on M7
-# above it, around the middle of the edge with the clock first. The clock
-# must not share the hub's clock pin, because the hub gets its own branch
-# of the tree.
+# Every port lies on the south edge. A port that feeds the hub goes on M5
+# at the die edge straight below the hub's pin, on the same track and of
+# the same size. Its buffer stands in the strip under the pin, in one of
+# eight rows in turn, since the pins are only two tracks apart.
 set hub [instance_named u_hub]
+set hub_ports {}
 set placed 0
 set loose {clk}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -87,17 +97,50 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   place_pin -pin_name $name -layer $hub_pin_layer \
-    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -location [list [microns $x] [microns [expr {[$box dy] / 2}]]] \
     -pin_size [list [microns [$box dx]] [microns [$box dy]]]
   incr placed
+  if {$name ne "scan_en"} {
+    lappend hub_ports [list $x $bterm]
+  }
 }
 
+# Port buffers
+# The router's own port buffering leaves out ports on a block's pin. The
+# net between the port and its buffer is held from repair, so that nothing
+# is added ahead of the buffer; the net on to the hub stays free for hold
+# repair, which the strip has room for. scan_en is left out, since the scan
+# stage hangs every scan flop on that net by name, and placement buffers it.
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getBBox] dy]]
+set index 0
+foreach entry [lsort -integer -index 0 $hub_ports] {
+  lassign $entry x bterm
+  set y [expr {(1.5 + $index % $port_buffer_rows) * $row_height}]
+  set net [$bterm getNet]
+  set buffer [insert_buffer -buffer_cell $port_buffer_master -net [$net getName] -buffer_name port_buffer -net_name port_net]
+  place_near [[ord::get_db_block] findInst [get_full_name $buffer]] [microns $x] $y
+  [$bterm getNet] setDoNotTouch 1
+  incr index
+}
+puts [format "flow: %d ports on M5 below the hub's pins, %d of them with a buffer in the strip" $placed [llength $hub_ports]]
+
+# The clock and the tiles' and the top's scan ports go on M7 above the hub,
+# around the middle of the edge with the clock first, four tracks apart so
+# that the clock's wide wire and its spacing fit beside its neighbours. The
+# clock's pin is as wide as that wire, which may not step down onto it.
 lassign $loose_pin_tracks offset pitch
 set middle [expr {round(([dbu $side] / 2 - [dbu $offset]) / double([dbu $pitch])) * [dbu $pitch] + [dbu $offset]}]
-set slots [track_slots $middle [expr {2 * [dbu $pitch]}] [llength $loose]]
+set slots [track_slots $middle [expr {$loose_pin_spacing * [dbu $pitch]}] [llength $loose]]
 foreach name $loose x $slots {
-  place_pin -pin_name $name -layer $loose_pin_layer -location [list [microns $x] 0] -force_to_die_boundary
+  lassign $loose_pin_size width length
+  if {$name eq "clk"} {
+    set width $clock_wire_width
+  }
+  place_pin -pin_name $name -layer $loose_pin_layer -location [list [microns $x] [expr {$length / 2}]] \
+    -pin_size [list $width $length]
 }
-puts [format "flow: %d ports on hub pins, %d on %s from x %.3f to %.3f, clk at %.3f" $placed [llength $loose] \
-        $loose_pin_layer [microns [tcl::mathfunc::min {*}$slots]] [microns [tcl::mathfunc::max {*}$slots]] [microns $middle]]
+puts [format "flow: %d ports on %s from x %.3f to %.3f, clk at %.3f" \
+        [llength $loose] $loose_pin_layer [microns [tcl::mathfunc::min {*}$slots]] \
+        [microns [tcl::mathfunc::max {*}$slots]] [microns $middle]]

@@ -210,3 +210,24 @@ proc statistics {values} {
   set high [tcl::mathfunc::max {*}$values]
   return [list [expr {$sum / [llength $values]}] $low $high [expr {$high - $low}]]
 }
+
+# Clock arrivals at the partitions' clock pins, without derate
+proc tap_arrivals {corner} {
+  global tiles hub
+  set arrivals {}
+  foreach inst [concat $tiles [list $hub]] {
+    dict set arrivals [$inst getName] [clock_arrival [get_pins [$inst getName]/clk] $corner]
+  }
+  return $arrivals
+}
+
+# Largest distance, at SS and FF, of the hub's tap from the tiles' mean
+proc tap_mismatch {} {
+  set worst 0
+  foreach corner {slow fast} {
+    set arrivals [tap_arrivals $corner]
+    set tiles_mean [lindex [statistics [lrange [dict values $arrivals] 0 3]] 0]
+    set worst [expr {max($worst, abs([dict get $arrivals u_hub] - $tiles_mean))}]
+  }
+  return $worst
+}

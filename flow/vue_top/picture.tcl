@@ -1,4 +1,4 @@
-# picture of the placed top, from its DEF and the partitions' abstracts
+# picture of the top from one stage's DEF and the partitions' abstracts
 
 source [file dirname [file dirname [file normalize [info script]]]]/common/kit.tcl
 
@@ -9,11 +9,12 @@ foreach file $cell_lefs {
 foreach master {vue_tile vue_hub} {
   read_lef $::env(FLOW_ABSTRACTS)/$master/$master.lef
 }
-read_def $::env(FLOW_RESULTS)/4_place.def
+set stage [expr {[info exists ::env(FLOW_PICTURE_STAGE)] ? $::env(FLOW_PICTURE_STAGE) : "final"}]
+read_def $::env(FLOW_RESULTS)/$stage.def
 
-# cells and macros only; the mesh would cover them
+# signal and clock wires over the cells; the mesh would hide them
 set hidden {}
-foreach kind {Signal Clock Power Ground} {
+foreach kind {Power Ground} {
   lappend hidden -display_option [list Nets/$kind false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(FLOW_RESULTS)/4_place.png
+save_image -resolution $::env(FLOW_PICTURE_RESOLUTION) {*}$hidden $::env(FLOW_PICTURE)

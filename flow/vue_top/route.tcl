@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/stage.tcl
+source $flow_dir/vue_top/htree.tcl
 
 set step [flow_setting FLOW_ROUTE_STEP global]
 set ::clock_tree_built 1
@@ -9,15 +10,20 @@ set hold_margin 10
 
 # The top routes M2 to M7 and the partitions close M1 to M5 over their
 # areas, so most long wires climb to M6 and M7 over them. The trunk and the
-# H keep to M6 and M7, where the clock stage estimated them.
+# H keep to M6 and M7, where the clock stage estimated them. The hub links
+# run up the vertical arm, where M3, M5 and M7 are the only vertical layers
+# and M7 the only one over the tiles beside it. At the usual reserves 225
+# gcell edges of the arm overflowed, by one track each in gcells of 14 to
+# 31, so M3 and M5 keep half of them. M7 keeps none: no pin of the top lies
+# on it, and the vias of the supply stacks already count as blockages.
 proc set_route_layers {} {
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M3 0.15
   set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M5 0.10
   set_global_routing_layer_adjustment M6 0.10
-  set_global_routing_layer_adjustment M7 0.10
+  set_global_routing_layer_adjustment M7 0.00
 }
 
 proc report_stage_timing {label} {
@@ -35,14 +41,41 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
   set_route_layers
 
-  # The clock and scan ports stand on M7 at the die edge above the hub,
-  # whose blockage leaves their nets only M6 and M7 for the first 48 um.
-  # The few gcells there stay over capacity in global routing, and the
-  # detailed router is left to settle them.
+  # Overflow is reported rather than fatal, so that the congestion report
+  # is written and read before the detailed route. The router writes no
+  # report when nothing overflows, so an old one must not stay behind.
+  file delete -force $results_dir/6_global_congestion.rpt $results_dir/6_global_congestion_repaired.rpt
   global_route -congestion_iterations 100 -verbose -allow_congestion \
     -congestion_report_file $results_dir/6_global_congestion.rpt
   estimate_parasitics -global_routing
   report_stage_timing "global route, before repair"
+
+  # Hub branch root, on the global routes
+  # The placement estimate put the hub's tap within 5 ps of the tiles', and
+  # extraction 26 ps after them: the hub's leg is 206 um of wire against a
+  # tile's 128. The root's size is therefore chosen again on the routes.
+  set tiles [instances_of vue_tile]
+  set hub [lindex [instances_of vue_hub] 0]
+  set hub_root [[ord::get_db_block] findInst clk_hub_root]
+  unset_dont_touch [$hub_root getName]
+  unset_timing_derate
+  set best ""
+  foreach master $hub_root_candidates {
+    $hub_root swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -global_routing
+    set mismatch [tap_mismatch]
+    puts [format "flow: hub branch root %s on global routes, hub tap %.1f ps from the tiles' mean" $master $mismatch]
+    if {$best eq "" || $mismatch < $best_mismatch} {
+      set best $master
+      set best_mismatch $mismatch
+    }
+  }
+  $hub_root swapMaster [[ord::get_db] findMaster $best]
+  set_dont_touch [$hub_root getName]
+  puts "flow: hub branch root is $best"
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 
   # repair on global routes
   global_route -start_incremental
@@ -79,7 +112,8 @@ read_guides $results_dir/6_global.guide
 # copy mirrored across y (MX, R180). The router finds no way into such pins,
 # so each mirrored copy gets a second set of tracks of that layer over its
 # own span, through its pins. The partition closes M4 and M5 everywhere but
-# at its pins, so these tracks carry nothing else.
+# at its pins, so these tracks carry nothing else. A copy whose pins already
+# lie on the top's tracks gets none.
 proc add_mirrored_tracks {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -102,6 +136,9 @@ proc add_mirrored_tracks {} {
         set span [$box dy]
       }
       set offset [expr {($low + $span - $origin) % $step}]
+      if {$offset == $origin % $step} {
+        continue
+      }
       set first [expr {$low - ($low % $step) + $offset}]
       if {$first < $low} {
         incr first $step
