@@ -8,12 +8,6 @@ load_stage 7_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "flow: routed timing, extracted"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
 source $flow_dir/$level/eco.tcl
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
