@@ -1,9 +1,9 @@
 // Egress. Beats from the packer pass through a four-entry output queue to
-// the output register. While out_ready is low and the queue is full, beats go
-// to the staging memories instead (two 256x64 SRAMs side by side, a beat is
-// two 128-bit entries), and once staging holds anything every beat goes
-// through it, so the order is kept. Each cycle the staging pair does at most
-// one access, reads first.
+// two output registers, which face the port in turn. While out_ready is low
+// and the queue is full, beats go to the staging memories instead (two
+// 256x64 SRAMs side by side, a beat is two 128-bit entries), and once staging
+// holds anything every beat goes through it, so the order is kept. Each cycle
+// the staging pair does at most one access, reads first.
 module vue_hub_egress
   import vue_pkg::*;
 (
@@ -30,7 +30,6 @@ module vue_hub_egress
   logic         queue_push;
   logic [255:0] queue_in;
   logic         queue_pop;
-  logic         out_free;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -51,24 +50,50 @@ module vue_hub_egress
     assign queue[i] = entry;
   end
 
-  // out_ready is used here alone, as the load enable of the output register
-  // and the pop of the queue, to keep the input port path short.
-  assign out_free = !out_valid || out_ready;
-  assign queue_pop = out_free && queue_count != 3'd0;
+  // output registers
+  // out_ready reaches only the turn, out_valid and the spare flag, through
+  // a gate or two, so the port's setup and hold arcs stay short. A register
+  // emptied by a taken beat is refilled in a later cycle, from registered
+  // state alone.
+  logic [255:0] slot_data [2];
+  logic         turn;
+  logic         spare;
+  logic         taken;
+  logic         fill;
+  logic         fill_slot;
+
+  // The spare register is full only behind a full presented one, so a fill
+  // goes to the presented register while out_valid is low and to the other
+  // one after it, which keeps the order.
+  assign taken = out_valid && out_ready;
+  assign fill = queue_count != 3'd0 && !spare;
+  assign fill_slot = turn ^ out_valid;
+  assign queue_pop = fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
+      turn <= 1'b0;
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= queue_count != 3'd0;
+      spare <= 1'b0;
+    end else if (taken) begin
+      turn <= !turn;
+      out_valid <= spare || fill;
+      spare <= 1'b0;
+    end else begin
+      out_valid <= out_valid || fill;
+      spare <= spare || (fill && out_valid);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      out_data <= queue[queue_read];
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (fill && fill_slot == 1'(i)) begin
+        slot_data[i] <= queue[queue_read];
+      end
     end
   end
+
+  assign out_data = turn ? slot_data[1] : slot_data[0];
 
   // staging control
   logic [8:0] stage_count;
@@ -222,11 +247,25 @@ module vue_hub_egress
   end
 
   // checks
+  logic [255:0] held_data;
+  logic         held;
+
+  // held is cleared through the whole port reset, so its random start
+  // value is never read.
+  always_ff @(posedge clk) begin
+    held_data <= out_data;
+    held <= rst_n && port_rst_n && out_valid && !out_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read_go && write_go));
       assert (!(direct && return_upper));
       assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH)));
+      assert (!(spare && !out_valid));
+    end
+    if (port_rst_n && held) begin
+      assert (out_data == held_data);
     end
   end
 

@@ -111,3 +111,47 @@ cells, 108,770 um of signal wire and 15.7 mW at the typical corner.
 
 The partition views were not rebuilt from the final database in this
 period.
+
+Egress out_ready (route-3)
+--------------------------
+
+The routed top missed setup at SS and hold at FF at the hub's ``out_ready``
+pin. Inside the hub the port loaded the output register (256 data bits and
+valid) and popped the output queue, whose count feeds the staging control.
+The egress now has two output registers that face the port in turn, and
+``out_data`` is taken from the one that the turn selects. ``out_ready``
+reaches three flip-flops alone (the turn, ``out_valid`` and the flag of the
+second register), through one or two gates. A register emptied by a taken
+beat is refilled from the queue in a later cycle, from registered state
+alone. Order, content and the held beat are unchanged, the bench's group
+still takes 1,845 cycles, and a new assertion checks that ``out_data`` holds
+while a beat waits.
+
+.. list-table:: out_ready arcs at the hub's clock pin, from timing views of each final database (worse of rise and fall, both transitions 0)
+   :header-rows: 1
+
+   * - Final database
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - route-1, the views the top was routed with
+     - 168.0 ps
+     - 142.7 ps
+     - 67.2 ps
+     - 85.4 ps
+   * - route-2
+     - 131.4 ps
+     - 132.3 ps
+     - 72.0 ps
+     - 71.3 ps
+   * - route-3, two output registers
+     - 0.9 ps
+     - 117.9 ps
+     - -8.1 ps
+     - 73.1 ps
+
+The whole sign-off passed on route-3 (27 checks), with +49.9 ps setup and
++7.3 ps hold. The second 256-bit register, two flags and the output multiplexer took the
+cells to 12,707 and the die to 8,190.9 um2 (from 7,944.6). The partition
+views under the build's views folder were not rebuilt from this database.
