@@ -12,7 +12,9 @@ Ports
 -----
 
 All ports are synchronous to ``clk``. Every top-level port is registered
-inside the stream hub, with only a buffer between pin and flip-flop.
+inside the stream hub. Inputs pass only a buffer on their way to a
+flip-flop. ``out_data`` comes from one of two output registers through a
+2:1 multiplexer, so that ``out_ready`` reaches only three flip-flops.
 
 .. list-table::
    :header-rows: 1
