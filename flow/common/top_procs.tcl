@@ -16,13 +16,15 @@ proc master_size {name} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# Places a partition with the lower left corner of its outline at x y. The
-# partitions' outlines are multiples of the track pitch, so every copy,
-# mirrored or not, keeps its M4 and M5 pins on the top's tracks.
+# Places a partition with the lower left corner of its outline at x y,
+# which must lie on the M4 and M5 track grid. A partition's tracks then
+# coincide with the top's in every orientation: the hub's outline is a
+# whole number of pitches, and the tile's half a pitch more on each side,
+# so its tracks mirror onto themselves.
 proc place_partition {name x y orientation} {
-  global outline_step_x outline_step_y
-  if {abs($x - [snap_nearest $x $outline_step_x]) > 1e-6 || abs($y - [snap_nearest $y $outline_step_y]) > 1e-6} {
-    error [format "floorplan: %s at %.3f %.3f is off the %.3f x %.3f grid" $name $x $y $outline_step_x $outline_step_y]
+  global track_pitch_m4m5
+  if {abs($x - [snap_nearest $x $track_pitch_m4m5]) > 1e-6 || abs($y - [snap_nearest $y $track_pitch_m4m5]) > 1e-6} {
+    error [format "floorplan: %s at %.3f %.3f is off the %.3f um track grid" $name $x $y $track_pitch_m4m5]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [instance_named $name]

@@ -10,22 +10,35 @@ lassign [master_size vue_tile] tile_width tile_height
 lassign [master_size vue_hub] hub_width hub_height
 
 # Outline
-# Across, two tiles and the vertical arm, rounded up to the partitions'
-# 2.160 um outline step: 2 x 174.528 + 10 = 359.056, so 360.720 um and a
-# vertical arm of 11.664 um. Up, from the south edge: the port strip
-# (4.320), the hub (47.520), the hub channel, two tiles and the horizontal
-# arm (10.800, the vertical arm rounded down to the same step). The channel
-# is what is left, 360.720 - 4.320 - 47.520 - 2 x 146.880 - 10.800 =
-# 4.320 um.
-set side [snap_up [expr {2 * $tile_width + $cross_min}] $outline_step_y]
-set cross_x [expr {$side - 2 * $tile_width}]
-set cross_y [snap_down $cross_x $outline_step_y]
-set hub_channel [expr {$side - $hub_strip - $hub_height - 2 * $tile_height - $cross_y}]
-if {$cross_x > $cross_max || $cross_y < $cross_min || $hub_channel < $hub_channel_min} {
+# The tiles' corners go on the 48 nm track grid, which their half-pitch
+# outline needs to keep mirrored pins on track (tile floorplan), and the
+# side goes up to the 2.160 um step of whole rows on that grid. Up, from
+# the south edge: the port strip (4.320), the hub (47.520), the hub channel
+# (4.320), two tiles (2 x 146.904) and the horizontal arm (10.000 at
+# least), 359.968 um, so 360.720. Across, two tiles and the vertical arm
+# need only 2 x 173.688 + 10 = 357.376 um, and the 13.344 um left between
+# the tiles would exceed the widest arm, so the arm takes 12 um less the
+# last grid step (11.976) and the tiles stand 0.672 um in from the west
+# edge and 0.696 um from the east. The tile tops end 24 nm under the north
+# edge, leaving the horizontal arm 10.728 um.
+set grid $track_pitch_m4m5
+set across [expr {2 * $tile_width + $cross_min}]
+set up [expr {$hub_strip + $hub_height + $hub_channel_min + 2 * $tile_height + $cross_min}]
+set side [snap_up [expr {max($across, $up)}] $outline_step_y]
+
+set north_y [snap_down [expr {$side - $tile_height}] $grid]
+set south_y [expr {$hub_strip + $hub_height + $hub_channel_min}]
+set cross_y [expr {$north_y - $south_y - $tile_height}]
+set hub_channel [expr {$south_y - $hub_strip - $hub_height}]
+
+set west_x [snap_nearest [expr {max(0.0, ($side - 2 * $tile_width - $cross_max) / 2)}] $grid]
+set east_x [snap_down [expr {min($side - $tile_width, $west_x + $tile_width + $cross_max)}] $grid]
+set cross_x [expr {$east_x - $west_x - $tile_width}]
+if {$cross_x > $cross_max || $cross_x < $cross_min || $cross_y < $cross_min || $cross_y > $cross_max || abs($south_y - [snap_nearest $south_y $grid]) > 1e-6} {
   error [format "floorplan: arms %.3f and %.3f um and hub channel %.3f um are out of range" $cross_x $cross_y $hub_channel]
 }
-puts [format "flow: die %.3f um square, arms %.3f (across) and %.3f (up), port strip %.3f um, hub channel %.3f um" \
-        $side $cross_x $cross_y $hub_strip $hub_channel]
+puts [format "flow: die %.3f um square, arms %.3f (across) and %.3f (up), port strip %.3f um, hub channel %.3f um, tiles %.3f and %.3f um from the west and east edges" \
+        $side $cross_x $cross_y $hub_strip $hub_channel $west_x [expr {$side - $east_x - $tile_width}]]
 
 # The top's rows run over the whole die; tapcell cuts them at the partitions.
 initialize_floorplan -site $site -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side]
@@ -35,15 +48,12 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # Partitions
 # Tile 0 is the master. The others are its mirror images, never turned,
 # so that every tile's link pins face the cross.
-set east_x [snap_down [expr {$side - $tile_width}] $outline_step_x]
-set north_y [snap_down [expr {$side - $tile_height}] $outline_step_y]
-set south_y [snap_down [expr {$north_y - $cross_y - $tile_height}] $outline_step_y]
-place_partition u_tile0 0 $north_y R0
+place_partition u_tile0 $west_x $north_y R0
 place_partition u_tile1 $east_x $north_y MY
 place_partition u_tile2 $east_x $south_y R180
-place_partition u_tile3 0 $south_y MX
+place_partition u_tile3 $west_x $south_y MX
 
-set hub_x [snap_nearest [expr {($side - $hub_width) / 2}] $outline_step_x]
+set hub_x [snap_nearest [expr {($side - $hub_width) / 2}] $grid]
 place_partition u_hub $hub_x $hub_strip R0
 if {[llength [block_instances]] != 5} {
   error "floorplan: expected four tiles and the hub, found [llength [block_instances]] macros"
@@ -53,7 +63,7 @@ if {[llength [block_instances]] != 5} {
 # The four root gates and the first buffers of the H-tree go where the
 # arms cross, so no other cell may take that square. The clock stage puts
 # rows back for them.
-set centre_x0 $tile_width
+set centre_x0 [expr {$west_x + $tile_width}]
 set centre_y0 [expr {$south_y + $tile_height}]
 clear_rows $centre_x0 $centre_y0 [expr {$centre_x0 + $cross_x}] [expr {$centre_y0 + $cross_y}]
 
@@ -63,8 +73,8 @@ clear_rows $centre_x0 $centre_y0 [expr {$centre_x0 + $cross_x}] [expr {$centre_y
 # sit in the middle of the arm, so that either hop is about half the way.
 # The hub side starts lower because its pins spread along the hub's north
 # edge and add a run across.
-set arm_left [expr {$tile_width + $partition_halo}]
-set arm_right [expr {$tile_width + $cross_x - $partition_halo}]
+set arm_left [expr {$west_x + $tile_width + $partition_halo}]
+set arm_right [expr {$east_x - $partition_halo}]
 fence_instances hub_links {g_link\[*\].u_st_*} $arm_left $station_bottom $arm_right $station_top
 
 # Port strip
