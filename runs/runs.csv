@@ -17,3 +17,13 @@ route-2,vue_hub,sign-off,1,12389,,,40.6,0,7.7,0,0,7944.6,vue_hub_signoff.rst
 route-2,vue_top,finish,1,,,,18.1,0,-2.0,0,0,,top_route.rst
 route-3,vue_top,finish,1,7099,,11.6,4.5,0,9.3,0,0,1046.0,top_route.rst
 route-3,vue_top,sign-off (partial),1,7099,,11.6,-5.6,-5.6,-3.0,0,0,1046.0,top_route.rst
+synth-4,vue_tile,synthesis,1,35904,12066,12.3,-22,,,,,12750.9,vue_tile_signoff.rst
+synth-5,vue_tile,synthesis,1,37023,12066,10.2,2,,,,,13073.4,vue_tile_signoff.rst
+clock-3,vue_tile,clock tree,1,,,,-22.8,-102.0,10.0,,,8081.6,vue_tile_signoff.rst
+route-3,vue_tile,global route,1,,,,,,,2418,,,vue_tile_signoff.rst
+route-4,vue_tile,global route,1,,,,-176.3,-2392.6,-53.8,0,,7940.1,vue_tile_signoff.rst
+route-5,vue_tile,global route,1,,,,3.0,0,10.1,0,,7753.5,vue_tile_signoff.rst
+route-6,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
+route-7,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
+route-8,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
+route-5,vue_tile,sign-off,1,,,,6.6,0,8.5,0,3,7753.5,vue_tile_signoff.rst
