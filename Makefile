@@ -19,7 +19,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top gds-top views ci signoff clean-stamps FORCE \
+	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -277,9 +277,23 @@ $(TOP)/7_route.def: $(TOP)/6_global.def
 	$(call TOP_STAGE,flow/vue_top/route.tcl,7_route,FLOW_ROUTE_STEP=detailed)
 	test -s $@
 
-$(TOP)/final.def: $(TOP)/7_route.def
-	$(call TOP_STAGE,flow/common/finish.tcl,final,FLOW_FINISH_SOURCE=7_route)
+# The ECO stage sizes the hub branch's root again on extracted wires.
+$(STAMPS)/eco-vue_top.sha: $(TOP)/7_route.def FORCE
+	$(call stamp,$< flow/vue_top/eco.tcl tools/tools.mk Makefile)
+
+$(TOP)/8_eco.def: $(STAMPS)/eco-vue_top.sha
+	$(call TOP_STAGE,flow/vue_top/eco.tcl,8_eco)
 	test -s $@
+
+$(TOP)/final.def: $(TOP)/8_eco.def
+	$(call TOP_STAGE,flow/common/finish.tcl,final,FLOW_FINISH_SOURCE=8_eco)
+	test -s $@
+
+# clock arrivals at the partitions' pins, extracted
+$(TOP)/taps.txt: $(TOP)/final.def
+	$(call TOP_STAGE,flow/vue_top/taps.tcl,taps)
+	grep '^clock:' $(TOP)/taps.log > $@
+	cat $@
 
 # The partitions' GDS are taken as they stand, like their views.
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/layout/$(level)/final.gds)
@@ -297,6 +311,7 @@ $(TOP)/final.gds: $(STAMPS)/gds-vue_top.sha
 
 clock-top: $(TOP)/5_clock.def
 route-top: $(TOP)/7_route.def
+taps-top: $(TOP)/taps.txt
 gds-top: $(TOP)/final.gds
 
 layout:

@@ -1,4 +1,4 @@
-# procedures of the top's scripted clock trunk and H
+# procedures of the top's scripted clock trunk and H, and its routing layers
 
 # Centre of a pin or port, in microns.
 proc pin_centre {object} {
@@ -230,4 +230,22 @@ proc tap_mismatch {} {
     set worst [expr {max($worst, abs([dict get $arrivals u_hub] - $tiles_mean))}]
   }
   return $worst
+}
+
+# The top routes M2 to M7 and the partitions close M1 to M5 over their
+# areas, so most long wires climb to M6 and M7 over them. The trunk and the
+# H keep to M6 and M7, where the clock stage estimated them. The hub links
+# run up the vertical arm, where M3, M5 and M7 are the only vertical layers
+# and M7 the only one over the tiles beside it. At the usual reserves 225
+# gcell edges of the arm overflowed, by one track each in gcells of 14 to
+# 31, so M3 and M5 keep half of them. M7 keeps none: no pin of the top lies
+# on it, and the vias of the supply stacks already count as blockages.
+proc set_route_layers {} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.00
 }

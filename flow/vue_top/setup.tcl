@@ -12,7 +12,7 @@ set cross_min 10.0
 set cross_max 12.0
 set partition_halo 1.0
 # sizes tried for the ungated root of the hub's clock branch
-set hub_root_candidates {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set hub_root_candidates {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 # strip between the die's south edge and the hub, two outline steps, the
 # rows in it that take the port buffers, and the least channel left between
 # the hub and the lower tiles

@@ -1,0 +1,87 @@
+# vue_top ECO stage: the hub branch's root sized on extracted parasitics
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/stage.tcl
+source $flow_dir/vue_top/htree.tcl
+
+set ::clock_tree_built 1
+load_stage 7_route
+set_propagated_clock [all_clocks]
+set_route_layers
+set block [ord::get_db_block]
+
+# Extraction of the routed top
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/8_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/8_eco_routed.spef
+}
+unset_timing_derate
+
+# Hub branch root
+# Neither estimate of the hub's 206 um branch matches extraction: on the
+# global routes the stage's pick put the hub's tap about 19 ps after the
+# tiles' mean at SS. Each size is therefore judged again on the extracted
+# wires, which stay valid for the nets around it, since only the cell
+# changes.
+set tiles [instances_of vue_tile]
+set hub [lindex [instances_of vue_hub] 0]
+set hub_root [$block findInst clk_hub_root]
+set routed_master [[$hub_root getMaster] getName]
+unset_dont_touch [$hub_root getName]
+set best ""
+foreach master $hub_root_candidates {
+  replace_cell [$hub_root getName] $master
+  set mismatch [tap_mismatch]
+  puts [format "flow: hub branch root %s on extracted wires, hub tap %.1f ps from the tiles' mean" $master $mismatch]
+  if {$best eq "" || $mismatch < $best_mismatch} {
+    set best $master
+    set best_mismatch $mismatch
+  }
+}
+replace_cell [$hub_root getName] $best
+puts "flow: hub branch root is $best, routed with $routed_master"
+
+# Legalize and route again
+# A wider cell may push its neighbours in the centre square. Every net of a
+# cell that moved, and both nets of the root, lose their wires and are
+# routed again.
+if {$best ne $routed_master} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  $hub_root setPlacementStatus PLACED
+  detailed_placement
+  $hub_root setPlacementStatus FIRM
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst ne $hub_root && [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+    if {$inst ne $hub_root} {
+      puts "flow: [$inst getName] moved by legalization"
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "flow: [dict size $touched] nets routed again"
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $results_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set_dont_touch [$hub_root getName]
+check_antennas
+save_stage 8_eco 1
