@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
 
+# Bumps on M9 at a 40 um pitch, each on the nearest M9 strap of its net
+# (feed_points.txt of the placed top).
+[power]
+sources.VDD = [["M9", 18.200, 20.000], ["M9", 18.200, 100.000], ["M9", 18.200, 180.000], ["M9", 18.200, 260.000], ["M9", 18.200, 340.000], ["M9", 61.400, 60.000], ["M9", 61.400, 140.000], ["M9", 61.400, 220.000], ["M9", 61.400, 300.000], ["M9", 104.600, 20.000], ["M9", 104.600, 100.000], ["M9", 104.600, 180.000], ["M9", 104.600, 260.000], ["M9", 104.600, 340.000], ["M9", 137.000, 60.000], ["M9", 137.000, 140.000], ["M9", 137.000, 220.000], ["M9", 137.000, 300.000], ["M9", 180.200, 20.000], ["M9", 180.200, 100.000], ["M9", 180.200, 180.000], ["M9", 180.200, 260.000], ["M9", 180.200, 340.000], ["M9", 223.400, 60.000], ["M9", 223.400, 140.000], ["M9", 223.400, 220.000], ["M9", 223.400, 300.000], ["M9", 255.800, 20.000], ["M9", 255.800, 100.000], ["M9", 255.800, 180.000], ["M9", 255.800, 260.000], ["M9", 255.800, 340.000], ["M9", 299.000, 60.000], ["M9", 299.000, 140.000], ["M9", 299.000, 220.000], ["M9", 299.000, 300.000], ["M9", 342.200, 20.000], ["M9", 342.200, 100.000], ["M9", 342.200, 180.000], ["M9", 342.200, 260.000], ["M9", 342.200, 340.000]]
+sources.VSS = [["M9", 23.600, 60.000], ["M9", 23.600, 140.000], ["M9", 23.600, 220.000], ["M9", 23.600, 300.000], ["M9", 56.000, 20.000], ["M9", 56.000, 100.000], ["M9", 56.000, 180.000], ["M9", 56.000, 260.000], ["M9", 56.000, 340.000], ["M9", 99.200, 60.000], ["M9", 99.200, 140.000], ["M9", 99.200, 220.000], ["M9", 99.200, 300.000], ["M9", 142.400, 20.000], ["M9", 142.400, 100.000], ["M9", 142.400, 180.000], ["M9", 142.400, 260.000], ["M9", 142.400, 340.000], ["M9", 174.800, 60.000], ["M9", 174.800, 140.000], ["M9", 174.800, 220.000], ["M9", 174.800, 300.000], ["M9", 218.000, 20.000], ["M9", 218.000, 100.000], ["M9", 218.000, 180.000], ["M9", 218.000, 260.000], ["M9", 218.000, 340.000], ["M9", 261.200, 60.000], ["M9", 261.200, 140.000], ["M9", 261.200, 220.000], ["M9", 261.200, 300.000], ["M9", 304.400, 20.000], ["M9", 304.400, 100.000], ["M9", 304.400, 180.000], ["M9", 304.400, 260.000], ["M9", 304.400, 340.000], ["M9", 336.800, 60.000], ["M9", 336.800, 140.000], ["M9", 336.800, 220.000], ["M9", 336.800, 300.000]]
+
 [files]
 synth = "build/synth/vue_top/netlist.v"
 def = "build/layout/vue_top/final.def"
