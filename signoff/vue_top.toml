@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches of the top's two scan chains, between the last rising-edge flop and the first falling-edge station flop, so that no captured bit is lost in the first shift (design plan, Scan and test); they are open while the clock is low and pass only shift data"
+
 # Bumps on M9 at a 40 um pitch, each on the nearest M9 strap of its net
 # (feed_points.txt of the placed top).
 [power]
