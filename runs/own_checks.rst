@@ -317,3 +317,42 @@ Not measured yet
 * The stacked IR drop.
 * The derated path-based skew is not printed.
 * Routing will add hold buffers and change the Vt mix.
+
+Final data
+----------
+
+``make -k checks`` ran on the sign-off outputs of the three levels
+(``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``):
+the hub's passing whole run, the tile's whole run on its final GDS, and
+the top's route-4 run. ``check-cell-shares`` needs
+``CHECK_PARTITION_LEFS="build/views/vue_tile/vue_tile.lef
+build/views/vue_hub/vue_hub.lef"`` on the command line, since the
+Makefile's default names the views one folder too high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - flat setup, func SS
+     - +15.1 ps
+     - >= 0
+   * - flat hold, func SS / FF
+     - +20.1 / +2.8 ps
+     - >= 0
+   * - flat hold, shift SS / FF
+     - +20.1 / +2.8 ps
+     - >= 0
+   * - SLVT share, tile / hub / top
+     - 10.51 / 2.64 / 17.16%
+     - <= 28%
+   * - hold buffer share, tile / hub / top
+     - 1.55 / 6.89 / 3.24%
+     - < 10%
+
+The worst flat hold at FF is ``u_hub/u_ingress.in_beat[37]``, fed from
+an ingress port. Clock arrivals, idle power, IR share and latency had not
+finished on the final data when this was written, so their figures above
+are still the estimates of the first run. The IR share cannot pass
+without a ``report.json`` from the tile's whole run.

@@ -27,3 +27,5 @@ route-6,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-7,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-8,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-5,vue_tile,sign-off,1,,,,6.6,0,8.5,0,3,7753.5,vue_tile_signoff.rst
+route-4,vue_top,finish,1,6651,,17.2,52.1,0,10.4,0,0,941.5,top_route.rst
+route-4,vue_top,sign-off,1,6651,,17.2,35.3,0,0.2,0,,941.5,top_signoff.rst

@@ -218,16 +218,148 @@ top's registers from the hub's, its window is 8.6 ps too short, and no
 delay on the port net can widen it. The hub's budget for ``out_ready``
 has to give that back.
 
+Route on the partitions' final views
+------------------------------------
+
+This run (route-4) rebuilt the top through the Makefile, from synthesis
+to the assembled GDS, on views written from both partitions' final
+databases (``flow/common/abstract.tcl`` with ``final`` as the source,
+extracted, one corner a session). The hub's die is now 172.368 x 47.520
+um, and the tile's 173.688 x 146.904 um, half a track pitch over the grid
+on each side.
+
+The old floorplan stopped on the tile: its placement check took tile
+corners only on a 2.160 um vertical step. A tile corner now only has to
+lie on the 48 nm M4/M5 track grid, where the tile's tracks mirror onto the
+top's, and the check says so. The column up the die now sets the side:
+4.320 (strip) + 47.520 (hub) + 4.320 (channel) + 2 x 146.904 + 10.000
+(arm) = 359.968 um, so 360.720 on the 2.160 um step of whole rows. Across,
+the tiles need only 357.376 um, and the 13.344 um between them would
+exceed a 12 um arm, so the tiles stand in from the edges instead. The
+route stage added no tracks over the mirrored copies, since their pins
+now lie on the top's own.
+
+.. list-table:: Partitions
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_tile0``
+     - R0
+     - 0.672, 213.792
+   * - ``u_tile1``
+     - MY
+     - 186.336, 213.792
+   * - ``u_tile2``
+     - R180
+     - 186.336, 56.160
+   * - ``u_tile3``
+     - MX
+     - 0.672, 56.160
+   * - ``u_hub``
+     - R0
+     - 94.176, 4.320
+
+The vertical arm is 11.976 um and the horizontal one 10.728 um. The clock
+port stays at x = 180.368 um, and the centre node moves to
+(180.348, 208.428).
+
+Hub tap on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both estimates matched the hub's tap to the tiles' and chose ``BUFx6f``
+for the hub branch's root (0.6 ps on the global routes), yet extraction
+put the hub 19 ps after the tiles' mean at SS::
+
+    clock: slow taps 264.0 .. 286.0 ps, spread 22.1 ps     (routed, BUFx6f)
+    clock: fast taps 129.7 .. 142.7 ps, spread 13.0 ps
+
+The hub's root drives 157 um of wide wire down the arm, against about
+93 um for a tile's root gate, so an error of the estimate on those wires
+weighs more on the hub. We did not trace where the estimate and the
+extraction part. A new ECO stage (``flow/vue_top/eco.tcl``,
+between the detailed route and the finish stage) extracts the routed top,
+tries each root size on those parasitics and keeps the one nearest the
+tiles' mean at both corners. Only the cell changes, so the wires around
+it stay valid. ``BUFx10`` and ``BUFx12`` joined the candidates because
+they fall between the sizes tried so far::
+
+    flow: hub branch root BUFx6f_ASAP7_75t_R on extracted wires, hub tap 19.2 ps from the tiles' mean
+    flow: hub branch root BUFx8_ASAP7_75t_R on extracted wires, hub tap 16.8 ps from the tiles' mean
+    flow: hub branch root BUFx10_ASAP7_75t_R on extracted wires, hub tap 7.3 ps from the tiles' mean
+    flow: hub branch root BUFx12f_ASAP7_75t_R on extracted wires, hub tap 8.2 ps from the tiles' mean
+    flow: hub branch root is BUFx10_ASAP7_75t_R, routed with BUFx6f_ASAP7_75t_R
+    flow: 2 nets routed again
+
+The wider cell fit where it stood. Its two nets were routed again with no
+violation, and the finish stage extracted the result afresh
+(``make taps-top``, ``flow/vue_top/taps.tcl``, without derate):
+
+.. list-table:: Taps, extracted (ps)
+   :header-rows: 1
+
+   * - Tap
+     - SS
+     - FF
+   * - ``u_tile0``
+     - 264.0
+     - 129.7
+   * - ``u_tile1``
+     - 264.4
+     - 129.7
+   * - ``u_tile2``
+     - 268.5
+     - 135.0
+   * - ``u_tile3``
+     - 271.5
+     - 136.3
+   * - ``u_hub``
+     - 271.7
+     - 140.0
+   * - spread (target 15)
+     - 7.8
+     - 10.3
+
+The global route estimate gave a spread of 3.6 ps at SS after the clock
+stage. Extraction gives 7.8, mostly from the lower tiles, whose branches
+are 4 to 7 ps slower than the upper ones at SS.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - route-3 (clock tree views)
+     - route-4 (final views)
+   * - outline (um)
+     - 360.720
+     - 360.720
+   * - global route overflow after repair
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0 (and 0 after the ECO)
+   * - setup WNS at SS, finish stage (ps)
+     - +4.5
+     - +52.1
+   * - hold at FF, finish stage (ps)
+     - +9.3
+     - +10.4
+   * - tap spread at SS / FF, extracted (ps)
+     - 31.4 / 16.1
+     - 7.8 / 10.3
+
+The partitions' final views moved their port arcs, and setup at SS gained
+48 ps. Sign-off's own figures are in the record Top level sign-off.
+
 What was not checked
 --------------------
 
-* The assembled GDS was not made. ``make gds-top`` stops because the
-  tile has no final GDS yet. The hub's exists.
-* The partitions' views come from their clock tree databases. Once their
-  final views are written, the top must be rebuilt, and every figure here
-  will move.
-* The tap spread (31.4 ps at SS against 15) misses its target. The
-  hub's leg is 206 um against a tile's 128, and neither estimate that
-  sizes its root matches extraction. The tiles' taps alone spread 16 ps.
-* The sign-off run left out drc, lvs, the grid, IR drop and power. Flat
-  timing across the levels was not run on this layout.
+* On route-3, the assembled GDS was not made, since the tile had no final
+  GDS yet, and the views came from the partitions' clock tree databases.
+  Route-4 above replaces both.
+* On route-3, the tap spread (31.4 ps at SS) missed its target. Route-4
+  meets it on extraction.
+* The sign-off of route-3 left out drc, lvs, the grid, IR drop and power.
+  Route-4's whole sign-off is in the record Top level sign-off.

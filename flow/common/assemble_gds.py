@@ -4,6 +4,7 @@ each hardened partition's GDS by cell name.
 Usage: assemble_gds.py DEF OUT.gds TOP LYT LEF... -- CELL_GDS... -- PARTITION_GDS...
 """
 
+import os
 import sys
 
 import klayout.db as db
@@ -73,7 +74,10 @@ def main(argv):
     first = argv.index("--")
     second = argv.index("--", first + 1)
     def_path, out_path, top_name, lyt_path = argv[1:5]
-    lef_paths = argv[5:first]
+    # The DEF reader looks for a relative LEF path beside the DEF, where the
+    # partitions' views are not, and then draws them as empty cells of no
+    # size, which puts every mirrored copy at the wrong origin.
+    lef_paths = [os.path.abspath(path) for path in argv[5:first]]
     cell_paths = argv[first + 1:second]
     partition_paths = argv[second + 1:]
     if not partition_paths:
