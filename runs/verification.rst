@@ -26,15 +26,42 @@ ten runs. The bench check took 52 s with the build, and the runs alone
    * - ``test=stalls``
      - 10,663
      - 0.11 s
-   * - ``test=two_loads``, ``config``, ``corners``, ``ordering``, ``ignored``
+   * - ``test=two_loads``, ``config``, ``corners``, ``ignored``
      - 7,768 to 12,694
      - 0.10 to 0.15 s each
+   * - ``test=ordering`` (7 groups, with the full-ring case below)
+     - 15,259
+     - 0.36 s
    * - ``test=reset``, and the same from a random start
      - 10,294 each
      - 0.11 s each
    * - ``test=wake`` (67 groups)
      - 126,607
      - 1.25 s
+
+Full gradient ring. ``test=ordering`` now starts with the case of a long
+egress stall: ``out_ready`` falls after beat 270 of group 0 and stays low
+while the 901 beats of group 1 are taken, then a ``beta_xy`` write, an
+8-word brick load into row 10 of plane 2 and group 2 are sent. Group 0 must
+have read all but 2,032 - 1,800 = 232 ring entries (entry 1,568, delta beat
+392) before group 1 fits, and must not end before the stall does; about 150
+beats of egress buffering put the start between beats 245 and 300, and 270
+lies between. The stall lasts 876 cycles, until ``in_ready`` has been low for
+200 cycles with all of group 1 and 4 beats behind it taken (the hub's queue
+is four beats deep, so group 1's last beat has left for the ring); the run
+fails as "ring never filled" otherwise, and fails if a fifth beat shows that
+group 0 ended within the stall. Every egress beat is checked against the
+model, with group 1 on the old ``beta_xy`` and brick and group 2 on the new
+ones. A copy of the RTL whose hub takes configuration writes without
+waiting for the earlier groups to start fails at once::
+
+   BENCH FAIL ordering: egress beat 451 (group 1 beat 0): tile 0 entry 0
+   delta expected 0 got -6 (cycle 4039)
+
+All ten runs pass in the project's simulator (``make sim``, 13 s with the
+builds) and in Verilator (``--only design,bench``: design 17 s, bench 56 s
+with the build, the runs 3.4 s together, ``test=ordering`` 0.36 s and
+``test=wake`` 1.5 s).
 
 Random start. Run with ``+verilator+rand+reset+2``, ``test=reset`` stopped
 in the first cycles on the design's own checks (``vue_hub_egress.sv:229``,

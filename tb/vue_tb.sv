@@ -16,6 +16,10 @@ module vue_tb;
   localparam int STATUS_GAP_LIMIT = 12;
   localparam int WATCHDOG_IDLE = 6000;
   localparam int WATCHDOG_TOTAL = 400000;
+  // full ring case: stall start, stall limit, in_ready low run
+  localparam int RING_STALL_BEAT = 270;
+  localparam int RING_STALL_LIMIT = 4000;
+  localparam int RING_FULL_RUN = 200;
 
   localparam int PATTERN_SMOOTH = 0;
   localparam int PATTERN_CORNER = 1;
@@ -694,6 +698,7 @@ module vue_tb;
     begin_reset(1'b0);
     send_load(PATTERN_SMOOTH, 12);
     end_reset();
+    full_ring_case();
     send_group(1'b0, GRADIENT_TYPICAL);
     send_group(1'b1, GRADIENT_TYPICAL);
     send_config(CFG_ADDR_HUBER_T, 32'd40);
@@ -708,6 +713,71 @@ module vue_tb;
     send_group(1'b0, GRADIENT_TYPICAL);
     send_group(1'b1, GRADIENT_TYPICAL);
     wait_drained();
+  endtask
+
+  // Group n stalls on egress while group n+1 fills the gradient ring, and a
+  // configuration write and a brick load meant for group n+2 come next. The
+  // stall starts late enough that group n has read all but a few hundred
+  // ring entries, so all 1,800 of group n+1 fit, and early enough that the
+  // egress buffers fill before group n ends. The hub holds four beats, so
+  // in_ready low with four beats taken after the gradient packet shows that
+  // its last beat has left for the ring.
+  task automatic full_ring_case();
+    logic [BEAT_BITS-1:0] words [$];
+    int first_beat;
+    int gradient_end;
+    int stall_start;
+    int low_run;
+    int behind;
+    bit queued;
+    int group;
+    group = groups_sent;
+    first_beat = egress_taken + expected.size();
+    stall_at.push_back(first_beat + RING_STALL_BEAT);
+    stall_length.push_back(WATCHDOG_TOTAL);
+    send_group(1'b0, GRADIENT_TYPICAL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    gradient_end = ingress_taken + ingress.size();
+    stall_start = -1;
+    low_run = 0;
+    queued = 1'b0;
+    while (low_run < RING_FULL_RUN) begin
+      @(negedge clk);
+      if (stall_start < 0 && stall_left > 0)
+        stall_start = cycle;
+      if (stall_start >= 0 && cycle - stall_start > RING_STALL_LIMIT)
+        fail($sformatf("ring never filled: %0d cycles into the stall, %0d of %0d beats of group %0d taken",
+                       cycle - stall_start, ingress_taken - (gradient_end - GRADIENT_BEATS - 1), GRADIENT_BEATS + 1,
+                       group + 1));
+      low_run = (stall_start >= 0 && in_ready === 1'b0) ? low_run + 1 : 0;
+
+      // beta_xy and a row of plane 2 for group n+2
+      if (!queued && stall_start >= 0 && ingress_taken >= gradient_end) begin
+        queued = 1'b1;
+        send_config(CFG_ADDR_BETA_XY, 32'd40);
+        for (int a = 8 * 10; a < 8 * 11; a++)
+          words.push_back(load_beat(PATTERN_CORNER, 17, 2, a));
+        send_brick(2, 8 * 10, 8, words);
+        send_group(1'b0, GRADIENT_TYPICAL);
+      end
+    end
+    behind = ingress_taken - gradient_end;
+    if (behind < 4 || statuses_taken > group)
+      fail($sformatf("ring never filled: in_ready low with %0d beats taken after group %0d and %0d statuses",
+                     behind, group + 1, statuses_taken));
+    $display("%s: out_ready low for %0d cycles from beat %0d of group %0d, in_ready low for the last %0d", test_name,
+             cycle - stall_start, RING_STALL_BEAT, group, low_run);
+    $display("%s: all %0d beats of group %0d and %0d behind them taken while group %0d stalled", test_name, GRADIENT_BEATS + 1,
+             group + 1, behind, group);
+    stall_left = 0;
+    wait_drained();
+
+    // A fifth beat means the configuration write left the queue during the
+    // stall. Checked after the deltas, so that a write that the hub failed to
+    // hold shows first as a mismatch in group n+1.
+    if (behind > 4)
+      fail($sformatf("group %0d ended within the stall (%0d beats taken after group %0d), so the case was not reached",
+                     group, behind, group + 1));
   endtask
 
   task automatic send_ignored(int variant);
