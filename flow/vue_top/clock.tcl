@@ -15,6 +15,9 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+set hub_box [[lindex [instances_of vue_hub] 0] getBBox]
+feed_port_strip [expr {[microns [$hub_box xMin]] - $partition_halo}] [expr {[microns [$hub_box xMax]] + $partition_halo}] \
+  $hub_strip $strip_straps $strip_strap_reach $strip_tie_pitch
 
 # cells and rules
 set trunk_master BUFx16f_ASAP7_75t_R
@@ -210,6 +213,13 @@ proc top_register_arrivals {corner} {
 # given their nets too, the tree builder hung them 150 ps behind the rest.
 clock_tree_synthesis -clk_nets clk_top -root_buf $top_root_master -buf_list $top_tree_buffers
 read_clock_constraints
+
+# Far registers of the top's clock gates
+# The three gates of u_config stand about 70 um below most of their shadow
+# registers, which then saw 64 ps of clock slew at TT in sign-off.
+set splits [split_far_gate_loads $gate_reach [lindex $top_tree_buffers 1]]
+puts "flow: $splits clock gates split"
+estimate_parasitics -placement
 unset_timing_derate
 lassign [statistics [top_register_arrivals slow]] mean low high spread
 puts [format "flow: top tree as built %.1f .. %.1f ps at SS" $low $high]
@@ -292,6 +302,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_latency -include_internal_latency -digits 1
 unset_timing_derate
+report_register_clock_slews
 foreach corner {slow fast} {
   set arrivals [tap_arrivals $corner]
   dict for {name value} $arrivals {

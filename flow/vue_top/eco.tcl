@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # Extraction of the routed top
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/8_eco_routed.spef
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $results_dir/8_eco_routed.spef
 }
 unset_timing_derate

@@ -249,3 +249,174 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment M6 0.10
   set_global_routing_layer_adjustment M7 0.00
 }
+
+# Worst rising slew at each register clock pin in one scene, as a dict of
+# pin name and ps.
+proc register_clock_slews {scene} {
+  set slews [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews -scenes $scene $pin
+    set text [sta::redirect_string_end]
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+)} $text all rise]} {
+      dict set slews [get_full_name $pin] $rise
+    }
+  }
+  return $slews
+}
+
+proc report_register_clock_slews {} {
+  global clock_slew_limit clock_slew_target
+  foreach scene {slow typical fast} {
+    set slews [register_clock_slews $scene]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    dict for {pin slew} $slews {
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+      }
+      if {$slew > $clock_slew_target} {
+        incr over
+      }
+    }
+    puts [format "clock: %s register clock slew at most %.1f ps (%s), %d of %d pins over %.0f (limit %.0f)" \
+            $scene $worst $worst_pin $over [dict size $slews] $clock_slew_target $clock_slew_limit]
+  }
+}
+
+# Clock gates of the top drive their registers directly (clock stage). Where
+# some of them lie farther from the gate than reach, those get one buffer at
+# their centre, so that no register hangs at the end of a long gated wire.
+proc split_far_gate_loads {reach master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [net_loads $net]
+    set registers 0
+    foreach iterm $loads {
+      if {[is_register [$iterm getInst]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || $registers != [llength $loads]} {
+      continue
+    }
+    lassign [pin_centre [$inst findITerm GCLK]] gate_x gate_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [pin_centre $iterm] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $far -location [list $x $y] \
+                  -buffer_name clk_gate_split -net_name clk_gate_split]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
+    puts [format "flow: %s drives %d of its %d registers through %s at %.1f %.1f" \
+            [$inst getName] [llength $far] [llength $loads] [$buffer_inst getName] $x $y]
+    incr count
+  }
+  return $count
+}
+
+# Feed of the port strip's rows, which have no M5 straps: M4 straps (net,
+# then centre and width by strap) from reach inside the west corner to
+# reach inside the east one, and M3 ties at pitch that join every rail of
+# the net in the strip to those straps. In the corners the straps meet the
+# grid's M5 straps, which get two more cuts beside the grid's own stack.
+proc feed_port_strip {x0 x1 y_top straps reach pitch} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m3 [$tech findLayer M3]
+  set m4 [$tech findLayer M4]
+  set via23 [$tech findVia VIA23]
+  set via34 [$tech findVia VIA34]
+  set via45 [$tech findVia VIA45]
+  set strap_x0 [dbu [expr {$x0 - $reach}]]
+  set strap_x1 [dbu [expr {$x1 + $reach}]]
+  set nets [dict keys $straps]
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set strap_ys {}
+    foreach {y width} [dict get $straps $net_name] {
+      lappend strap_ys [dbu $y] [dbu $width]
+    }
+    # rails of the net that cross the strip, and the corner straps on M5
+    set rail_ys {}
+    set m5_xs {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M2" && [$box yMax] <= [dbu $y_top] && [$box xMin] <= [dbu $x0] && [$box xMax] >= [dbu $x1]} {
+          lappend rail_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {$layer eq "M5" && [$box yMin] <= [dbu $y_top] && [$box xMax] > $strap_x0 && [$box xMin] < $strap_x1} {
+          lappend m5_xs [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set rail_ys [lsort -integer -unique $rail_ys]
+    set m5_xs [lsort -unique $m5_xs]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set ends $rail_ys
+    foreach {y width} $strap_ys {
+      lappend ends $y
+      set half [expr {$width / 2}]
+      odb::dbSBox_create $swire $m4 $strap_x0 [expr {$y - $half}] $strap_x1 [expr {$y + $half}] STRIPE
+      # The grid trims its M5 straps to their last via, so a cut goes only
+      # where the strap covers its pad.
+      foreach m5 $m5_xs {
+        lassign $m5 x m5_low m5_high
+        foreach dy {-117 117} {
+          set cut_y [expr {$y + $dy * [dbu 0.001]}]
+          if {$cut_y - [dbu 0.023] >= $m5_low && $cut_y + [dbu 0.023] <= $m5_high} {
+            odb::dbSBox_create $swire $via45 $x $cut_y STRIPE
+          }
+        }
+      }
+    }
+    # ties on M3 tracks, VDD and VSS two tracks apart
+    set offset [expr {[lsearch -exact $nets $net_name] * [dbu 0.072]}]
+    set low [tcl::mathfunc::min {*}$ends]
+    set high [tcl::mathfunc::max {*}$ends]
+    set ties 0
+    for {set x [expr {[dbu 0.009] + int(ceil(([dbu $x0] - [dbu 0.009]) / double([dbu 0.036]))) * [dbu 0.036] + $offset}]} \
+        {$x <= [dbu $x1]} {incr x [dbu $pitch]} {
+      odb::dbSBox_create $swire $m3 [expr {$x - [dbu 0.009]}] [expr {$low - [dbu 0.017]}] \
+        [expr {$x + [dbu 0.009]}] [expr {$high + [dbu 0.017]}] STRIPE
+      foreach y $rail_ys {
+        odb::dbSBox_create $swire $via23 $x $y STRIPE
+      }
+      foreach {y width} $strap_ys {
+        odb::dbSBox_create $swire $via34 $x $y STRIPE
+      }
+      incr ties
+    }
+    puts [format "flow: port strip %s fed by %d M4 straps and %d M3 ties over %d rails, %d corner straps" \
+            $net_name [expr {[llength $strap_ys] / 2}] $ties [llength $rail_ys] [llength $m5_xs]]
+  }
+}

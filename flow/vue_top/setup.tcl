@@ -18,6 +18,13 @@ set hub_root_candidates {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 
 # the hub and the lower tiles
 set hub_strip 4.320
 set port_buffer_rows 8
+# feed of the strip's rows: M4 straps by net, at centre and width in um,
+# which run this far into the corners, and M3 ties to every rail at this
+# pitch. The rows stop at 3.24 um, under the hub's halo; the top strap lies
+# in the halo.
+set strip_straps {VDD {0.27 0.312 0.81 0.312 2.97 0.312} VSS {1.62 0.312 2.16 0.312 3.78 0.312}}
+set strip_strap_reach 21.6
+set strip_tie_pitch 2.16
 set hub_channel_min 4.320
 # span of the lower arm that holds the hub links' stations
 set station_bottom 100.0
@@ -29,6 +36,25 @@ set place_density 0.60
 # The top's own two chains follow the tiles' twelve and the hub's two.
 set scan_chains 2
 set scan_first_port 14
+
+# Sign-off also judges the clock slew at TT, so the top's stages load the
+# typical corner beside the other two.
+proc read_libraries {} {
+  define_corners slow fast typical
+  foreach {corner libraries} {slow SS fast FF typical TT} {
+    foreach file [corner_libraries $libraries] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+# register clock slew limit of sign-off, and the flow's own, which keeps
+# margin for sign-off's liberty, whose clock gate arcs lose their when
+# conditions and came out 14 ps slower at TT
+set clock_slew_limit 60.0
+set clock_slew_target 45.0
+# clock gates whose registers lie farther away than this get a buffer
+# beside the far ones
+set gate_reach 25.0
 
 set routing_layers M1-M7
 set hub_pin_layer M5

@@ -8,7 +8,7 @@ source $flow_dir/vue_top/htree.tcl
 set ::clock_tree_built 1
 load_stage final
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $results_dir/final.spef
 }
 unset_timing_derate
@@ -26,3 +26,6 @@ foreach corner {slow fast} {
           $corner $low $high $spread [expr {[dict get $arrivals u_hub] - $tiles_mean}]]
 }
 puts "clock: hub branch root [[[[ord::get_db_block] findInst clk_hub_root] getMaster] getName]"
+
+# register clock slew, extracted
+report_register_clock_slews
