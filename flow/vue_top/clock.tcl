@@ -57,6 +57,7 @@ set centre_y [expr {($square_y0 + $square_y1) / 2}]
 set hub_top [microns [[$hub getBBox] yMax]]
 puts [format "flow: centre node at %.3f %.3f, hub top at %.3f" $centre_x $centre_y $hub_top]
 restore_rows {*}$square
+patch_square_rails {*}$square
 
 # Root gates and their enable registers
 # Each tile's clock pin is driven by its root gate. The gate moves into the
@@ -290,6 +291,7 @@ foreach inst $scripted_cells {
 }
 set_dont_touch [$centre_net getName]
 repair_timing -setup
+tighten_hub_port_hold $hub_port_hold
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -420,3 +420,89 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
             $net_name [expr {[llength $strap_ys] / 2}] $ties [llength $rail_ys] [llength $m5_xs]]
   }
 }
+
+# The ports that feed the hub, each through its buffer in the strip, get
+# extra ps of hold on top of the constraints, counted from the same mean
+# arrival. Sign-off picks that reference register for each corner alone,
+# and after the strip's feed went in it saw these paths 2.5 ps short at FF
+# where the flow's own choice had left them 10 ps over.
+proc tighten_hub_port_hold {extra} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match port_buffer* [[$iterm getInst] getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -min [expr {-$extra}] [get_ports $names]
+  puts [format "flow: %d ports into the hub held %.0f ps early for hold repair" [llength $names] $extra]
+}
+
+# The grid was built while the centre square had no rows, so its rails stop
+# at the square's edges and the clock cells in it hung on their own M1
+# (10.8 mV down at the trunk's last buffer). Each rail gets its M1 and M2
+# across the gap, joined by V1 cuts at the grid's own pitch. The cuts'
+# metal is no wider than the rail, since the kit's VIA12 pad broke M1
+# spacing to the cells' pins.
+proc patch_square_rails {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set v12 [$block findVia square_v1]
+  if {$v12 eq "NULL"} {
+    set v12 [odb::dbVia_create $block square_v1]
+    odb::dbBox_create $v12 $m1 [dbu -0.009] [dbu -0.009] [dbu 0.009] [dbu 0.009]
+    odb::dbBox_create $v12 [$tech findLayer V1] [dbu -0.009] [dbu -0.009] [dbu 0.009] [dbu 0.009]
+    odb::dbBox_create $v12 $m2 [dbu -0.011] [dbu -0.009] [dbu 0.011] [dbu 0.009]
+  }
+  set half [dbu 0.009]
+  set pitch [dbu 0.036]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y >= [dbu $y0] && $y <= [dbu $y1]} {
+          dict lappend rails $y [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set patched 0
+    dict for {y spans} $rails {
+      set left ""
+      set right ""
+      foreach span $spans {
+        lassign $span a b
+        if {$b <= [dbu $x0] + [dbu 1.0] && ($left eq "" || $b > $left)} {
+          set left $b
+        }
+        if {$a >= [dbu $x1] - [dbu 1.0] && ($right eq "" || $a < $right)} {
+          set right $a
+        }
+      }
+      if {$left eq "" || $right eq ""} {
+        continue
+      }
+      odb::dbSBox_create $swire $m1 $left [expr {$y - $half}] $right [expr {$y + $half}] FOLLOWPIN
+      odb::dbSBox_create $swire $m2 $left [expr {$y - $half}] $right [expr {$y + $half}] FOLLOWPIN
+      for {set x [expr {(($left - [dbu 0.018]) / $pitch + 1) * $pitch + [dbu 0.018]}]} {$x + $half <= $right - $half} {incr x $pitch} {
+        odb::dbSBox_create $swire $v12 $x $y FOLLOWPIN
+      }
+      incr patched
+    }
+    puts [format "flow: %d %s rails joined across the centre square" $patched $net_name]
+  }
+}

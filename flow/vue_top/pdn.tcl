@@ -13,13 +13,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset 1.0
-# M9 is twice as wide as M8 and starts where its 1.6 um straps did, so the
-# bumps still land on it. At 1.6 um the hub's current, which the drop
+# M9 is 4 um wide, as wide as its outer straps fit inside the die, with its
+# centres where the 1.6 um straps had them, so the bumps still land on it. At 1.6 um the hub's current, which the drop
 # analysis puts in at the hub's centre, dropped VSS 2.0% there. A wider M8
 # broke the wide-wire spacing of the grid's short M8 pieces in the channel
 # above the hub.
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.800 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 3.200 -spacing 2.200 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 4.000 -spacing 1.400 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Default via arrays break the V6 spacing rule and the M8/M9 wire rules,

@@ -63,6 +63,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
+  tighten_hub_port_hold $hub_port_hold
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
