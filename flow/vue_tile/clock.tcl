@@ -13,3 +13,20 @@ set macro_clock_late 10
 
 # The SRAMs' inputs need about 50 ps of hold at every corner.
 set hold_margin 10
+
+# SRAM clock pockets
+# The blockages that still cover rows are the pockets of the pin channels,
+# kept free of logic through placement. They open here, before the SRAMs'
+# clock buffers are legalized into them.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      puts [format "flow: pocket opened at %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]]]
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+}

@@ -26,9 +26,8 @@ if {[$clock_net getWire] ne "NULL"} {
 puts [format "flow: clock pin redrawn %.3f um wide" [microns [$layer getWidth]]]
 
 # The lowest pin of an upper SRAM (rd_out[0], 48 nm above its lower edge)
-# lies too near the SRAM that abuts it from below. The router reached the
-# one in the R0 column from M5 above and shorted to the SRAM's supply, which
-# stops extraction. M5 is closed over these pins, and their nets are routed
+# lies near the SRAM below it. The router once reached such a pin from M5
+# above and shorted to the SRAM's supply, which stops extraction. M5 is closed over these pins, and their nets are routed
 # again from the channel side.
 set macro_boxes {}
 foreach inst [block_instances] {
@@ -38,17 +37,18 @@ set m5 [[ord::get_db_tech] findLayer M5]
 set reach [dbu 0.200]
 foreach inst [block_instances] {
   set box [$inst getBBox]
+  set iterm [$inst findITerm {rd_out[0]}]
+  lassign [$iterm getAvgXY] found x y
   set stands_on_sram 0
   foreach other $macro_boxes {
-    if {[$other yMax] == [$box yMin] && [$other xMin] == [$box xMin]} {
+    set gap [expr {[$box yMin] - [$other yMax]}]
+    if {$gap >= 0 && $gap <= [dbu 0.100] && [$other xMin] <= $x && [$other xMax] >= $x} {
       set stands_on_sram 1
     }
   }
   if {!$stands_on_sram} {
     continue
   }
-  set iterm [$inst findITerm {rd_out[0]}]
-  lassign [$iterm getAvgXY] found x y
   odb::dbObstruction_create $block $m5 [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
   set net [$iterm getNet]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

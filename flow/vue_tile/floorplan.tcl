@@ -42,11 +42,14 @@ set columns [list \
   [list MY [lindex $wide 0]] \
   [list R0 [lindex $wide 1]] \
   [list MY [lindex $narrow 0] [lindex $narrow 1]] \
-  [list R0 [lindex $narrow 2] [lindex $narrow 3]] \
-  [list MY [lindex $narrow 4] [lindex $narrow 5]]]
+  [list R0 [lindex $narrow 2] [lindex $narrow 3]]]
 
 # A column whose pins face east (MY) is followed by the pin channel, one
 # whose pins face west (R0) by a back-to-back gap of two halos.
+# The two SRAMs of a column stand two M4 pitches apart. The upper one's
+# rd_out[0] pin lies 48 nm above its lower edge, and M4 wants 72 nm between
+# it and the lower one's obstruction, and as much between the two
+# obstructions, which one pitch left 48 nm apart.
 set x $core_left
 set macro_bottom $core_top
 set channels {}
@@ -57,8 +60,9 @@ foreach column $columns {
     set height [microns [[$inst getMaster] getHeight]]
     set width [microns [[$inst getMaster] getWidth]]
     place_sram $inst $x [expr {$top - $height}] $orientation
-    set top [microns [[$inst getBBox] yMin]]
+    set top [expr {[microns [[$inst getBBox] yMin]] - 2 * $track_pitch_m4m5}]
   }
+  set top [microns [[$inst getBBox] yMin]]
   set macro_bottom [expr {min($macro_bottom, $top)}]
   set x [microns [[$inst getBBox] xMax]]
   if {$orientation eq "MY"} {
@@ -68,7 +72,27 @@ foreach column $columns {
     set x [expr {$x + 2 * $macro_halo}]
   }
 }
-set macro_right [microns [[$inst getBBox] xMax]]
+# The brick column's lower SRAM faces east into a third channel, so the
+# halo channel's mouth carries the nets of three SRAMs rather than four (417
+# of 556; the router counted 456 tracks across that mouth). The last
+# column's lower SRAM stands east of the new channel, its upper one above.
+set plane0 [lindex $narrow 2]
+set plane1 [lindex $narrow 3]
+set x4 [microns [[$plane0 getBBox] xMin]]
+set y1 [microns [[$plane1 getBBox] yMin]]
+$plane1 setPlacementStatus PLACED
+place_sram $plane1 $x4 $y1 MY
+set x [microns [[$plane1 getBBox] xMax]]
+set low_top [microns [[$plane1 getBBox] yMax]]
+lappend channels [list $x $y1 [expr {$x + $pin_channel}] $low_top]
+set upper [lindex $narrow 4]
+set lower [lindex $narrow 5]
+set height [microns [[$upper getMaster] getHeight]]
+place_sram $upper [expr {$x + 2 * $macro_halo}] [expr {$core_top - $height}] MY
+place_sram $lower [expr {$x + $pin_channel}] $y1 MY
+set x [microns [[$lower getBBox] xMax]]
+lappend channels [list $x $y1 [expr {$x + $pin_channel}] $core_top]
+set macro_right $x
 
 # The pin channels between columns carry only the SRAMs' wires: logic
 # placed there took the tracks that the pins need to escape. Their rows go,
@@ -78,6 +102,16 @@ set macro_right [microns [[$inst getBBox] xMax]]
 # Each SRAM's clock pin is at the top of its pin edge, so eight rows stay
 # below every SRAM top in the channel for the SRAM's own clock buffer. From
 # a row outside, that buffer drove 85 um of wire up the crowded channel.
+# The pockets stay blocked up to the clock stage (flow/vue_tile/clock.tcl):
+# placement filled them with logic and flip-flops whose nets all left
+# through the channel's mouth. The blockage ends a site or so short of the
+# endcaps: logic that landed in wider strips beside it drove wires across
+# the tile, 292 ps over the period at global route.
+# The rows also go 6.48 um below each channel. Global route overflowed in
+# the first 5 um under the halo channel, where the SRAM nets met cell pins
+# and repair cells. That piece is one blockage with the channel above it:
+# two blockages meeting inside one gcell row left the router a tenth of the
+# tracks across the mouth.
 source $flow_dir/common/top_procs.tcl
 set sram_tops {}
 foreach inst [block_instances] {
@@ -87,9 +121,12 @@ set sram_tops [lsort -real -unique $sram_tops]
 set pocket [expr {8 * $row_height}]
 foreach channel [lrange $channels 0 end-1] {
   lassign $channel left bottom right top
+  set bottom [expr {$bottom - $mouth_depth}]
   foreach sram_top $sram_tops {
     if {$sram_top - $pocket > $bottom && $sram_top <= $top} {
       clear_rows $left $bottom $right [expr {$sram_top - $pocket}]
+      odb::dbBlockage_create [ord::get_db_block] [dbu [expr {$left + $macro_halo + 0.216}]] [dbu [expr {$sram_top - $pocket}]] \
+        [dbu [expr {$right - $macro_halo - 0.216}]] [dbu $sram_top]
       set bottom $sram_top
     }
   }

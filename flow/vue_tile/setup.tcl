@@ -10,6 +10,7 @@ set die_margin_y 1.080
 
 set macro_halo 1.0
 set pin_channel 12.0
+set mouth_depth 6.48
 set tap_spacing 25.0
 set place_density 0.50
 set scan_chains 3
