@@ -11,15 +11,14 @@ corrected plan found five more cases (S1 to S5). A case that both reviews
 found is listed once.
 
 The fixes are now part of the interface specification and the design
-plan, which the table cites by section, and some are already in the
-repository, as noted. The top-level testbench and the reference model
-exist, with the nine runs named below (``workload``, ``stalls``,
-``two_loads``, ``config``, ``corners``, ``reset``, ``wake``, ``ordering``
-and ``ignored``). They are marked written, because none has run yet, as
-the RTL is not complete. The constraints and sign-off configurations of
-each level also exist, but no sign-off run has been made. The RTL
-assertions, the sign-off runs and the project's own scripts are marked
-planned.
+plan, which the table cites by section. The covering tests exist and have
+run: the ten runs of the top-level testbench (``workload``, ``stalls``,
+``two_loads``, ``config``, ``corners``, ``reset`` from a zero and from a
+random start, ``wake``, ``ordering`` and ``ignored``) pass on the RTL in
+both simulators, the RTL's own assertions are on in every run, and the
+scan shift and four-state simulations pass (run record Verification of
+the RTL and the stitched netlists). The state of each sign-off run and of
+the project's own scripts is given in the README and the run records.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +44,9 @@ planned.
        stall (design plan, Links between levels and Schedule inside a
        tile).
      - Bench runs ``workload`` and ``stalls``, which check every delta and
-       status against the model in the shipped lane build (written).
-       Assertion of one access per SRAM per cycle (planned).
+       status against the model in the shipped lane build (pass).
+       Assertions of one access per SRAM per cycle in the tile and on the
+       hub's staging SRAMs (on in every run).
    * - R2
      - The hub's branch was gated once no packet was pending, and only
        ``in_valid`` woke it. Three cycles after the last gradient beat of
@@ -62,9 +62,9 @@ planned.
        plan, Top level and Clocks, modes and resets).
      - Bench runs ``stalls`` (its last burst ends with ``in_valid`` low
        until the status arrives), ``reset`` (in a gradient stream and in
-       egress, at the minimum length) and ``wake`` (written). Assertion
+       egress, at the minimum length) and ``wake`` (pass). Assertion
        that no feed beat reaches a tile in reset or with its clock stopped
-       (planned).
+       (on in every run).
    * - R3
      - Brick loads filled only the outer halos of tiles 0 and 3. In the
        first group after a load, tile 1's update of voxel (1, 1, 4) read
@@ -77,7 +77,7 @@ planned.
        group starts (interface specification, Voxels and memories and
        Ordering).
      - Bench run ``two_loads``, which checks the first group of the second
-       super-voxel against the model (written).
+       super-voxel against the model (pass).
    * - R4
      - A window of 4.6 kbit, holding only half of row ``y+1``, could not
        enter row step ``y+1`` with 8 reads per brick SRAM per step.
@@ -85,8 +85,8 @@ planned.
      - The window holds three full rows of each plane and row ``y`` of
        both halo planes, so each brick row is read once per group (design
        plan, Schedule inside a tile).
-     - Assertion of one access per SRAM per cycle (planned), and the cycles
-       per group of bench run ``workload`` (written).
+     - Assertion of one access per SRAM per cycle (on in every run), and the cycles
+       per group of bench run ``workload`` (1,845 with one lane).
    * - R5
      - The kit's models of both SRAMs OR a write into the old word and
        drive X on the read port while ``ce_in`` is low. A write-back that
@@ -96,8 +96,8 @@ planned.
        the wrappers register the read data (design plan, Levels). Both are
        in the repository (``model/sram`` and the SRAM wrappers in
        ``rtl``).
-     - Every bench run (written), and the bench on the synthesized
-       netlists in the sign-off runs (planned).
+     - Every bench run (pass), and the bench on the synthesized and final
+       netlists in each level's sign-off run (gatesim).
    * - R6
      - With ``T = 1``, ``x`` at full scale and a neighbor at 0, a weight
        rounded up in both numerator and denominator made the surrogate
@@ -109,7 +109,7 @@ planned.
        the voxel unchanged (interface specification, The update).
      - Bench run ``corners``, which fails unless the stimulus reaches
        every corner the model counts, with ``T`` at 0, 1 and 32767 and the
-       weights at 0 and 255 (written).
+       weights at 0 and 255 (pass).
    * - R7
      - With ``scan_en`` held at 1 in ``shift``, no clock edge passed a
        clock gate in timing, so registers behind gates got no shift hold
@@ -122,7 +122,8 @@ planned.
        resets and Scan and test). The shift constraints of each level
        already leave ``scan_en`` free.
      - Sign-off runs in ``func`` and ``shift`` at each level, and the scan
-       shift simulation through every chain (planned).
+       shift simulation through every chain (pass on the tile, the hub
+       and the whole engine's 16 chains).
    * - R8
      - A ``huber_t`` written right after a group's gradient packet reached
        the lanes while up to 900 entries of that group were still queued.
@@ -133,7 +134,7 @@ planned.
        the next group starts, and a write waits at ingress until every
        earlier group has started (interface specification, Ordering).
      - Bench run ``config``, with writes right behind a gradient packet,
-       checked against the model (written).
+       checked against the model (pass).
    * - R9
      - The SRAM pins are on one long edge on M4. Macros lining the tile's
        north edge with pins inward would have to turn 90 degrees, and
@@ -196,7 +197,7 @@ planned.
        Hub).
      - Bench run ``ordering``, with configuration writes and brick loads
        right behind two gradient packets, and the runs ``config`` and
-       ``two_loads`` (written).
+       ``two_loads`` (pass).
    * - S2
      - A tile waits at the barrier with an empty ring, so its gate may
        close. The enable falls at edge ``n``, and at the same edge the hub
@@ -213,9 +214,9 @@ planned.
        four cycles (design plan, Hub and Top level).
      - Bench run ``wake``, which sends a brick word, a configuration
        write or a gradient packet at each offset from 0 to 12 cycles after
-       a status beat, while the tile clocks stop (written). Assertion that
+       a status beat, while the tile clocks stop (pass). Assertion that
        no feed beat reaches a tile in reset or with its clock stopped
-       (planned).
+       (on in every run).
    * - S3
      - After a long ``out_ready`` stall the hub's ready register falls at
        edge ``n``, and the tile sees it at ``n+1``. Deltas launched at
@@ -230,7 +231,7 @@ planned.
        levels).
      - Bench run ``stalls``, with ``out_ready`` stalls of 320 to 400
        cycles, longer than staging absorbs, while ingress keeps streaming
-       (written).
+       (pass).
    * - S4
      - The 425 ps port budgets had no stated clock reference. Measured
        from the ``clk`` pin, egress leaves 943 - 30 - 425 = 488 ps, while
@@ -263,11 +264,11 @@ planned.
        the last rising-edge flop and the first falling-edge flop of a mixed
        chain, and every chain ends on a rising-edge flop (design plan, Scan
        and test). The partitions' scan stitching already orders chains this
-       way. The top's stitching, where the station flops are, is
-       planned.
+       way, and so does the top's, whose two chains hold the station flops
+       behind a lockup latch each.
      - Scan shift simulation with a capture between load and unload and a
-       pattern that tells every flop apart, and the sign-off run in
-       ``shift`` at the top (planned).
+       pattern that tells every flop apart (pass on all 16 chains), and the
+       sign-off run in ``shift`` at the top.
 
 Review of the changes after the first synthesis
 -----------------------------------------------
