@@ -27,5 +27,12 @@ route-6,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-7,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-8,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
 route-5,vue_tile,sign-off,1,,,,6.6,0,8.5,0,3,7753.5,vue_tile_signoff.rst
+route-9,vue_tile,global route,1,,,,,,,3542,,,vue_tile_signoff.rst
+route-10,vue_tile,global route,1,,,,,,,3288,,,vue_tile_signoff.rst
+route-11,vue_tile,global route,1,,,,,,,,,,vue_tile_signoff.rst
+route-12,vue_tile,global route,1,,,,-292.1,-2029.9,10.0,0,,7718.1,vue_tile_signoff.rst
+route-13,vue_tile,global route,1,,,,-5.1,-9.8,10.0,0,,7779.8,vue_tile_signoff.rst
+route-14,vue_tile,global route,1,,,,-5.8,-5.8,10.1,0,,7761.8,vue_tile_signoff.rst
+route-14,vue_tile,sign-off,1,,,,-8.7,-18.0,9.0,0,0,7761.8,vue_tile_signoff.rst
 route-4,vue_top,finish,1,6651,,17.2,52.1,0,10.4,0,0,941.5,top_route.rst
 route-4,vue_top,sign-off,1,6651,,17.2,35.3,0,0.2,0,,941.5,top_signoff.rst

@@ -4,7 +4,8 @@ vue_tile clock tree, routing and sign-off
 The tile's clock tree now reaches its registers at about 212 ps at the
 slow corner, and the SRAMs within about 16 ps of them. The tile routes and
 its whole sign-off has run. This record covers the clock work, the
-routing and what sign-off still finds. The earlier routability work
+routing, the floorplan that parts the abutting SRAMs (route-14) and what
+sign-off still finds. The earlier routability work
 (route-1, route-2) is summarized at the end.
 
 Clock tree
@@ -120,9 +121,10 @@ closed on real tracks::
    [INFO GRT-9010] 2057 gcell edges exceed the adjusted capacity by 4729 tracks; all have free tracks.
    [INFO GRT-9011] Tightest area (75.2, 60.4) (77.5, 62.7) um: 129% of what detailed routing can fill
 
-The halo channel's mouth stays the tile's weak point. Every floorplan
+The halo channel's mouth stayed the tile's weak point. Every floorplan
 change that we tried after this (see Detailed route) moved placement
-enough that global route failed there again at 131% to 177%.
+enough that global route failed there again at 131% to 177%, until the
+brick column's lower SRAM got a channel of its own (route-14, below).
 
 Routed tile (route-3)
 ---------------------
@@ -174,11 +176,12 @@ or 120 nm. Five lay where two SRAMs of a column abut: the upper SRAM's
 obstruction needs 72 nm. In the R0 column the router reached that pin from
 M5 and shorted to the SRAM's supply, which stops extraction (RCX-0577).
 
-A gap of one or two M4 pitches between the two SRAMs fixes the spacing.
-We tried it three ways (lower SRAMs 96 nm down, 48 nm down, upper SRAMs
-48 nm up into the margin), and a 24 nm clock pin on its own. Each of them
-moved placement, and global route failed at the halo channel every time.
-The ECO stage (``flow/vue_tile/eco.tcl``) therefore works on route-3's
+We tried a gap of one or two M4 pitches between the two SRAMs three ways
+(lower SRAMs 96 nm down, 48 nm down, upper SRAMs 48 nm up into the
+margin), and a 24 nm clock pin on its own (route-6 to route-8). Each of
+them moved placement, and global route failed at the halo channel every
+time. The floorplan that finally leaves the gap is in the section SRAM
+gap and a third pin channel. The ECO stage (``flow/vue_tile/eco.tcl``) therefore works on route-3's
 routed tile: it redraws the clock pin 24 nm wide, closes M5 over the three
 ``rd_out[0]`` pins so that they are entered from the channel, and routes
 those nets again.
@@ -209,61 +212,221 @@ track, provided the top puts each copy's lower left corner on its own
 flush with the die's east edge on the 0.432 um grid, and must leave the
 24 nm over.
 
+SRAM gap and a third pin channel
+--------------------------------
+
+The routed tile of route-5 kept three M4 spacing markers where two SRAMs
+of a column abut. Every gap tried so far failed global route at the halo
+channel's mouth, so we first looked at why that mouth is so close to its
+limit. The mouth is 12 um wide, and the four SRAMs on the halo channel
+(``u_halo_above``, ``u_halo_below``, ``u_plane0``, ``u_plane1``) have 556
+nets, all of which leave through it on M3 and M5 (M2 and M4 cannot cross
+the SRAMs). The router's own count on a gap floorplan was::
+
+   [WARNING GRT-1285] 698 nets must cross the edge of the area from (64.4, 62.1) to
+     (77.5, 146.9) um, but at these settings the router counts 456 tracks across it
+
+Route-5 passed at 129% in the same place, and a small move of the SRAMs
+was enough to tip it over. We went at the causes one at a time, judged at global
+route (route-9 to route-14, all on synth-5):
+
+* The overflow in route-5 sat in the first 5 um under the mouth, where the
+  SRAM nets meet cell pins and the router's reserve for them. The rows now
+  go 6.48 um below each pin channel as well (``mouth_depth``).
+* As a separate blockage this made things worse (route-9, 113 tracks
+  across the mouth). The zero M3 and M5 adjustment that the route stage
+  gives every blockage collapsed in the gcell row where two blockages met
+  (2 tracks a gcell in place of about 20). With the mouth and the channel
+  as one blockage the router counted 456 tracks again (route-10).
+* Placement put about 40 logic cells and flip-flops into the clock pockets
+  at the top of the channel, and their nets joined the SRAM nets at the
+  mouth. The pockets are now blocked until the clock stage opens them for
+  the SRAMs' clock buffers (``flow/vue_tile/clock.tcl``). With that the
+  first global route closed at 131% (route-11), but the route after repair
+  failed (GRT-0232), still with 693 nets on 456 tracks.
+* So the nets had to be split. The lower SRAM of the brick column
+  (``u_plane1``) now faces east (MY) into a third 12 um channel, and the
+  last column's lower SRAM (``u_plane3``) stands east of it, under its
+  upper SRAM's east half. The halo channel keeps three SRAMs' nets (417),
+  the new one has 139. Global route then closed before and after repair
+  (route-12), but setup missed by 292 ps: the pocket blockage stopped
+  0.5 um short of the endcaps, and placement put the ring's address logic
+  into those strips at the top of the channel, some 120 um from the ring
+  SRAM whose address it drives. The blockage now ends within a site of the endcaps (route-13).
+* Route-13, with one pitch (48 nm) between the SRAMs, routed and timed
+  (+1.1 ps setup, +7.2 ps hold, extracted), but its detailed route left
+  three M4 spacing markers between the two SRAMs' obstructions themselves,
+  now 48 nm apart. Both SRAMs carry a full M4 obstruction, so the gap must
+  be at least the 72 nm spacing as well: it is two pitches (96 nm) now.
+
+.. list-table:: Halo channel mouth and results by run, global route
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Global route
+     - Setup / hold after repair
+   * - route-5
+     - SRAMs abut, no mouth clearing
+     - 129% at (75.2, 60.4) um, passes
+     - +3.0 / +10.1 ps
+   * - route-9
+     - 48 nm gap, mouth cleared as its own blockage
+     - fails, 137%, 113 tracks for 698 nets
+     -
+   * - route-10
+     - mouth and channel one blockage
+     - fails, 136%, 456 tracks for 698 nets
+     -
+   * - route-11
+     - pockets blocked through placement
+     - 131% first, fails after repair (GRT-0232)
+     -
+   * - route-12
+     - third channel for ``u_plane1``
+     - 134% at (119.7, 61.6) um, passes
+     - -292.1 / +10.0 ps
+   * - route-13
+     - pocket blockage to the endcaps
+     - 125% at (123.1, 60.4) um, passes
+     - -5.1 / +10.0 ps
+   * - route-14
+     - two pitches (96 nm) between the SRAMs
+     - 129% at (120.8, 59.3) um, passes
+     - -5.8 / +10.1 ps
+
+The tightest area is now at the lower east corner of ``u_plane3``, whose
+pins face the lanes, and no longer at the halo channel. Route-14 is the
+floorplan of the tile (``flow/vue_tile/floorplan.tcl``). The SRAMs now
+reach x = 122.7 um, which leaves the lanes about 50 um of the core's
+width. The project's floorplan check (``make floorplan-check``) passes on
+route-14 in full::
+
+   PASS utilization.floorplan: 53.62% of a 24765.1 um2 core, target 54.0 +- 1.0
+   PASS utilization.placed: 58.40% after scan and repair, ceiling 70%
+   PASS macros.channels: widest empty channel 1.96 um, limit 12.0
+   PASS scan.enable: scan_en reaches every SE
+
+The scan enable item passes on this netlist, so its pending row is gone.
+
+Route-14 at detailed route left only the clock pin's three markers, which
+the ECO stage mends as before. The ECO also closes M5 over each upper
+SRAM's ``rd_out[0]`` when an SRAM lies within 100 nm below that pin, which
+now includes ``u_plane2`` over ``u_plane3``. After the ECO the router
+reported one marker, at the clock pin, of the kind that route-5 also kept
+and that the sign-off's routing check did not count::
+
+   Violations left: 1 RightWayOnGridOnly on M5.
+     1 at ( 86.82 31.14 ) - ( 86.84 31.62 ): more nets than tracks
+
+.. list-table:: Tile by stage, route-5 against route-14
+   :header-rows: 1
+
+   * - Stage
+     - route-5
+     - route-14
+   * - placement, setup WNS
+     - -66.9 ps
+     - -6.5 ps
+   * - clock tree, setup / hold
+     - +10.4 / +10.0 ps
+     - -7.7 / +10.0 ps
+   * - hold buffers, clock tree and global route
+     - 783 + 754
+     - 1,555 + 1,258
+   * - global route before repair, setup
+     - -27.6 ps
+     - -435.8 ps
+   * - global route after repair, setup / hold
+     - +3.0 / +10.1 ps
+     - -5.8 / +10.1 ps
+   * - standard cells after repair
+     - 7,753.5 um2
+     - 7,761.8 um2
+   * - markers after the ECO
+     - 3 M4 spacing, 1 clock pin
+     - 1 clock pin
+   * - final, extracted, setup / hold
+     - +6.6 / +8.5 ps
+     - +5.0 / +8.8 ps
+
+The setup miss before repair (-435.8 ps) is on placement that put long
+wires around the new channel; repair closed it to -5.8 ps at global route
+and the extracted final meets it with 5.0 ps. Route-14 needs about 80%
+more hold buffers than route-5. We did not trace why; at about 0.08 um2
+each they stay far under the 10% limit, but that share was not measured.
+
 Sign-off
 --------
 
-The whole sign-off (``signoff run signoff/vue_tile.toml``) ran on
-route-5's final database, DEF and GDS. Timing passes in both modes at the
-slow and fast corners on its own extraction (slack, 36 of 36 items), and
-so do clocks, electrical, power, IR drop, equivalence, LVS, crossings,
-placement, grid, macros, the bench, coverage and the RTL checks.
+The whole sign-off (``signoff run signoff/vue_tile.toml -j 4 --record``)
+ran on route-14's final database, DEF and GDS, with the 53 spare feed
+inputs listed under ``[[allow]]`` in ``signoff/vue_tile.toml``
+(``feed_data[75]`` to ``feed_data[127]``: the link is 128 bits wide as
+planned, and gradient and brick beats use bits 0 to 74, per the design
+plan's tile port table). Structure passes with them::
 
-One check fails on the design rather than the layout::
+   PASS  structure    7 of 7 items passed, 33 s
+           note: unread inputs that are listed: 53
 
-   FAIL  structure    5 of 6 items passed
-           fail unread_input: 53 unread inputs not listed under [[allow]] what = "unread_input":
-           feed_data[100], feed_data[101], feed_data[102], feed_data[103], feed_data[104] and 48 more
+Routing finds no M4 marker at the SRAMs any more. It failed only on the
+pending row that no longer had anything under it, which is now removed::
 
-Those 53 feed bits are not read by the tile's RTL. Either the RTL reads
-them or the configuration lists them with a reason; the layout cannot
-change it. It stands in signoff/pending.
+   FAIL  routing      6 of 7 items passed, 736 s
+           fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+           vue_tile:routing:rules/Metal_Spacing/M4: remove the row
 
-The routing check finds the three abutment markers that the router left,
-and no short::
+Two new misses came with the new floorplan, both on input ports that
+enable clock gates::
 
-   FAIL  routing      5 of 6 items passed
-           fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: _12131_ and
-           inst:u_plane1.u_macro at 77.340 103.800 um, _12259_ and inst:u_plane3.u_macro
-           at 112.720 103.800 um, _12643_ and inst:u_halo_below.u_macro at 65.362 103.800 um
+   FAIL  electrical   12 of 13 items passed, 588 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: feed_valid
+   FAIL  slack        35 of 36 items passed, 589 s
+           fail setup/func/SS: -0.008711 ns (at least 0), lkx_in_valid to clockgate$_1285/ENA;
+           3 of 26340 endpoints miss, by 0.01804 ns in all
 
-They stand in signoff/pending until a floorplan with the one-pitch gap
-routes. The drc and mutants checks had not finished when this record was
-written.
+The sign-off launches an input at a register's clock latency (242 ps at
+SS), while the clock gates that ``lkx_in_valid`` enables take the clock at
+165 ps. The port path itself is 55 ps (a port buffer and one BUFx12f), so
+the path loses 77 ps of the half period to the gates' earlier clock and
+misses by 8.7 ps. The flow's own
+extraction put the same path at +5.0 ps. ``feed_valid`` had its port buffer
+after placement, and setup repair at the clock stage took it out on the
+same kind of path. Both stand in ``signoff/pending`` with their figures. Hold passes, by
+9.0 ps at FF in both modes, and setup in the shift mode.
+No ECO for them was written yet: ``feed_valid`` needs its port buffer
+back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
 
-.. list-table:: Sign-off of the routed tile (route-5)
+.. list-table:: Sign-off of the tile, before and after
    :header-rows: 1
 
    * - Check
-     - Result
-   * - slack, clocks, electrical, corners, sdc, constrained, exceptions
-     - pass
-   * - placement, grid, macros, size, parasitics, power, ir
-     - pass
-   * - design, bench, coverage, rtl, equiv, lvs, crossings
-     - pass
+     - route-5 (SRAMs abut)
+     - route-14 (third channel, 96 nm gaps)
    * - structure
-     - fail, 53 unread inputs (pending)
+     - fail, 53 unread inputs
+     - pass, 53 listed
    * - routing
-     - fail, 3 M4 spacing markers (pending)
-   * - drc, mutants
-     - not finished at the time of writing
+     - fail, 3 M4 spacing markers
+     - no marker (failed on the stale pending row, now removed)
+   * - slack
+     - pass, 36 of 36
+     - fail, -8.7 ps setup at SS, 3 endpoints (pending)
+   * - electrical
+     - pass
+     - fail, ``feed_valid`` without a port buffer (pending)
+   * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage
+     - pass
+     - pass
 
 What was not run
 ----------------
 
-The runs route-6 to route-8 (the SRAM gaps above) stopped at global
-route, and their figures were not recorded beyond the router's tightest
-area (131% to 177%). The mirrored copies were not placed at the top with
-this outline, so the track fix is checked here by arithmetic only. The
-top's flat timing with these views and the tile's views themselves
-(``make views``) were not run.
+Route-9 to route-13 stopped where the table above says, and their DEF
+was not kept. The tile's views (``make views``) were not rebuilt from
+route-14 here, and the top has not placed or timed them. The design
+plan's table of SRAM columns still shows the brick column facing west
+throughout; its lower SRAM now faces east into the third channel. The
+hold buffers' share of the cell area was not measured for route-14. The
+mirrored copies were not placed at the top with this outline, so the
+track fix is checked here by arithmetic only.
