@@ -394,6 +394,19 @@ extraction put the same path at +5.0 ps. ``feed_valid`` had its port buffer
 after placement, and setup repair at the clock stage took it out on the
 same kind of path. Both stand in ``signoff/pending`` with their figures. Hold passes, by
 9.0 ps at FF in both modes, and setup in the shift mode.
+
+The clock check finds one register clock pin over the slew limit::
+
+   FAIL  clocks       8 of 10 items passed, 923 s
+           fail slew/func/TT: 113.01 ps (at most 60), u_ring.half_data[61]$_DFFE_PP_/CLK;
+           1 of 12066 pins over
+
+Its leaf buffer (``clkbuf_leaf_5__13976_``, a BUFx12f with this one
+register) was legalized into the clock pocket at the top of the third
+channel, at (101.2, 102.3) um under ``u_plane2``, and the register sits
+58 um away beyond that SRAM near the north edge. The pockets were opened
+for the SRAMs' clock buffers only, but the tree's own buffers can land in
+them too. This is pending as well.
 No ECO for them was written yet: ``feed_valid`` needs its port buffer
 back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
 
@@ -415,6 +428,9 @@ back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
    * - electrical
      - pass
      - fail, ``feed_valid`` without a port buffer (pending)
+   * - clocks
+     - pass
+     - fail, one clock pin at 113 ps slew at TT (pending)
    * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage
      - pass
      - pass
