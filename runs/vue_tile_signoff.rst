@@ -407,6 +407,17 @@ channel, at (101.2, 102.3) um under ``u_plane2``, and the register sits
 58 um away beyond that SRAM near the north edge. The pockets were opened
 for the SRAMs' clock buffers only, but the tree's own buffers can land in
 them too. This is pending as well.
+
+Static IR drop misses its 1% bar by a hair, at the two SRAM clock buffers
+in the pocket at the top of the ring channel::
+
+   FAIL  ir           0 of 2 items passed, 1080 s
+           fail drop/VDD: 1.031 % (at most 1), 7.22 mV at clock_sram_6 (19.656, 145.53)
+           fail drop/VSS: 1.036 % (at most 1), 7.25 mV at clock_sram_7 (28.35, 145.26)
+
+Route-5 passed with the same two buffers in the same pocket, now shared
+with four repair cells. We did not trace what moved the drop over by
+0.04%; it is pending with its figures.
 No ECO for them was written yet: ``feed_valid`` needs its port buffer
 back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
 
@@ -431,7 +442,10 @@ back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
    * - clocks
      - pass
      - fail, one clock pin at 113 ps slew at TT (pending)
-   * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage
+   * - ir
+     - pass
+     - fail, 1.031% VDD and 1.036% VSS against 1% (pending)
+   * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage, power, exceptions, constrained, sdc, macros, bench, rtl
      - pass
      - pass
 
