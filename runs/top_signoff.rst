@@ -1,96 +1,158 @@
 Top level sign-off
 ==================
 
-We ran ``signoff run signoff/vue_top.toml -j 4 --out build/signoff/vue_top
---record`` once, whole, on route-4 of the top (record Top level routing,
-section Route on the partitions' final views). The partitions' views and
-GDS came from their final databases. The hub's own whole run said PASS on
-its final GDS. The tile's whole run on its final GDS wrote no report, so
-the top's levels check cannot pass and stays open.
+The first whole run of ``signoff run signoff/vue_top.toml -j 4 --out
+build/signoff/vue_top --record`` ran on route-4 of the top (record Top
+level routing, section Route on the partitions' final views). It failed
+ir, clocks, structure and lvs. Route-5 below answers the drop and the TT
+clock slew. Between layouts we ran only ``--only
+ir,power,grid,clocks,slack`` (and routing once), with its own out folder
+(``build/signoff/vue_top.ir``).
 
-Verdict
--------
+Supply of the port strip
+------------------------
 
-The run fails on four checks. Everything else that had reported when this
-record was written passes, including slack (36 of 36), electrical, corners,
-sdc, routing, placement, grid, macros, power, equiv, rtl, bench, coverage
-and gatesim.
+The drop map of the first run (``ir/VDD.voltage.csv``) put every bad
+node in the 4.32 um strip under the hub. Along the strip the VDD rails
+sagged evenly from 16 mV at the corners' edges to 89 mV in the middle
+(x = 188 um). The strip's rows had no M5 straps, so their current ran up
+to 85 um along the 18 nm M1 and M2 rails, several kilohms end to end.
+The strip's cells draw about 0.2 mW, mostly the 521 port buffers and the
+ingress hold buffers.
+
+The clock stage now feeds the strip before anything is routed:
+
+* M4 straps, 0.312 um wide, over the VDD rails at 0.27, 0.81 and 2.97 um
+  and the VSS rails at 1.62 and 2.16 um, and a VSS strap at 3.78 um in the
+  hub's halo, where the rows stop. VDD and VSS straps lie 0.81 um apart
+  or more, so every row keeps one bare rail that the router can cross
+  on M3. The straps run 21.6 um into each corner and meet four M5
+  straps of their net there.
+* M3 ties every 2.16 um along the strip, VDD and VSS two tracks apart,
+  with a V2 cut on every rail of the net and a V3 cut on every strap.
+
+M5 stays free for the ports' wires. The router closed with no violations
+and sign-off's routing check passed on the new straps.
+
+With the strip fixed, the next-worst nodes were 1.70% VDD at the trunk's
+last buffer in the centre square and 2.02% VSS at the hub. They had two
+causes:
+
+* The grid is built while the centre square has no rows, so every rail
+  stopped at the square's edges and the clock cells in it (root gates,
+  trunk, hub and top roots) drew current only through their own M1. The
+  clock stage now joins each rail across the square on M1 and M2, with V1
+  cuts at the grid's 36 nm pitch.
+* The drop analysis puts the hub's whole 15.9 mW in at one node in the
+  hub's centre, so the mesh above it carries 23 mA into one point. M9 is
+  now 4.0 um wide instead of 1.6, centred where it was, so the bumps still
+  land on it. M8 could not widen: at 2.0 um the grid's short M8 pieces in
+  the channel above the hub broke the wide-wire spacing.
+
+Clock slew at TT
+----------------
+
+The three clock gates of ``u_config`` stood about 70 um below most of their
+registers, so each of those registers hung at the end of a long gated wire.
+The clock stage now looks for top-level clock gates whose registers lie
+more than 25 um away and gives those registers a ``BUFx6f`` at their
+centre. It found ``clockgate$_5``, ``$_6`` and ``$_7`` (7, 6 and 7 of 8
+registers).
+
+The top's stages now load the typical corner too, and the clock stage
+and the taps report print the worst register clock slew per corner. The
+flow's own target is 45 ps, because sign-off strips the ``when``
+conditions from the clock gates' arcs. On the old layout that made its TT
+slew 63.8 ps, where the flow's own libraries gave 50.1 ps.
 
 ::
 
-   FAIL  structure    5 of 6 items passed
-           fail latch: 2 latches not listed under [[allow]] what = "latch": scan_lockup_0, scan_lockup_1
-   FAIL  clocks       8 of 10 items passed
-           fail slew/func/TT: 63.755 ps (at most 60), u_config.shadow_beta_xy[5]$_DFFE_PP_/CLK; 6 of 1319 pins over
-   FAIL  ir           0 of 2 items passed
-           fail drop/VDD: 12.738 % (at most 1.5), 89.2 mV at port_buffer337 (188.163, 0.81)
-           fail drop/VSS: 10.404 % (at most 1.5), 72.8 mV at port_buffer345 (188.757, 0.54)
-   FAIL  lvs          1 of 3 items passed
-           fail gds/cells: 6 cells differ between the GDS and the database: u_tile1 (vue_tile) is not at its place in the GDS, ...
+    clock: slow register clock slew at most 45.7 ps (g_link[2].u_st_feed.q[45]$_DFF_N_/CLK), 15 of 1319 pins over 45 (limit 60)
+    clock: typical register clock slew at most 32.3 ps (g_link[2].u_st_feed.q[45]$_DFF_N_/CLK), 0 of 1319 pins over 45 (limit 60)
+    clock: fast register clock slew at most 27.9 ps (g_link[0].u_st_dlt.q[8]$_DFF_N_/CLK), 0 of 1319 pins over 45 (limit 60)
 
-Causes and fixes
-----------------
+Hold at the hub's ingress
+-------------------------
 
-*structure*. The two latches are the lockup latches of the top's scan
-chains, between the rising-edge flops and the falling-edge station flops
-(design plan, Scan and test). The configuration now allows them with that
-reason. The structure check has not been run again.
+The first layout with the strip's feed missed hold at FF by 2.5 ps on 101
+ports into the hub (``in_data[101]`` to ``u_hub/in_data[101]``, through
+its port buffer alone). The ports' budgets count from a reference
+register near the mean clock arrival. Sign-off picks that register for
+each corner alone, and the flow picks one for all its corners, so the
+flow saw these paths about 12 ps better than sign-off did. Before hold
+repair, the clock and route stages now set the hub's 523 input ports
+15 ps earlier than the constraints do. Sign-off then gave +8.4 ps.
 
-*lvs*. The assembled GDS put the three mirrored tiles at the wrong
-origins. The DEF reader looked for the partitions' LEF beside the DEF,
-since their paths were relative, and drew each partition as an empty cell
-of no size, so a mirrored copy was placed about its lower left corner
-instead of its outline. ``assemble_gds.py`` now passes absolute paths. In
-the new GDS all five instances cover exactly their DEF outlines (checked
-with KLayout on the streamed file). Neither lvs nor drc has been run on the
-new GDS, and the drc figures of this run, if it reports them, may rest on
-the old file.
-
-*clocks*. Six shadow registers of ``u_config`` sit on one top-level clock
-gate (``clockgate$_6``, ``ICGx8DC``) and see 63.8 ps of clock slew at TT.
-The flow loads SS and FF only, and at SS the flow's extraction gives
-57.7 ps on the same pins, so no stage saw the miss. Not fixed.
-
-*ir*. The worst drop lies in the port strip under the hub. The strip's M5
-obstruction keeps the grid's straps out, so its rows take their supply
-from the corners beside the hub, up to 90 um away on the M1 and M2 rails,
-and the strip carries 521 port buffers and the ingress hold buffers. The
-drop analysis had never run on the top before. The strip needs straps or
-stacks of its own that avoid the ports' M5 wires. Not fixed.
+A trial with twice as many M8 straps brought VSS down to 1.22%. On that
+layout, though, scan_en missed shift hold by 19 ps at six ``u_config``
+registers behind ``clockgate$_4``. The layout constraints leave that path
+to sign-off, so the flow does not repair it. We went back to the grid
+above.
 
 Figures
 -------
 
-.. list-table:: Timing, sign-off extraction (ps)
+.. list-table:: Before and after (sign-off, extracted)
    :header-rows: 1
 
    * - Figure
-     - route-3, partial run
-     - route-4, whole run
-   * - setup func SS
-     - -5.6 (``out_ready``)
+     - route-4, first whole run
+     - route-5, partial run
+   * - drop VDD (%)
+     - 12.74 (89.2 mV, ``port_buffer337``, strip)
+     - 1.15 (8.0 mV, ``port_buffer304``, strip)
+   * - drop VSS (%)
+     - 10.40 (72.8 mV, ``port_buffer345``, strip)
+     - 1.48 (10.3 mV, ``u_hub`` centre)
+   * - clock slew at TT (ps)
+     - 63.8, 6 of 1319 pins over 60
+     - 31.3
+   * - setup func SS (ps)
      - +35.3
-   * - hold func SS
-     - not recorded
-     - +23.0
-   * - setup func FF
-     - not recorded
-     - +221.6
-   * - hold func FF
-     - -3.0 (``out_ready``)
-     - +0.2 (``in_data[40]`` into the hub)
-   * - hold shift FF
-     - -3.0
+     - +38.4
+   * - hold func FF (ps)
      - +0.2
+     - +8.4
+   * - power (mW)
+     - 20.3
+     - 20.4
 
-The hub's new egress removed the ``out_ready`` miss. The tightest hold
-path at FF is now an ingress pin of the hub.
+The drop is static, with each bump an ideal source. The tile's own run had
+written no report, so sign-off counted no power for the four tiles
+(``the power of vue_tile is only what Liberty and power.macro_mw state``).
+The hub's 15.9 mW comes from its own run. Once the tiles' power counts,
+each tile's current will go in at its centre as the hub's does, and VSS
+has only 0.02% to spare at the hub.
+
+Taps, extracted, without derate (taps stage): 269.1 to 277.7 ps at SS
+(spread 8.7 ps) and 134.3 to 143.5 ps at FF (spread 9.2 ps).
+
+Partial run on route-5
+----------------------
+
+::
+
+   PASS  power        3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PARTIAL vue_top (not signed off): 5 passed
+
+An earlier partial run on the same scripts passed routing as well (6 of
+6). The rows for the drop and the TT clock slew are off the pending list.
 
 What was not checked
 --------------------
 
+* No whole run has judged route-5 yet, so this verdict is still open.
+  The tile's whole run was still going, and only one whole run goes on
+  the machine at a time.
+* structure and lvs have not been run again since the first whole run.
+  structure now allows the two lockup latches, and the assembled GDS
+  places the mirrored tiles at their outlines. drc has not been run on
+  the new GDS.
 * levels stays open until the tile's whole run says PASS on its final GDS.
-* structure, lvs and drc have not been run on the corrected configuration
-  and GDS.
-* The whole run had not finished every check (drc, levels, mutants) when
-  this record was written; the verdict above lists what had reported.
+* The finish stage now also loads the typical corner, but it reads
+  extracted parasitics for SS and FF only. Its ``worst slack min``
+  (-2.9 ps) is the typical scene without wires, not a real miss.
