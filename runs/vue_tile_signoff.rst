@@ -445,15 +445,25 @@ back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
    * - ir
      - pass
      - fail, 1.031% VDD and 1.036% VSS against 1% (pending)
-   * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage, power, exceptions, constrained, sdc, macros, bench, rtl
+   * - placement, grid, size, design, lvs, crossings, equiv, parasitics, corners, coverage, power, exceptions, constrained, sdc, macros, bench, rtl, gatesim
      - pass
      - pass
+   * - drc, mutants
+     - not finished
+     - not finished at the time of writing
+
+The run's verdict is a fail: electrical, slack, clocks and ir failed on
+items that were not pending when it started. The three M4 markers and the
+unread inputs, the two items that this work set out to clear, are gone.
 
 What was not run
 ----------------
 
-Route-9 to route-13 stopped where the table above says, and their DEF
-was not kept. The tile's views (``make views``) were not rebuilt from
+The drc and mutants checks of route-14's sign-off were still running
+when this was written, so ``runs/signoff.csv`` has no row from that run
+yet. No ECO was tried for the four new misses, and no second whole
+sign-off was run. Route-9 to route-13 stopped where the table above says,
+and their DEF was not kept. The tile's views (``make views``) were not rebuilt from
 route-14 here, and the top has not placed or timed them. The design
 plan's table of SRAM columns still shows the brick column facing west
 throughout; its lower SRAM now faces east into the third channel. The
