@@ -450,18 +450,18 @@ back, and the ``lkx_in_valid`` gates about 10 ps more on their enables.
      - pass
    * - drc, mutants
      - not finished
-     - not finished at the time of writing
+     - pass (drc on 54 of 270 windows)
 
-The run's verdict is a fail: electrical, slack, clocks and ir failed on
-items that were not pending when it started. The three M4 markers and the
+The run ended ``SIGNOFF FAIL vue_tile (not signed off): 22 passed;
+failed: routing, ir, slack, clocks, electrical``. Routing failed only on
+the stale pending row; electrical, slack, clocks and ir are the new misses
+above, now pending. The three M4 markers and the
 unread inputs, the two items that this work set out to clear, are gone.
 
 What was not run
 ----------------
 
-The drc and mutants checks of route-14's sign-off were still running
-when this was written, so ``runs/signoff.csv`` has no row from that run
-yet. No ECO was tried for the four new misses, and no second whole
+No ECO was tried for the four new misses, and no second whole
 sign-off was run. Route-9 to route-13 stopped where the table above says,
 and their DEF was not kept. The tile's views (``make views``) were not rebuilt from
 route-14 here, and the top has not placed or timed them. The design
