@@ -702,6 +702,15 @@ along its north edge, from the west corner:
      - two 256x64
      - east, toward the lanes
 
+The routed tile changed this once more. The lower SRAM of the fourth
+column turns to face east into a third pin channel of its own, with the
+last column's lower SRAM east of it, so the second channel's mouth carries
+the nets of three SRAMs (417) rather than four (556), which the global
+router could not pass through its 12 um. The two SRAMs of a column stand
+two M4 pitches (96 nm) apart, because the upper one's lowest read pin lies
+48 nm above its edge and M4 wants 72 nm to the lower one's obstruction.
+The floorplan script of the tile is the reference for the exact places.
+
 Each channel opens south onto the band under the columns, which carries
 the routes between the SRAMs, the lanes and the pins at the south-east
 corner. The tile's clock pin is on M5 above the middle of that band, at
