@@ -7,7 +7,8 @@ level routing, section Route on the partitions' final views). It failed
 ir, clocks, structure and lvs. Route-5 below answers the drop and the TT
 clock slew. Between layouts we ran only ``--only
 ir,power,grid,clocks,slack`` (and routing once), with its own out folder
-(``build/signoff/vue_top.ir``).
+(``build/signoff/vue_top.ir``). The second whole run, on route-5, started
+once the tile's whole run had ended; see Whole run on route-5.
 
 Supply of the port strip
 ------------------------
@@ -142,17 +143,62 @@ Partial run on route-5
 An earlier partial run on the same scripts passed routing as well (6 of
 6). The rows for the drop and the TT clock slew are off the pending list.
 
+Whole run on route-5
+--------------------
+
+The tile's whole run had now written its report (FAIL, 61.6 mW), so this
+run counts each tile with 61.6 mW, put in at its centre like the hub's.
+That moved the worst drop from the strip to the tiles.
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.335 % (at most 1.5), 37.3 mV at u_tile2 (274.208, 129.624)
+           fail drop/VSS: 5.6019 % (at most 1.5), 39.2 mV at u_tile1 (274.4, 287.227)
+   FAIL  structure    7 of 8 items passed
+           fail pending/latch: nothing fails under the pending row vue_top:structure:latch: remove the row
+   FAIL  lvs          7 of 8 items passed
+           fail pending/gds/cells: nothing fails under the pending row vue_top:lvs:gds/cells: remove the row
+
+structure and lvs now pass, and their pending rows are gone. Every other
+check that had reported when this record was written passed: lock,
+placement, size, design, equiv, parasitics, electrical, slack (36 of 36),
+corners, grid, rtl, crossings, routing, power, clocks (10 of 10),
+exceptions, constrained, sdc, coverage, macros, bench and gatesim.
+
+In the same drop map, the strip reads 9.1 mV VDD (1.30%) and 10.0 mV VSS
+(1.42%), and the hub's centre reads 11.6 mV VSS (1.65%). The tiles' drop
+is the same effect as the hub's, four times over: 88 mA of each tile go
+in at one node under a mesh of 1.6 um M8 and 4.0 um M9 at a 10.8 um
+pitch, with bumps at 40 um. A trial with twice as many M8 straps (see
+Hold at the hub's ingress) took the hub's node from 10.3 to under 8.5 mV
+without the tiles. That, M8 vias onto every tile strap, and shift-hold
+repair for scan_en in the flow are the next things to try. The drop is a
+new pending row.
+
+.. list-table:: Drop and clock slew, whole runs
+   :header-rows: 1
+
+   * - Figure
+     - route-4, first whole run
+     - route-5, second whole run
+   * - drop VDD (%)
+     - 12.74 (strip), tiles not counted
+     - 5.34 (``u_tile2``), tiles at 61.6 mW each
+   * - drop VSS (%)
+     - 10.40 (strip), tiles not counted
+     - 5.60 (``u_tile1``), tiles at 61.6 mW each
+   * - clock slew at TT (ps)
+     - 63.8
+     - pass (10 of 10 clock items)
+
 What was not checked
 --------------------
 
-* No whole run has judged route-5 yet, so this verdict is still open.
-  The tile's whole run was still going, and only one whole run goes on
-  the machine at a time.
-* structure and lvs have not been run again since the first whole run.
-  structure now allows the two lockup latches, and the assembled GDS
-  places the mirrored tiles at their outlines. drc has not been run on
-  the new GDS.
-* levels stays open until the tile's whole run says PASS on its final GDS.
+* drc, mutants, levels, goals and the record step had not reported when
+  this record was written. runs/signoff.csv is committed only if the run
+  wrote it.
+* levels stays open: the tile's whole run on its final GDS says FAIL.
 * The finish stage now also loads the typical corner, but it reads
   extracted parasitics for SS and FF only. Its ``worst slack min``
   (-2.9 ps) is the typical scene without wires, not a real miss.
