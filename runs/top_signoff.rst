@@ -161,7 +161,7 @@ That moved the worst drop from the strip to the tiles.
            fail pending/gds/cells: nothing fails under the pending row vue_top:lvs:gds/cells: remove the row
 
 structure and lvs now pass, and their pending rows are gone. Every other
-check that had reported when this record was written passed: lock,
+check that reported before the run was stopped passed: lock,
 placement, size, design, equiv, parasitics, electrical, slack (36 of 36),
 corners, grid, rtl, crossings, routing, power, clocks (10 of 10),
 exceptions, constrained, sdc, coverage, macros, bench and gatesim.
@@ -195,9 +195,10 @@ new pending row.
 What was not checked
 --------------------
 
-* drc, mutants, levels, goals and the record step had not reported when
-  this record was written. runs/signoff.csv is committed only if the run
-  wrote it.
+* The run was stopped while drc was still working through its windows,
+  so drc, mutants, levels, goals and the record step never reported, and
+  runs/signoff.csv holds no row from it. The next whole run must judge
+  drc on the new GDS.
 * levels stays open: the tile's whole run on its final GDS says FAIL.
 * The finish stage now also loads the typical corner, but it reads
   extracted parasitics for SS and FF only. Its ``worst slack min``
