@@ -20,7 +20,7 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
 	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top views ci signoff clean-stamps FORCE \
-	$(foreach step,design mutants early,$(addprefix signoff-$(step)-,$(LEVELS))) \
+	$(foreach step,design mutants coverage early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
 all: synth sim equiv layout
@@ -352,6 +352,9 @@ signoff-design-$(1):
 signoff-mutants-$(1):
 	signoff run signoff/$(1).toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1).mutants
 
+signoff-coverage-$(1):
+	signoff run signoff/$(1).toml --only coverage --out $(BUILD)/signoff/$(1).coverage
+
 signoff-early-$(1): $(call early_input,$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
@@ -376,7 +379,7 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 # CI draws mutants at the top only. Its draw covers the modules of every
 # level, and the partitions' own draws, which take four more minutes, run
 # in their whole sign-off.
-ci: signoff-design sim signoff-mutants-vue_top place-tile equiv signoff-early floorplan-check
+ci: signoff-design sim signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv signoff-early floorplan-check
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
