@@ -145,7 +145,7 @@ the project's own scripts is given in the README and the run records.
        west edge, about 70 um deep, in a tile of about 153 x 129 um
        (design plan, Floorplan).
      - Floorplan check script in CI (macro orientation) and the tile's
-       sign-off runs (planned).
+       whole sign-off run, whose macros and grid checks pass.
    * - R10
      - A hub strip 24 um high forced the staging SRAMs to turn, and the
        fallback broke both utilization targets.
@@ -154,7 +154,8 @@ the project's own scripts is given in the README and the run records.
        south edge under the cross, and the corners beside it are top area.
        The outline is about 317 um (design plan, Floorplan).
      - Floorplan check script in CI (utilization, channels, keep-outs),
-       with the outline fixed at RTL freeze (planned).
+       with the outline fixed at RTL freeze (360.72 um, run record RTL
+       freeze).
    * - R11
      - The flat skew budget took 5% derate on the 320 ps that two tiles do
        not share, adding 32 ps, and the stack came to 117 ps against
@@ -166,7 +167,10 @@ the project's own scripts is given in the README and the run records.
        half-cycle stations absorb it (design plan, Clocks, modes and
        resets).
      - Flat skew script at SS and FF, which also reports the derated
-       skew, and the flat timing script (planned).
+       skew, and the flat timing script. Flat timing passes on extracted
+       parasitics; the skew script has run only on estimates (175.1 ps at
+       SS, open in the pending list) and does not yet print the derated
+       skew.
    * - R12
      - A wake register and a reset register at the die center, on
        top-level port paths and balanced only to the flat budget, could
@@ -178,7 +182,9 @@ the project's own scripts is given in the README and the run records.
        (interface specification, Ports, and design plan, Clocks, modes and
        resets).
      - Sign-off run in ``func`` at the top, and the tap-arrival script's
-       report of port-register arrivals at SS and FF (planned).
+       report of port-register arrivals: the top's clocks check passes, and
+       the hub's port registers lie within 10.0 ps (SS) and 5.7 ps (FF) of
+       their mean (estimate).
    * - S1
      - Ingress needs 901 beats a group while a group takes about 940
        cycles, so ingress gains about 39 cycles a group. After about 24
@@ -246,10 +252,10 @@ the project's own scripts is given in the README and the run records.
        that arrival (interface specification, Ports, and design plan,
        Clocks, modes and resets). The constraints of each level already
        count the port delays from that mean. The integration notes, section
-       Projector clock, will give the arrival for SS and FF once the clock
-       tree exists (planned).
+       Projector clock, gives the arrival from the top's clock tree (about
+       493 ps at SS, an estimate until the final top is measured).
      - Sign-off run in ``func`` at the top at SS and FF, and the
-       tap-arrival script's report of the port-register mean (planned).
+       tap-arrival script's report of the port-register mean.
    * - S5
      - The last rising-edge flop ``P`` of a chain fed the first
        falling-edge flop ``N`` directly. After a capture, ``P`` holds
@@ -328,10 +334,11 @@ latencies, reset with gated tiles and the scan order.
        534 signal nets in 583 vertical tracks if the write data are not
        shared, too full to route.
      - minor
-     - Open. The tile's routing shows whether the channels route; if
-       not, the wrapper's registers move into the channels or the write
-       buses are shared.
-     - Tile routing run (planned).
+     - The lower SRAM of the fourth column faces a third pin channel, so
+       the busiest mouth carries 417 nets rather than 556 (design plan,
+       Floorplan).
+     - Tile routing: the channel's mouth overflowed, and a third pin
+       channel fixed it (run record of the tile's sign-off, route-14).
    * - C5
      - Small errors in the plan's arithmetic: the arm width, the step of
        the outline, the corner width and the bump count (9 x 9, not
