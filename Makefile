@@ -19,7 +19,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
-	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top views ci signoff clean-stamps FORCE \
+	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top pictures views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants coverage early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -166,6 +166,7 @@ $(BUILD)/equiv/%.synth/pass: $(STAMPS)/equiv-%.synth.sha
 # database from the level's results folder.
 stage_script = flow/common/$(word 2,$(subst _, ,$(1))).tcl
 ROUTE_SCRIPTS := $(wildcard flow/common/route.tcl flow/common/finish.tcl flow/common/eco.tcl flow/common/gds_merge.py)
+FINISH_SCRIPTS := $(wildcard flow/common/finish.tcl flow/common/gds_merge.py)
 LAYOUT_INPUTS = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/common/*.tcl)) \
 	$(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) \
 	constraints/$(1).func.sdc constraints/$(1).layout.sdc tools/tools.mk Makefile
@@ -204,8 +205,13 @@ place-top: $(BUILD)/layout/vue_top/4_place.def
 # An ECO stage runs on the routed database where the level has a script
 # for one, and the final database, DEF, netlist and GDS come from the last
 # routed stage.
+# Each of the three has a stamp of its own, so that a change to the ECO or
+# the finish redoes only that stage and what follows.
 $(STAMPS)/route-%.sha: $(BUILD)/layout/%/5_clock.def FORCE
-	$(call stamp,$< $(ROUTE_SCRIPTS) $(wildcard flow/$*/eco.tcl) tools/tools.mk Makefile)
+	$(call stamp,$< flow/common/route.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/partition-eco-%.sha: $(BUILD)/layout/%/7_route.def FORCE
+	$(call stamp,$< flow/common/eco.tcl $(wildcard flow/$*/eco.tcl))
 
 $(BUILD)/layout/%/6_global.def: $(STAMPS)/route-%.sha
 	$(call run_stage,$*,flow/common/route.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/6_global.log,FLOW_ROUTE_STEP=global)
@@ -217,12 +223,15 @@ $(BUILD)/layout/%/7_route.def: $(BUILD)/layout/%/6_global.def
 
 finish_source = $(if $(wildcard flow/$(1)/eco.tcl),8_eco,7_route)
 
-$(BUILD)/layout/%/8_eco.def: $(BUILD)/layout/%/7_route.def
+$(BUILD)/layout/%/8_eco.def: $(STAMPS)/partition-eco-%.sha
 	$(call run_stage,$*,flow/common/eco.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/8_eco.log)
 	test -s $@
 
+$(STAMPS)/finish-%.sha: FORCE
+	$(call stamp,$(BUILD)/layout/$*/$(call finish_source,$*).def $(FINISH_SCRIPTS))
+
 $(foreach level,$(PARTITIONS),$(eval $(BUILD)/layout/$(level)/final.def: \
-	$(BUILD)/layout/$(level)/$(call finish_source,$(level)).def))
+	$(BUILD)/layout/$(level)/$(call finish_source,$(level)).def $(STAMPS)/finish-$(level).sha))
 
 $(BUILD)/layout/%/final.def:
 	$(call run_stage,$*,flow/common/finish.tcl,$(@D),$(BUILD)/synth/$*/netlist.v,constraints/$*.layout.sdc,$(@D)/final.log,FLOW_FINISH_SOURCE=$(call finish_source,$*))
@@ -314,6 +323,19 @@ route-top: $(TOP)/7_route.def
 taps-top: $(TOP)/taps.txt
 gds-top: $(TOP)/final.gds
 
+# pictures of the routed levels for the run records, drawn from the final
+# DEFs without the supply nets
+PICTURE_RESOLUTION ?= 0.35
+pictures: $(BUILD)/layout/vue_tile/final.def $(BUILD)/layout/vue_hub/final.def $(TOP)/final.def
+	$(foreach level,$(PARTITIONS),QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(BUILD)/layout/$(level) \
+		FLOW_PICTURE=runs/$(level)_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+		openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/layout/$(level)/picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/layout/$(level)/picture.log; exit 1; };)
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(TOP) FLOW_ABSTRACTS=$(VIEWS) \
+		FLOW_PICTURE=runs/vue_top_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+		openroad -no_splash -exit flow/vue_top/picture.tcl > $(TOP)/picture.log 2>&1 \
+		|| { tail -5 $(TOP)/picture.log; exit 1; }
+
 layout:
 	$(MAKE) final views
 	$(MAKE) gds-top
@@ -397,8 +419,8 @@ CHECK_SOURCE ?= final
 CHECK_LAYOUT_vue_tile ?= $(BUILD)/layout/vue_tile/5_clock
 CHECK_LAYOUT_vue_hub ?= $(BUILD)/layout/vue_hub/5_clock
 CHECK_LAYOUT_vue_top ?= $(BUILD)/layout/vue_top/5_clock
-CHECK_PARTITION_LEFS ?= $(VIEWS)/vue_tile.lef $(VIEWS)/vue_hub.lef
-CHECK_PARTITION_LIBS ?= $(VIEWS)/vue_tile_SS.lib $(VIEWS)/vue_hub_SS.lib
+CHECK_PARTITION_LEFS ?= $(VIEWS)/vue_tile/vue_tile.lef $(VIEWS)/vue_hub/vue_hub.lef
+CHECK_PARTITION_LIBS ?= $(VIEWS)/vue_tile/vue_tile_SS.lib $(VIEWS)/vue_hub/vue_hub_SS.lib
 CHECK_INSTANCES := .=vue_top u_hub=vue_hub u_tile0=vue_tile u_tile1=vue_tile u_tile2=vue_tile u_tile3=vue_tile
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
