@@ -15,15 +15,15 @@ vue_hub,timed_endpoints,34989
 vue_hub,wire_length_um,115118
 vue_tile,bench_group_cycles,1845
 vue_tile,bench_lanes,1
-vue_tile,cell_area_um2,7699.48
+vue_tile,cell_area_um2,7707.15
 vue_tile,core_area_um2,24757.5
 vue_tile,die_area_um2,25515.5
 vue_tile,excepted_endpoints,0
 vue_tile,exceptions,1
-vue_tile,hold_slack_ns,0.008966
+vue_tile,hold_slack_ns,0.009046
 vue_tile,period_ns,0.943
-vue_tile,power_mw,61.587
-vue_tile,setup_slack_ns,-0.008711
+vue_tile,power_mw,61.7405
+vue_tile,setup_slack_ns,0.010532
 vue_tile,synth_cells,37015
 vue_tile,timed_endpoints,66592
-vue_tile,wire_length_um,452306
+vue_tile,wire_length_um,451989

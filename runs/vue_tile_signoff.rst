@@ -470,3 +470,91 @@ throughout; its lower SRAM now faces east into the third channel. The
 hold buffers' share of the cell area was not measured for route-14. The
 mirrored copies were not placed at the top with this outline, so the
 track fix is checked here by arithmetic only.
+
+
+ECO on route-14 and the signed-off tile (route-15)
+--------------------------------------------------
+
+The four misses were mended on route-14's routed database by the ECO
+stage (``flow/vue_tile/eco.tcl``), with the floorplan, placement and tree
+unchanged. Route-15 is route-14 with that ECO. The stage runs in this
+order:
+
+* The routed tile is extracted before any edit, and the constraints are
+  read again on the extracted wires. Sign-off counts the port budgets from
+  the registers' mean clock arrival; the flow had read the constraints
+  before the wires, and its reference sat at 229.7 ps where sign-off's
+  sat at 241 ps. That was the 13.7 ps between the flow's +5.0 ps and
+  sign-off's -8.7 ps on ``lkx_in_valid``. Read again, the flow's own
+  figure was -8.2 ps, the same path.
+* Clock pins over 60 ps at the slow corner: one, ``u_ring.half_data[61]``
+  at 110.8 ps (every other pin 56.6 ps or less). Its leaf buffer moves
+  halfway from the buffer that drives it towards its register; it was
+  legalized at (113.9, 123.4) um, 8 um east of that point, off the SRAM.
+* Setup repair with the port buffers held (sizing, pin swaps, threshold
+  swaps; 2,131 cells changed, 1,479 of them to another Vt, 10 buffers and
+  2 hold buffers added), then the removal of a BUFx2 that stood alone
+  between ``lkx_in_valid``'s buffer and ``clockgate$_1284`` (22.8 ps,
+  with 520 ps of hold on that pin).
+* A port buffer (BUFx4f, SLVT) on ``feed_valid`` ahead of its AND2 and
+  ten clock gate enables.
+* Each SRAM clock buffer moves to the nearest spot in its pocket's rows
+  where a VDD strap, and the VSS strap 0.192 um beside it, crosses the
+  buffer's middle; ``clock_sram_6`` and ``clock_sram_7`` share the strap
+  at 23.992 um in two rows. The buffer stays firm while the cells in its
+  way are legalized around it; every other cell is locked.
+* The clock pin and the SRAM ``rd_out[0]`` pins as before, then the nets
+  of every changed cell (5,937) are routed again. The router ended with
+  one marker, the clock pin's, as before.
+* Extracted again, with the constraints read again: every cell on a path
+  under 10 ps, and the clock gate at its end, goes to its SLVT twin (8
+  cells). The flow's own figures then were +11.5 ps setup and +8.9 ps
+  hold.
+
+The whole sign-off (``signoff run signoff/vue_tile.toml -j 4 --record``,
+with the four pending rows taken out first) passed::
+
+   PASS  slack        36 of 36 items passed, 453 s
+   PASS  electrical   13 of 13 items passed, 451 s
+   PASS  clocks       10 of 10 items passed, 1129 s
+   PASS  ir           2 of 2 items passed, 1411 s
+   PASS  drc          3 of 3 items passed, 1721 s
+   PASS  mutants      2 of 2 items passed, 1822 s
+   SIGNOFF PASS vue_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: The four misses, route-14 against route-15 (sign-off's figures)
+   :header-rows: 1
+
+   * - Item
+     - route-14
+     - route-15
+   * - setup, func, SS
+     - -8.7 ps, ``lkx_in_valid`` to ``clockgate$_1285/ENA``
+     - +10.5 ps, ``lkx_in_valid`` to ``clockgate$_1283/ENA``
+   * - hold, func, FF
+     - +9.0 ps
+     - +9.0 ps
+   * - port buffers
+     - ``feed_valid`` without one
+     - every port has one
+   * - clock slew at TT
+     - 113.0 ps at ``u_ring.half_data[61]``
+     - 52.7 ps at ``g_lane[0].u_lane.curv_line[3][11]``
+   * - static drop VDD / VSS
+     - 1.031% / 1.036% at the SRAM clock buffers
+     - 0.356% / 0.353%
+   * - power, TT, workload
+     - 61.59 mW
+     - 61.74 mW
+
+The drop fell to a third, not just under the bar: the SRAM clock buffers
+had drawn their current through up to 5 um of the 18 nm rails, and on the
+strap they take it from the via stack beneath. Both misses on the port
+paths came from the same cause, a clock gate clocked about 75 ps ahead of
+the registers' mean arrival, and the repair now sees them as sign-off
+does. The figures are in ``runs/signoff.csv`` (route-15, recorded by the
+run), and ``runs/vue_tile_routed.png`` is route-15's final layout.
+
+Not done here: the hold buffers' share and the SLVT share of route-15 are
+the own checks' (``runs/own_checks.rst``); the floorplan check was not
+run again, since the ECO moves no macro and changes no row.
