@@ -403,7 +403,13 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 # in their whole sign-off.
 ci: signoff-design sim signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv signoff-early floorplan-check
 
-signoff: $(addprefix signoff-,$(LEVELS))
+# The whole sign-off of every level, partitions first (the top counts
+# their power and judges their verdicts), then the project's own checks on
+# the data those runs leave. Every run and check goes ahead after a failure,
+# and the target fails if any did.
+signoff:
+	status=0; $(MAKE) -k $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean-stamps:
 	rm -rf $(STAMPS)
