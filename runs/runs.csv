@@ -38,3 +38,4 @@ route-4,vue_top,finish,1,6651,,17.2,52.1,0,10.4,0,0,941.5,top_route.rst
 route-4,vue_top,sign-off,1,6651,,17.2,35.3,0,0.2,0,,941.5,top_signoff.rst
 route-5,vue_top,sign-off,1,6892,,14.0,38.4,0,8.4,0,,979.8,top_signoff.rst
 route-15,vue_tile,sign-off,1,,,,10.5,0,9.0,0,0,7707.2,vue_tile_signoff.rst
+route-6,vue_top,sign-off,1,6020,,15.3,16.4,0,10.0,0,1757,846.6,top_signoff.rst

@@ -203,3 +203,98 @@ What was not checked
 * The finish stage now also loads the typical corner, but it reads
   extracted parasitics for SS and FF only. Its ``worst slack min``
   (-2.9 ps) is the typical scene without wires, not a real miss.
+
+Whole run on route-6, on the signed-off tile
+--------------------------------------------
+
+Route-6 is the top rebuilt on the views of the tile's route-15 (its
+signed-off layout) and the hub's unchanged layout, with two changes of
+its own (``flow/vue_top/pdn.tcl``, ``constraints/vue_top.layout.sdc``):
+
+* M8 at a pitch of 6.568 um, 1/24 of the distance between the two rows of
+  tiles, with a VSS and a VDD strap 0.5 um either side of each tile's
+  middle row. The drop analysis puts a tile's whole current in at that
+  row of its 32 M5 pin straps a net, and at a 10.8 um pitch the current
+  ran up to 2.9 um along the 0.12 um M5 (about 21 of the 37 mV) before it
+  met a via stack.
+* scan_en is launched at the registers' mean arrival for hold, as in the
+  shift mode, in place of a false hold path, so that hold repair covers
+  the registers clocked late. The shift mode's hold now passes at
+  +10.0 ps at FF.
+
+The whole run (``signoff run signoff/vue_top.toml -j 4 --record``, about
+41 minutes) ended::
+
+   PASS  slack        36 of 36 items passed, 210 s
+   PASS  clocks       10 of 10 items passed, 251 s
+   PASS  routing      6 of 6 items passed, 280 s
+   PASS  mutants      2 of 2 items passed, 2227 s
+   FAIL  drc          3 of 5 items passed, 2452 s
+           fail rule/M6.W.2: 1497 of 'Max. vertical width of M6 : 640nm' at (178.60, 137.48) ...
+           fail rule/V7.M7.EN.1: 260 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (178.60, 117.00) ...
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail vue_hub: no run of its own has judged this GDS
+   SIGNOFF FAIL vue_top (not signed off): 26 passed; failed: drc, levels; open: ir
+
+.. list-table:: Top, whole runs
+   :header-rows: 1
+
+   * - Figure
+     - route-5 (stopped in drc)
+     - route-6
+   * - setup func SS / hold func FF
+     - +38.4 / +8.4 ps
+     - +16.4 / +10.0 ps
+   * - hold shift FF
+     - not judged
+     - +10.0 ps
+   * - clock slew at TT
+     - pass
+     - 29.8 ps
+   * - drop VDD / VSS
+     - 5.34 / 5.60%
+     - 2.74 / 2.87% (open)
+   * - drc
+     - not finished
+     - 1,757 markers of two rules
+   * - mutants
+     - not finished
+     - 90% of all, 80% of control
+   * - power (tiles and hub by their own runs)
+     - not recorded (the run was stopped)
+     - 251.2 mW
+
+Levels: the tile passed (route-15's own run judged this GDS). The hub's
+GDS had been written again when the views were rebuilt; the layout is
+the same (the DEF matches the one the hub's run judged, byte for byte),
+but the GDS writer stamps the time into the library and every cell, so
+the hash differs and no run of the hub had judged it. The hub's whole run
+was run again on that GDS after this run (run record of the hub's
+sign-off). A rebuild from a clean checkout therefore needs the
+partitions' own runs again before the top's levels check can pass.
+
+drc: both rules are new to this sign-off's deck against the run on
+route-4, whose drc passed on the same kind of stacks. M6.W.2 bounds M6,
+a horizontal layer, to 0.64 um across its direction, and every M5-to-M8
+stack lands on M6 and M7 over the whole 1.6 um height of the M8 strap
+(1.536 um). A trial with eight rows of cuts a stack (``add_pdn_connect
+-max_rows 8``, 0.60 um) kept every landing under the bound, but the
+router then left one M6 rectangle marker on the clock port's route at
+(180.45, 0.16) um, and drc was not run on it; the trial was not kept.
+Its cost to the drop is also unmeasured (20 cuts a stack become 8). The
+V7 enclosure markers sit at stacks beside the clock trunk in the central
+cross and over the hub; their cause was not traced. Both are pending.
+
+The drop: with the tiles counted at 61.7 mW from their own run, the
+worst node is still each tile's middle row. In the drop map about 7 mV
+of the 20.1 mV at ``u_tile2`` (VSS) lies on the 0.8 um of tile M5 between
+the middle row and the first via row of the M8 strap, and the rest in the
+stacks and the M8/M9 mesh to the bumps. A partial run with each bump
+drawn as a 16 um pad over its strap (four points along it, in place of
+one) read 2.41% and 2.53%: the bumps' own spreading is not the main part.
+No layout reaching 1.5% was found; the row stays pending with the new
+figures.
+
+The figures of this run are in ``runs/signoff.csv`` (written by the
+run), and ``runs/vue_top_routed.png`` is route-6's layout.
+
