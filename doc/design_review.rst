@@ -168,9 +168,11 @@ the project's own scripts is given in the README and the run records.
        resets).
      - Flat skew script at SS and FF, which also reports the derated
        skew, and the flat timing script. Flat timing passes on extracted
-       parasitics; the skew script has run only on estimates (175.1 ps at
-       SS, open in the pending list) and does not yet print the derated
-       skew.
+       parasitics. On the final extracted data (tile route-15, top
+       route-6) the skew script reads 159.6 ps at SS and 85.6 ps at FF,
+       the low end being each tile's SRAM ``u_plane1``, clocked about
+       125 ps early; over flip-flops alone it is 92.5 ps at SS. Open in
+       the pending list; the script does not yet print the derated skew.
    * - R12
      - A wake register and a reset register at the die center, on
        top-level port paths and balanced only to the flat budget, could

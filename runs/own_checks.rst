@@ -356,3 +356,118 @@ an ingress port. Clock arrivals, idle power, IR share and latency had not
 finished on the final data when this was written, so their figures above
 are still the estimates of the first run. The IR share cannot pass
 without a ``report.json`` from the tile's whole run.
+
+Final data: tile route-15, hub, top route-6
+-------------------------------------------
+
+``make -k check-cell-shares check-flat-timing check-clock-arrivals`` ran
+on the outputs of the tile's passing whole run (route-15), the hub's
+passing run and the top's whole run on route-6, with the Makefile's view
+paths now right (``build/views/LEVEL/LEVEL.lef``). About nine minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Result
+   * - flat setup, func SS
+     - +18.3 ps
+     - >= 0
+     - pass
+   * - flat hold, func SS / FF
+     - +17.8 / +7.3 ps
+     - >= 0
+     - pass
+   * - flat hold, shift SS / FF
+     - +17.8 / +7.3 ps
+     - >= 0
+     - pass
+   * - SLVT share, tile / hub / top
+     - 11.76 / 2.64 / 15.25%
+     - <= 28%
+     - pass
+   * - hold buffer share, tile / hub / top
+     - 2.94 / 6.89 / 6.36% of cell area
+     - < 10%
+     - pass
+   * - taps, SS (tiles 0 to 3, hub)
+     - 261.4, 254.6, 258.6, 259.2, 272.1 ps; spread 17.6 ps
+     - <= 15 ps
+     - FAIL
+   * - taps, FF
+     - 153.2, 148.7, 151.1, 151.9, 169.5 ps; spread 20.8 ps
+     - <= 15 ps
+     - FAIL
+   * - root to any register, SS / FF
+     - 529.1 / 318.9 ps
+     - <= 595 ps
+     - pass
+   * - flat skew, SS
+     - 159.6 ps (369.5 to 529.1)
+     - <= 100 ps
+     - FAIL
+   * - flat skew, FF
+     - 85.6 ps (233.3 to 318.9)
+     - <= 100 ps
+     - pass
+   * - hub port registers, SS / FF
+     - within 14.4 / 5.8 ps of their mean
+     - <= 20 ps
+     - pass
+
+The script counts every clock pin that ``all_registers`` gives, SRAMs
+included. A copy of it that printed the extremes by group (run by hand,
+not committed) showed where the skew comes from:
+
+.. list-table:: Clock arrival by group, SS, no derate (ps)
+   :header-rows: 1
+
+   * - Group
+     - Earliest
+     - Latest
+   * - tiles' registers
+     - 436.6 (``u_tile1``)
+     - 505.0 (``u_tile0/u_plane2.rdata[16]``)
+   * - hub's registers
+     - 469.7
+     - 512.1
+   * - top's registers
+     - 476.2
+     - 529.1 (``u_config.shadow_beta_z[3]``)
+   * - SRAM clock pins
+     - 369.5 (``u_tile1/u_plane1.u_macro``)
+     - 516.1 (``u_hub/u_egress.u_stage1.u_macro``)
+
+Over flip-flops alone the spread is 92.5 ps at SS and 60.1 ps at FF. The
+SRAM ``u_plane1`` of every tile takes its clock about 125 ps before the
+tile's registers (86.7 ps against 212 ps in the tile alone, the same on
+route-14): its buffer was moved up the tree while placement estimates
+made its wire up the third channel long. Every path into and out of it
+meets timing in the tile's own run (into it, 50 ps of hold and 174 ps of
+setup to spare). Moving it back down the tree would cost those 50 ps of
+hold and more, so it needs hold repair on its inputs; it was not done.
+
+The taps are the first cell inside each partition on its clock pin. The
+hub's lies 13 to 18 ps after the tiles' mean; the flow sizes the hub
+branch's root on the arrivals at the partitions' pins, and the wire inside
+the hub from its pin to that cell is not counted there.
+
+Idle power and the latencies were not run again: the latencies come from
+the RTL, which is frozen, and the idle ratio (4.7%) stays the estimate of
+the first run. The stacked drop is in the next section.
+
+Stacked drop
+~~~~~~~~~~~~
+
+``make check-ir-share`` on the three reports (tile route-15, hub's second
+run, top route-6)::
+
+   vue_tile ir_drop 0.356 %
+   vue_hub ir_drop 0.217 %
+   stacked ir_drop 3.229 % (vue_top plus vue_tile) limit <= 2.5 % FAIL
+
+The top's 2.87% is the whole excess; the partitions keep well inside their
+1.0%. Pending as ``own.ir_share.stacked``.
+

@@ -155,3 +155,21 @@ The whole sign-off passed on route-3 (27 checks), with +49.9 ps setup and
 +7.3 ps hold. The second 256-bit register, two flags and the output multiplexer took the
 cells to 12,707 and the die to 8,190.9 um2 (from 7,944.6). The partition
 views under the build's views folder were not rebuilt from this database.
+
+Second whole run on the same layout
+-----------------------------------
+
+The hub's layout was rebuilt by the flow when the partitions' views were
+made again for the top's route-6. The DEF came out the same byte for byte
+as the one the first run judged, but the GDS writer stamps the time into
+the library and each cell, so the top's levels check found no run of the
+hub's own for the new GDS. The whole run
+(``signoff run signoff/vue_hub.toml -j 4 --record``) ran again on it::
+
+   PASS  drc          3 of 3 items passed, 580 s
+   PASS  mutants      2 of 2 items passed, 587 s
+   SIGNOFF PASS vue_hub: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures are the same as the first run's (``runs/signoff.csv``
+did not change); the drop is 0.217% on VDD and 0.205% on VSS.
+

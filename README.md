@@ -15,33 +15,34 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 ## Status
 
 The engine is **not signed off**. The figures below come from the runs
-recorded up to commit `3e1a477`; each names its run record under `runs/`,
+recorded up to commit `HEADREF`; each names its run record under `runs/`,
 and every miss stands in `signoff/pending` with its figure and cause.
 
-- **Hub** (`vue_hub`): `signoff run` whole says **SIGNOFF PASS** (27
-  checks) on its final GDS (run record of the hub's sign-off; figures in
-  `runs/signoff.csv`).
-- **Tile** (`vue_tile`): routed to GDS (route-14). Its whole run says
-  SIGNOFF FAIL on four small items: setup -8.7 ps at SS from
-  `lkx_in_valid` to a clock gate enable, one port without a buffer, one
-  register clock pin at 113 ps slew at TT, and static drop 1.03% against
-  1.0%. drc, lvs, mutants and the rest pass.
-- **Top** (`vue_top`): routed with 0 router violations and assembled with
-  the partitions' GDS (route-5). Its last whole run passed slack, clocks,
-  routing, structure, lvs, equivalence, gate simulation, coverage and the
-  rest that reported, and failed the drop (5.3% and 5.6% against 1.5%
-  with each tile's power entering at one node of the mesh). It was stopped
-  during drc, so drc, mutants and the levels check are not judged on this
-  layout. The levels check cannot pass while the tile's own run fails.
-  The top was built on the tile's route-5 views, one floorplan before the
-  tile's final one, and must be rebuilt on route-14's views.
+- **Tile** (`vue_tile`): `signoff run` whole says **SIGNOFF PASS** (27
+  checks) on route-15, the final route with its scripted ECO (run record
+  of the tile's sign-off): setup +10.5 ps at SS, hold +9.0 ps at FF,
+  clock slew 52.7 ps at TT, drop 0.36% against 1.0%.
+- **Hub** (`vue_hub`): `signoff run` whole says **SIGNOFF PASS** (run
+  record of the hub's sign-off), run again on the GDS that the top merges.
+- **Top** (`vue_top`): routed with 0 router violations on the tile's
+  signed-off views and assembled with the partitions' GDS (route-6). Its
+  whole run went to the end: 26 checks pass (slack +16.4 / +10.0 ps,
+  clocks, routing, lvs, mutants, coverage and the rest) and it says
+  SIGNOFF FAIL on drc (two rules on the M5-to-M8 via stacks, 1,497 and
+  260 markers, pending), levels (the hub's GDS had been written again
+  with new time stamps; its own run has since judged it) and an open
+  drop of 2.74% / 2.87% against 1.5% at the tiles' middle rows.
+- **Own checks** on the final data: flat timing (+18.3 ps setup, +17.8 /
+  +7.3 ps hold), Vt and hold-buffer shares and root-to-flop latency
+  (529.1 ps) pass. Tap spread (17.6 / 20.8 ps against 15), flat skew at SS
+  (159.6 ps, 92.5 ps over flip-flops alone) and the stacked drop fail and
+  are pending.
 - **RTL** is frozen (run record RTL freeze). The bench passes all ten
   runs; mutants and coverage pass at every level.
-- **Open targets**: root-to-flop latency and flat skew were last measured
-  as estimates on an older tile clock tree (670.6 ps and 175.1 ps at SS);
-  the tile's tree has since been rebuilt at about 200 ps, and the project's
-  clock-arrival script has not been run on the final data. The stacked IR
-  share is unmeasured until every level's drop passes.
+- `make signoff` has not yet been run once from a clean checkout to its
+  end. A clean checkout rebuilt every layout (`make layout`, six minutes)
+  to the same DEFs byte for byte; the GDS files differ only in the time
+  stamps that the writer puts in.
 
 
 ## Targets and results
@@ -49,18 +50,18 @@ and every miss stands in `signoff/pending` with its figure and cause.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, group cycles x lanes | at most 1,960 | 1,845 x 1 | bench `workload`, `runs/verification.rst` |
-| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | hub +49.9 / +7.3 ps (PASS); tile -8.7 ps setup (one path); top +38.4 / +8.4 ps | whole sign-off runs, `runs/vue_hub_signoff.rst`, `runs/vue_tile_signoff.rst`, `runs/top_signoff.rst` |
-| Flat timing across both levels, extracted | no negative slack | setup +15.1 ps at SS, hold +20.1 / +2.8 ps at SS / FF | `make checks` on the tile's route-5 and the top's route-4, `runs/own_checks.rst` |
-| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | top route-5 whole run |
+| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | hub +49.9 / +7.3 ps; tile +10.5 / +9.0 ps; top +16.4 / +10.0 ps | whole sign-off runs, `runs/vue_hub_signoff.rst`, `runs/vue_tile_signoff.rst` (route-15), `runs/top_signoff.rst` (route-6) |
+| Flat timing across both levels, extracted | no negative slack | setup +18.3 ps at SS, hold +17.8 / +7.3 ps at SS / FF | `make checks` on tile route-15 and top route-6, `runs/own_checks.rst` |
+| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | top route-6 whole run |
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
 | Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check, route-14 |
-| SLVT share per level, tile / hub / top | at most 28% | 10.5% / 2.6% / 17.2% | `runs/own_checks.rst` |
-| Hold buffers per level, tile / hub / top | under 10% of cell area | 1.6% / 6.9% / 3.2% | `runs/own_checks.rst` |
-| Tap arrivals, one per partition | within 15 ps | 7.8 ps at SS, 10.3 ps at FF (extracted) | top route-4 ECO, `runs/top_route.rst` |
-| Root to any flop | at most 595 ps | 670.6 ps at SS, estimate on an older tile tree (open) | `runs/own_checks.rst` |
-| Flat skew | within 100 ps | 175.1 ps at SS, estimate on an older tile tree (open) | `runs/own_checks.rst` |
+| SLVT share per level, tile / hub / top | at most 28% | 11.8% / 2.6% / 15.3% | `runs/own_checks.rst` (final data) |
+| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.9% / 6.9% / 6.4% | `runs/own_checks.rst` (final data) |
+| Tap arrivals, one per partition | within 15 ps | 17.6 ps at SS, 20.8 ps at FF at the first cell inside each partition (open) | `make checks`, top route-6, `runs/own_checks.rst` |
+| Root to any flop | at most 595 ps | 529.1 ps at SS | `make checks`, top route-6 |
+| Flat skew | within 100 ps | 159.6 ps at SS with the SRAMs (open), 92.5 ps over flip-flops; 85.6 ps at FF | `make checks`, top route-6 |
 | Idle standard-cell power over the workload's | at most 15% | 4.7% (estimate, RTL activity on clock-tree netlists) | `runs/own_checks.rst` |
-| Static IR drop, 1.0% a partition and 1.5% the top | 2.5% a rail | hub pass; tile 1.03%; top 5.3% / 5.6% (open) | whole sign-off runs |
+| Static IR drop, 1.0% a partition and 1.5% the top | 2.5% a rail | tile 0.36%, hub pass; top 2.74% / 2.87% (open); stacked 3.23% (open) | whole sign-off runs |
 | Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | `make check-latency`, `runs/own_checks.rst` |
 | Group status on egress after the last halo write | within 8 cycles | 6 cycles | `make check-latency` |
 
