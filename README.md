@@ -15,7 +15,7 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 ## Status
 
 The engine is **not signed off**. The figures below come from the runs
-recorded up to commit `HEADREF`; each names its run record under `runs/`,
+recorded up to commit `912b748`; each names its run record under `runs/`,
 and every miss stands in `signoff/pending` with its figure and cause.
 
 - **Tile** (`vue_tile`): `signoff run` whole says **SIGNOFF PASS** (27
