@@ -39,10 +39,12 @@ and every miss stands in `signoff/pending` with its figure and cause.
   are pending.
 - **RTL** is frozen (run record RTL freeze). The bench passes all ten
   runs; mutants and coverage pass at every level.
-- `make signoff` has not yet been run once from a clean checkout to its
-  end. A clean checkout rebuilt every layout (`make layout`, six minutes)
-  to the same DEFs byte for byte; the GDS files differ only in the time
-  stamps that the writer puts in.
+- `make signoff` ran from a clean checkout to its end (run record make
+  signoff from a clean checkout): the tile and hub pass, the top fails on
+  the pending drc, drop and one recorded figure (power counted without the
+  hub in route-6's run), and the own checks fail only on their pending
+  rows. The rebuilt DEFs equal the working ones byte for byte; the GDS
+  files differ only in the writer's time stamps.
 
 
 ## Targets and results
