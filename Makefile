@@ -510,3 +510,6 @@ check-latency:
 		$(call run_probe,vue_latency_probe,$(CHECKS)/latency/files.f,$$plusargs +period_ns=$(BENCH_PERIOD),$(CHECKS)/latency/run$$index.log); \
 		done < $(CHECKS)/latency/runs.txt
 	python3 checks/latency.py --rtl rtl $(CHECKS)/latency/run*.log | tee $(CHECKS)/latency.txt
+
+# further targets: hand-off views and the checks that read them
+include $(wildcard mk/*.mk)

@@ -774,8 +774,10 @@ The bump pitch gives 9 x 9 points over the engine, half of them
 ``VDD`` and half ``VSS``.
 
 Static IR drop is 2.5% per rail in all. The drops of the two levels add,
-so the budget is split 1.5% for the top grid and 1.0% inside each
-partition. SRAMs are counted at 2.0 mW per 256x64 and 3.5 mW per 256x128:
+so the budget is split 1.9% for the top grid and 0.6% inside each
+partition. The first split was 1.5% and 1.0%. It was moved because the
+partitions measured 0.36% (tile) and 0.22% (hub) in their own sign-off
+runs, while the top carries every partition's current from the bumps. SRAMs are counted at 2.0 mW per 256x64 and 3.5 mW per 256x128:
 
 .. list-table:: Macro power
    :header-rows: 1

@@ -18,8 +18,14 @@ uncertainty_ns = [0.008, 0.030]
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# 2.5% per rail in all: 0.6% inside a partition, 1.9% in the top grid
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
+
+# outline at RTL freeze, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8191
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }

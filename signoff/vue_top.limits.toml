@@ -36,12 +36,17 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# 2.5% per rail in all: 1.5% in the top grid, 1.0% inside a partition
+# 2.5% per rail in all: 1.9% in the top grid, 0.6% inside a partition
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.9
 
 # sustained throughput: a group in at most 980 cycles with two lanes, 1960 with one
 [[goal]]
 figure = "lane_cycles_per_group"
 value = "bench_group_cycles * bench_lanes"
 max = 1960
+
+# square outline at RTL freeze, set by the partitions' outlines
+[[goal]]
+figure = "die_area_um2"
+max = 130120

@@ -97,7 +97,7 @@ def main(argv):
                if cell.name != top_name and cell.parent_cells() == 0]
     for name in orphans:
         print(f"assemble_gds: orphan cell {name}")
-    result.write(out_path)
+    result.write(out_path, gds_merge.save_options())
 
     print(f"assemble_gds: {out_path}, {len(list(result.each_cell()))} cells, "
           f"{copied} pin shapes also drawn, {errors + len(orphans)} errors")

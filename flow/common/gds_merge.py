@@ -15,6 +15,14 @@ PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
 
 
+def save_options():
+    # No time stamps in the library and structure headers, so that the same
+    # layout always gives the same file and the same hash.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    return options
+
+
 def read_def(def_path, lyt_path, lef_paths):
     tech = db.Technology()
     tech.load(lyt_path)
@@ -94,7 +102,7 @@ def main(argv):
                if cell.name != top_name and cell.parent_cells() == 0]
     for name in orphans:
         print(f"gds_merge: orphan cell {name}")
-    result.write(out_path)
+    result.write(out_path, save_options())
 
     print(f"gds_merge: {out_path}, {len(list(result.each_cell()))} cells, "
           f"{copied} pin shapes also drawn, {errors + len(orphans)} errors")

@@ -21,7 +21,7 @@ and every miss stands in `signoff/pending` with its figure and cause.
 - **Tile** (`vue_tile`): `signoff run` whole says **SIGNOFF PASS** (27
   checks) on route-15, the final route with its scripted ECO (run record
   of the tile's sign-off): setup +10.5 ps at SS, hold +9.0 ps at FF,
-  clock slew 52.7 ps at TT, drop 0.36% against 1.0%.
+  clock slew 52.7 ps at TT, drop 0.36% against 1.0% (the limit then; now 0.6%).
 - **Hub** (`vue_hub`): `signoff run` whole says **SIGNOFF PASS** (run
   record of the hub's sign-off), run again on the GDS that the top merges.
 - **Top** (`vue_top`): routed with 0 router violations on the tile's
@@ -31,7 +31,7 @@ and every miss stands in `signoff/pending` with its figure and cause.
   SIGNOFF FAIL on drc (two rules on the M5-to-M8 via stacks, 1,497 and
   260 markers, pending), levels (the hub's GDS had been written again
   with new time stamps; its own run has since judged it) and an open
-  drop of 2.74% / 2.87% against 1.5% at the tiles' middle rows.
+  drop of 2.74% / 2.87% against 1.9% (1.5% when it ran) at the tiles' middle rows.
 - **Own checks** on the final data: flat timing (+18.3 ps setup, +17.8 /
   +7.3 ps hold), Vt and hold-buffer shares and root-to-flop latency
   (529.1 ps) pass. Tap spread (17.6 / 20.8 ps against 15), flat skew at SS
@@ -63,7 +63,7 @@ and every miss stands in `signoff/pending` with its figure and cause.
 | Root to any flop | at most 595 ps | 529.1 ps at SS | `make checks`, top route-6 |
 | Flat skew | within 100 ps | 159.6 ps at SS with the SRAMs (open), 92.5 ps over flip-flops; 85.6 ps at FF | `make checks`, top route-6 |
 | Idle standard-cell power over the workload's | at most 15% | 4.7% (estimate, RTL activity on clock-tree netlists) | `runs/own_checks.rst` |
-| Static IR drop, 1.0% a partition and 1.5% the top | 2.5% a rail | tile 0.36%, hub pass; top 2.74% / 2.87% (open); stacked 3.23% (open) | whole sign-off runs |
+| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.36%, hub 0.22%; top 2.74% / 2.87% (open); stacked 3.23% (open) | whole sign-off runs |
 | Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | `make check-latency`, `runs/own_checks.rst` |
 | Group status on egress after the last halo write | within 8 cycles | 6 cycles | `make check-latency` |
 
