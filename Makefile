@@ -230,6 +230,10 @@ $(BUILD)/layout/%/8_eco.def: $(STAMPS)/partition-eco-%.sha
 $(STAMPS)/finish-%.sha: FORCE
 	$(call stamp,$(BUILD)/layout/$*/$(call finish_source,$*).def $(FINISH_SCRIPTS))
 
+# The stamp hashes the routed DEF, so that DEF must stand first, also in a
+# parallel make.
+$(foreach level,$(PARTITIONS),$(eval $(STAMPS)/finish-$(level).sha: $(BUILD)/layout/$(level)/$(call finish_source,$(level)).def))
+
 $(foreach level,$(PARTITIONS),$(eval $(BUILD)/layout/$(level)/final.def: \
 	$(BUILD)/layout/$(level)/$(call finish_source,$(level)).def $(STAMPS)/finish-$(level).sha))
 

@@ -764,7 +764,8 @@ Layers and power
      - Power
    * - tile, hub
      - M1 to M5
-     - grid ends on M5 straps, which are the partition's supply pins
+     - grid ends on M5 straps; their pieces under the top's M8 straps
+       are the partition's supply pins
    * - top
      - M1 to M7, H-tree on M6 and M7
      - M8/M9 mesh joined to the partitions' M5 straps by via stacks,
@@ -777,7 +778,34 @@ Static IR drop is 2.5% per rail in all. The drops of the two levels add,
 so the budget is split 1.9% for the top grid and 0.6% inside each
 partition. The first split was 1.5% and 1.0%. It was moved because the
 partitions measured 0.36% (tile) and 0.22% (hub) in their own sign-off
-runs, while the top carries every partition's current from the bumps. SRAMs are counted at 2.0 mW per 256x64 and 3.5 mW per 256x128:
+runs, while the top carries every partition's current from the bumps.
+
+The two levels meet at supply rows. The top's M8 straps run east to west
+at a 6.568 um pitch a net, 1.6 um wide, ``VDD`` on the middle row of every
+tile and ``VSS`` half a pitch away. The pitch is 1/24 of the distance
+between the two rows of tiles (157.632 um), so both rows of tiles have a
+``VDD`` strap through their middle. Each partition's supply pins are the
+pieces of its M5 straps under these rows, 1.6 um long, and the top's via
+stacks land on exactly those pieces. A tile has 21 ``VDD`` and 22 ``VSS``
+rows on each of its 32 straps a net. Because the pattern is symmetric about
+a tile's middle row, the copies mirrored about that row (MX) find the
+same net over the same pins. The hub is never mirrored and takes the rows
+where they fall on it, 4.320 um above the engine's south edge.
+
+This places a partition's current where the metal joins in the drop
+analysis of both levels. A partition's own run feeds it over its pins, and
+the top's run puts the partition's power in at the centre of every pin
+piece, which is a via stack. With pins along the whole straps, the top's
+analysis put each tile's current in at the straps' middle and ran it along
+0.12 um of M5 to the nearest stack, about a third of the top's drop.
+
+A stack from M5 to M8 crosses M6 and M7. The deck allows M6 at most
+0.64 um across its direction, so every cut layer of a stack has at most
+eight rows (0.60 um) under the 1.6 um strap, and each array stays inside
+the landing of the one below. That costs about 1 mV at a tile (some 700
+stacks a net, 3.5 ohm each).
+
+SRAMs are counted at 2.0 mW per 256x64 and 3.5 mW per 256x128:
 
 .. list-table:: Macro power
    :header-rows: 1

@@ -8,6 +8,7 @@ source $flow_dir/$level/clock.tcl
 
 set srams [detach_macro_clocks $macro_clock_pin]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+root_buffer_to_clock_pin clk
 if {[info exists macro_clock_buffer]} {
   buffer_macro_clocks $srams $macro_clock_pin $macro_clock_buffer
   detailed_placement
@@ -22,7 +23,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists macro_clock_buffer]} {
-  balance_macro_clocks $macro_clock_late
+  feed_macro_clocks $macro_clock_reach
 }
 report_clock_skew
 

@@ -19,3 +19,8 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 check_antennas
 save_stage 8_eco 1
+
+# clock arrivals without derates, as the plan budgets them
+unset_timing_derate
+report_clock_insertion eco
+report_sram_clocks

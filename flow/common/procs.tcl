@@ -417,14 +417,18 @@ proc buffer_macro_clocks {detached pin master} {
   }
 }
 
-# An SRAM whose buffer still lands more than the given time after the
-# registers' mean arrival moves its buffer's input one net up the tree, up
-# to four times. The buffers of the SRAMs at the top of the columns drive
-# some 80 um of wire up the pin channel, which a leaf's parent alone does
-# not make up for.
-proc balance_macro_clocks {late} {
-  global clock_buffers clock_root_buffer
-  set buffers [concat $clock_buffers [list $clock_root_buffer]]
+proc sram_clock_offset {inst mean} {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+  }
+  error "flow: [$inst getName] drives no SRAM"
+}
+
+proc register_clock_mean {} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
@@ -433,47 +437,78 @@ proc balance_macro_clocks {late} {
       incr count
     }
   }
-  set mean [expr {$total / $count}]
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 4} {incr round} {
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![string match clock_sram_* [$inst getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      set sram_pin ""
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      set arrival [get_property $sram_pin arrival_max_rise]
-      if {$arrival - $mean <= $late} {
-        continue
-      }
-      set input [$inst findITerm A]
-      set driver ""
-      foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
-        continue
-      }
-      set above [[$driver findITerm A] getNet]
-      $input disconnect
-      $input connect $above
-      incr moved
-      puts [format "flow: %s %.1f ps after the registers' mean, now fed from %s" \
-              [$inst getName] [expr {$arrival - $mean}] [$above getName]]
+  return [expr {$total / $count}]
+}
+
+proc report_sram_clocks {} {
+  set mean [register_clock_mean]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_sram_* [$inst getName]]} {
+      puts [format "flow: %s lands %.1f ps after the registers' mean of %.1f ps" [$inst getName] \
+              [sram_clock_offset $inst $mean] $mean]
     }
-    if {$moved == 0} {
-      break
-    }
-    estimate_parasitics -placement
   }
+}
+
+# Each SRAM's clock buffer takes its input from the clock buffer near it
+# whose output, plus the SRAM buffer's own delay, lands closest to the
+# registers' mean, looking twice as far where nothing stands within the
+# reach. A net far up the tree lies far away: fed from there over
+# 80 um of wire, the SRAMs at the top of the columns came out 60 to 125 ps
+# off the mean once routed, while placement estimated 25. Within the reach
+# the new wire is short, so the estimate holds after routing.
+proc feed_macro_clocks {reach} {
+  global clock_buffers clock_root_buffer
+  set buffers [concat $clock_buffers [list $clock_root_buffer]]
+  set block [ord::get_db_block]
+  set mean [register_clock_mean]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $buffers && ![string match clock_sram_* [$inst getName]]
+        && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set box [$inst getBBox]
+      lappend drivers [list $inst [$box xCenter] [$box yCenter] \
+                         [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clock_sram_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set input [$inst findITerm A]
+    set own [expr {[sram_clock_offset $inst $mean] + $mean - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    set best ""
+    set current [sram_clock_offset $inst $mean]
+    set best_offset $current
+    foreach distance [list $reach [expr {2 * $reach}]] {
+      foreach entry $drivers {
+        lassign $entry driver x y arrival
+        if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > [dbu $distance]} {
+          continue
+        }
+        set offset [expr {$arrival + $own - $mean}]
+        if {abs($offset) < abs($best_offset)} {
+          set best $driver
+          set best_offset $offset
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts [format "flow: %s stays on %s at %.1f ps, since no clock buffer within %.0f um does better" \
+              [$inst getName] [[$input getNet] getName] $current [expr {2 * $reach}]]
+      continue
+    }
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    puts [format "flow: %s fed from %s, expected %.1f ps after the registers' mean" \
+            [$inst getName] [$best getName] $best_offset]
+  }
+  estimate_parasitics -placement
+  report_sram_clocks
 }
 
 # Latest arrival of the rising clock edge at a pin, by corner
@@ -553,4 +588,73 @@ proc unroute_changed_nets {before} {
     }
   }
   puts "flow: [dict size $nets] nets of changed cells unrouted"
+}
+
+# Supply pins at the engine's supply rows
+# The grid's M5 straps stay as they are. Only their pin shapes shrink to the
+# pieces under the top's M8 straps: a row every half pitch from the given
+# height, VDD on the even ones. A row whose strap width does not fit on the
+# strap is left out.
+proc pin_supply_rows {first_row} {
+  global supply_row_pitch supply_row_width
+  set block [ord::get_db_block]
+  set half [dbu [expr {$supply_row_pitch / 2.0}]]
+  set width [dbu $supply_row_width]
+  set base [dbu $first_row]
+  foreach {net_name parity} {VDD 0 VSS 1} {
+    set bterm [$block findBTerm $net_name]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set count 0
+    foreach strap $straps {
+      lassign $strap layer x0 y0 x1 y1
+      set first [expr {int(ceil(double($y0 + $width / 2 - $base) / $half))}]
+      set last [expr {int(floor(double($y1 - $width / 2 - $base) / $half))}]
+      for {set row $first} {$row <= $last} {incr row} {
+        if {($row % 2 + 2) % 2 != $parity} {
+          continue
+        }
+        set y [expr {$base + $row * $half}]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 [expr {$y - $width / 2}] $x1 [expr {$y + $width / 2}]
+        $bpin setPlacementStatus FIRM
+        incr count
+      }
+    }
+    puts [format "flow: %s pins: %d pieces on %d straps, rows every %.3f um from %.3f um" \
+            $net_name $count [llength $straps] $supply_row_pitch [microns [expr {$base + $parity * $half}]]]
+  }
+}
+
+# The partition's tap, its first clock cell, stands at its clock pin. The
+# top balances its branches at the partitions' pins, and a root buffer
+# 26 um inside put the hub's tap 17 ps off the tiles' taps where the pins
+# were balanced. Its input wire is then a few microns, and the root buffer
+# drives the rest, so tap and pin see the same arrival.
+proc root_buffer_to_clock_pin {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "flow: the clock port $port_name drives [llength $loads] pins, not one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [[$root getMaster] getWidth]
+  set height [[$root getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  lassign [$root getLocation] old_x old_y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  detailed_placement
+  lassign [$root getLocation] new_x new_y
+  puts [format "flow: root buffer %s moved from (%.3f, %.3f) to (%.3f, %.3f) um, at the clock pin" [$root getName] \
+          [microns $old_x] [microns $old_y] [microns $new_x] [microns $new_y]]
 }

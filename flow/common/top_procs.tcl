@@ -213,3 +213,50 @@ proc fence_instances {name pattern x0 y0 x1 y1} {
   puts [format "flow: %d cells of %s and %d inverters fenced in %.3f %.3f .. %.3f %.3f" \
           $count $pattern $inverters $x0 $y0 $x1 $y1]
 }
+
+# Every supply pin of every partition must lie under an M8 strap of its
+# own net, or the partition would be fed where no stack lands.
+proc check_partition_supply_pins {layer_name} {
+  set block [ord::get_db_block]
+  set straps [dict create]
+  foreach net_name {VDD VSS} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    dict set straps $net_name $boxes
+  }
+  set pins 0
+  set misses 0
+  foreach inst [block_instances] {
+    foreach net_name {VDD VSS} {
+      foreach geometry [[$inst findITerm $net_name] getGeometries] {
+        lassign $geometry layer rect
+        incr pins
+        set covered 0
+        foreach strap [dict get $straps $net_name] {
+          lassign $strap x0 y0 x1 y1
+          if {$x0 <= [$rect xMin] && $x1 >= [$rect xMax] && $y0 <= [$rect yMin] && $y1 >= [$rect yMax]} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          incr misses
+          if {$misses <= 5} {
+            puts [format "flow: %s pin of %s at %.3f %.3f is under no %s strap of its net" $net_name [$inst getName] \
+                    [microns [$rect xMin]] [microns [$rect yMin]] $layer_name]
+          }
+        }
+      }
+    }
+  }
+  if {$misses > 0} {
+    error "grid: $misses of $pins partition supply pins lie under no $layer_name strap of their net"
+  }
+  puts "flow: all $pins partition supply pins lie under $layer_name straps of their net"
+}

@@ -1,4 +1,5 @@
-# vue_hub power grid: M1/M2 rails, M5 straps as the supply pins
+# vue_hub power grid: M1/M2 rails, M5 straps whose pieces at the
+# engine's supply rows are the supply pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,3 +17,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 # take a via at every crossing.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# supply pins
+# The hub stands unmirrored on the top's port strip, 4.320 um above the
+# engine's south edge, so the engine's rows fall on it this far down from
+# the lower tiles' middle.
+source $flow_dir/common/supply_rows.tcl
+set hub_placement_y 4.320
+set supply_first_row [expr {$supply_row_origin - $hub_placement_y}]

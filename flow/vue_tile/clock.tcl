@@ -9,7 +9,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_max_skew 45
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
-set macro_clock_late 10
+# distance within which an SRAM's clock buffer looks for its feed, um
+set macro_clock_reach 30.0
 
 # The SRAMs' inputs need about 50 ps of hold at every corner.
 set hold_margin 10

@@ -38,12 +38,21 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   set sink [$block findITerm [get_full_name $pin]]
   set driver_iterm [[$sink getNet] getFirstOutput]
+  if {$driver_iterm eq "NULL"} {
+    puts [format "flow: clock slew %.1f ps at %s, which the clock port drives" $slew [get_full_name $pin]]
+    continue
+  }
   set buffer [$driver_iterm getInst]
-  if {[dict exists $moved_clock_buffers [$buffer getName]]} {
+  if {[dict exists $moved_clock_buffers [$buffer getName]] || [$buffer findITerm A] eq "NULL"} {
     continue
   }
   set input_net [[$buffer findITerm A] getNet]
-  lassign [[[$input_net getFirstOutput] getInst] getLocation] from_x from_y
+  set source [$input_net getFirstOutput]
+  if {$source eq "NULL"} {
+    puts [format "flow: clock slew %.1f ps at %s, whose buffer %s the clock port drives" $slew [get_full_name $pin] [$buffer getName]]
+    continue
+  }
+  lassign [[$source getInst] getLocation] from_x from_y
   set sum_x 0
   set sum_y 0
   set count 0

@@ -1,4 +1,5 @@
-# vue_tile power grid: M1/M2 rails, M5 straps as the supply pins
+# vue_tile power grid: M1/M2 rails, M5 straps whose pieces at the
+# engine's supply rows are the supply pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,3 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 # take a via at every crossing.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# supply pins
+# A VDD row runs through the tile's middle, so every mirrored copy keeps
+# its pins under the top's straps of their net.
+source $flow_dir/common/supply_rows.tcl
+set die [[ord::get_db_block] getDieArea]
+set supply_first_row [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
