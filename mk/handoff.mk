@@ -1,0 +1,112 @@
+# Hand-off to chip integration
+#
+# Every view is built from the final databases into build/handoff: the
+# engine's GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the
+# SDC of each mode, and each partition's LEF, Liberty, netlist, parasitics
+# and budget SDC. Parasitics and netlists are those of the sign-off runs,
+# which must have judged exactly the final layout being handed off.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-check
+
+# A level's parasitics and netlist come from its whole sign-off run, or from
+# the run that HANDOFF_SIGNOFF_<level> names (an --only parasitics run, say,
+# while the whole one is still to come).
+handoff_run = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+handoff_spef = $(call handoff_run,$(1))/parasitics/$(2).spef
+handoff_source = $(HANDOFF_LOGS)/$(1).source
+handoff_partition_libs = $(if $(filter vue_top,$(1)),$(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_$(2).lib))
+
+HANDOFF_FILES := $(HANDOFF)/vue_top/vue_top.gds \
+	$(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.lef .v \
+		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+
+handoff: $(HANDOFF)/README.rst
+
+# The level's final layout and its sign-off run
+# Their files are read, never made here: the stamp holds a hash of them, so
+# that a rebuilt database or a new run redoes the views, and no layout stage
+# is started by this fragment.
+handoff_inputs = $(addprefix $(BUILD)/layout/$(1)/,final.odb final.def final.gds) \
+	$(addprefix $(call handoff_run,$(1))/,report.json layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef))
+
+define handoff_source_rules
+$(HANDOFF_LOGS)/stamps/$(1).sha: FORCE
+	@for file in $(call handoff_inputs,$(1)); do test -s $$$$file || { echo "handoff: $$$$file is missing" >&2; exit 1; }; done
+	$$(call stamp,$(call handoff_inputs,$(1)))
+
+$(call handoff_source,$(1)): $(HANDOFF_LOGS)/stamps/$(1).sha flow/handoff/signoff_source.py
+	python3 flow/handoff/signoff_source.py --level $(1) --report $(call handoff_run,$(1))/report.json \
+		$(BUILD)/layout/$(1)/final.def --if-read $(BUILD)/layout/$(1)/final.gds > $$@.new
+	mv -f $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_source_rules,$(level))))
+
+# views written by the layout tool from the final database, one session each
+define handoff_view_rules
+$(HANDOFF)/$(1)/$(1).lef: $(call handoff_source,$(1)) flow/handoff/views.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,-,$(HANDOFF_LOGS)/$(1).lef.log,FLOW_VIEW=lef FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SUPPLY_PIN_LAYERS="$(if $(filter vue_top,$(1)),M8 M9,none)")
+	test -s $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),$(corner)) constraints/$(1).layout.sdc flow/handoff/views.tcl
+	mkdir -p $$(@D)
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(HANDOFF_LOGS)/$(1)_$(corner).lib.log,FLOW_VIEW=$(corner) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),$(corner)))
+	test -s $$@
+
+$(HANDOFF)/$(1)/$(1)_$(corner).spef: $(call handoff_source,$(1))
+	mkdir -p $$(@D)
+	cp $(call handoff_spef,$(1),$(corner)) $$@
+)
+
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),SS) $(call handoff_partition_libs,$(1),FF) constraints/$(1).$(mode).sdc flow/handoff/views.tcl
+	mkdir -p $$(@D)
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).$(mode).sdc,$(HANDOFF_LOGS)/$(1).$(mode).sdc.log,FLOW_VIEW=$(mode) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),SS))
+	test -s $$@
+)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_view_rules,$(level))))
+
+# netlists as sign-off wrote them from the final DEF, which the parasitics
+# name; the engine's file holds every level
+$(foreach level,$(PARTITIONS),$(eval $(HANDOFF)/$(level)/$(level).v: $(call handoff_source,$(level)) ; \
+	mkdir -p $$(@D) && cp $(call handoff_run,$(level))/layout/final.v $$@))
+
+$(HANDOFF)/vue_top/vue_top.v: $(foreach level,$(LEVELS),$(call handoff_source,$(level)))
+	mkdir -p $(@D)
+	cat $(foreach level,vue_top $(PARTITIONS),$(call handoff_run,$(level))/layout/final.v) > $@
+
+$(HANDOFF)/vue_top/vue_top.gds: $(call handoff_source,vue_top)
+	mkdir -p $(@D)
+	cp $(BUILD)/layout/vue_top/final.gds $@
+
+$(HANDOFF)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
+	python3 flow/handoff/readme.py --handoff $(HANDOFF) $(foreach level,$(LEVELS),--source $(call handoff_source,$(level))) > $@.new
+	mv -f $@.new $@
+	@echo "handoff: $$(ls $(HANDOFF)/*/* | wc -l) views in $(HANDOFF)"
+
+# The top timed on the partitions' timing views against the same engine
+# timed flat, on the worst paths of each, and every tile copy on its own
+# port paths. VIEW_CHECK_VIEWS picks the views: the top's own by default,
+# or the hand-off's.
+VIEW_CHECK_VIEWS ?= $(VIEWS)
+VIEW_CHECK_OUT ?= $(BUILD)/handoff-check
+VIEW_CHECK_TOLERANCE ?= 2
+
+handoff-check:
+	mkdir -p $(VIEW_CHECK_OUT)
+	python3 flow/handoff/view_check.py --out $(VIEW_CHECK_OUT) --tolerance $(VIEW_CHECK_TOLERANCE) \
+		$(foreach level,vue_top $(PARTITIONS),--netlist $(call handoff_run,$(level))/layout/final.v) \
+		$(foreach pair,$(CHECK_INSTANCES),--parasitics $(word 1,$(subst =, ,$(pair)))=$(call handoff_spef,$(word 2,$(subst =, ,$(pair))),{corner})) \
+		$(foreach level,$(PARTITIONS),--view $(VIEW_CHECK_VIEWS)/$(level)/$(level)_{corner}.lib) \
+		$(foreach pair,$(filter-out .=%,$(CHECK_INSTANCES)),--partition $(word 1,$(subst =, ,$(pair)))) \
+		$(foreach tile,0 1 2 3,--tile u_tile$(tile)) \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/vue_top.$(mode).sdc) --corner SS --corner FF \
+		| tee $(VIEW_CHECK_OUT)/view_check.txt
