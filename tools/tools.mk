@@ -47,3 +47,12 @@ run_probe = status=0; poppy sim --threads 1 -f $(2) -v $(FLOW_HOME)/platforms/as
 # the project's own harnesses in the simulator, four states from X:
 # $(call gate_sim,DIR,TOP,WORD); DIR holds files.f, cells.f and delays.sdf
 gate_sim = bash tools/gate_sim.sh $(1) $(2) $(3)
+
+# simulator, a probe around the bench on routed netlists, four states from X:
+# $(call gate_probe,DIR,TOP,SCOPE,PLUSARGS,LOG). DIR holds files.f, cells.f
+# (the kit's cell models, read as a library) and delays.sdf, which is
+# annotated on SCOPE with timing checks off. The log ends with the exit
+# status, as run_probe's does.
+gate_probe = status=0; poppy sim --threads $(TOOL_THREADS) -f $(1)/files.f $$(sed 's/^/-v /' $(1)/cells.f) \
+	-notimingchecks -sdf typ:$(3)=$(1)/delays.sdf --top $(2) $(4) --seed 1 > $(5) 2>&1 || status=$$?; \
+	echo "exit status $$status" >> $(5)
