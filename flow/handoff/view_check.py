@@ -42,10 +42,10 @@ def parse(lines):
     for line in lines:
         fields = line.split("\t")
         if fields[0] == "worst":
-            check, start, end, through, start_pin, end_pin, slack = fields[1:]
+            check, start, end, through, start_pin, end_pin, at_port, slack = fields[1:]
             worst.append({"key": "\t".join([check, start, end, through]), "check": check,
                           "start": start_pin, "end": end_pin, "through": through.split(),
-                          "slack": float(slack)})
+                          "at_port": at_port == "1", "slack": float(slack)})
         elif fields[0] == "answer":
             answers["\t".join(fields[1:5])] = None if fields[5] == "none" else float(fields[5])
         elif fields[0] == "copy":
@@ -133,8 +133,11 @@ def main():
                         continue
                     on_views, on_flat = (path["slack"], other) if source == "views" else (other, path["slack"])
                     difference = on_flat - on_views
-                    verdict = ""
-                    if abs(difference) > args.tolerance:
+                    # The port delays count from the registers' mean clock arrival, which
+                    # takes in the partitions' registers only when they are timed flat, so
+                    # a path at an engine port is shown but not judged.
+                    verdict = "port " if path["at_port"] else ""
+                    if abs(difference) > args.tolerance and not path["at_port"]:
                         verdict = "DIFFERS "
                         failed = True
                     print(f"  {rank:2d} {on_views:8.2f} {on_flat:8.2f} {difference:+8.2f} {verdict}{describe(path)}")

@@ -10,6 +10,9 @@ proc start_name {pin} {
   if {[partition_of $name] ne ""} {
     return -
   }
+  if {[get_ports -quiet $name] ne ""} {
+    return $name
+  }
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} {
     return $name
@@ -81,8 +84,10 @@ if {[catch {
   # worst paths, one for each endpoint
   foreach check {max min} {
     foreach path_end [find_timing_paths -path_delay $check -group_path_count $path_count -endpoint_path_count 1] {
-      puts [format "worst\t%s\t%s\t%s\t%.2f" [path_record $check $path_end] \
-              [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end [get_full_name [get_property $path_end endpoint]]
+      set at_port [expr {[get_ports -quiet $start] ne "" || [get_ports -quiet $end] ne ""}]
+      puts [format "worst\t%s\t%s\t%s\t%d\t%.2f" [path_record $check $path_end] $start $end $at_port \
               [get_property $path_end slack]]
     }
   }
