@@ -4,6 +4,7 @@
 // one window: +window=busy covers one whole group among back-to-back groups
 // (from the first status beat to the second), +window=idle covers the engine
 // configured and waiting at the barrier after the last group has drained.
+// +window_cycles=N ends the busy window after N cycles instead.
 module vue_power_probe;
 
   vue_tb bench ();
@@ -15,6 +16,7 @@ module vue_power_probe;
 
   string window = "busy";
   string dump_file = "activity.vcd";
+  int window_cycles = 0;
   int edges = 0;
   int start_edge = -1;
   int last_status_edge = -1;
@@ -24,6 +26,7 @@ module vue_power_probe;
   initial begin
     void'($value$plusargs("window=%s", window));
     void'($value$plusargs("dump=%s", dump_file));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
   end
 
   task automatic begin_window();
@@ -45,7 +48,8 @@ module vue_power_probe;
     if (window == "busy") begin
       if (!dumping && bench.statuses_taken == BUSY_FIRST_STATUS)
         begin_window();
-      else if (dumping && bench.statuses_taken == BUSY_LAST_STATUS)
+      else if (dumping && (bench.statuses_taken == BUSY_LAST_STATUS ||
+                           window_cycles > 0 && edges == start_edge + window_cycles))
         end_window();
     end else begin
       if (bench.statuses_taken == bench.groups_sent && bench.groups_sent == 6 && last_status_edge < 0)
