@@ -1,44 +1,290 @@
 Pronghorn-VUE integration notes
 ===============================
 
-The engine is built at two levels. The four update tiles (``vue_tile``) and
-the stream hub (``vue_hub``) are hardened partitions, each with its own
-constraints and sign-off configuration, and the top level (``vue_top``)
-places them and adds the link stations, the barrier, the configuration
-block and the root clock gates. These notes give the budgets that join the
-levels, the constraints of each level and what the projector needs to
-know about the clock.
+The engine is a square hard block of 360.72 x 360.72 um, placed eight
+times on the chip. Inside it, four update tiles (``vue_tile``, instances
+``u_tile0`` to ``u_tile3``) and the stream hub (``vue_hub``, ``u_hub``) are
+hardened partitions, and the top level (``vue_top``) places them and adds
+the link stations, the group barrier, the configuration block and the root
+clock gates. Chip integration sees only the engine's views. These notes
+give what the chip must provide at the engine's edge, then the budgets
+that join the two levels inside it, and the check that the partitions'
+views agree with the layout.
 
-Clock
------
+The views are built by ``make handoff`` into ``build/handoff``, whose
+generated README lists every file. Each figure below names the run it comes
+from. Unless a figure says otherwise, the runs are of the supply-row build
+(final DEFs with sha256 beginning ``6e4a88d4`` for the top, ``eab1fe95``
+for the tile and ``2f89d8cd`` for the hub). Figures marked "to be filled
+from the final run" are not yet measured on a layout that is handed off.
 
-There is one clock, ``clk``, at 943 ps in the functional mode and 10 ns
-during scan shift. Both modes use 30 ps of setup uncertainty and 8 ps of
-hold uncertainty, and derate cells and nets by 5% early and late. All
-constraint files are in picoseconds and femtofarads, the units of the
-ASAP7 libraries.
+Engine
+------
 
-Partition budgets
------------------
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Every signal pin lies on the south edge, in a band of about 77 um around
+the clock pin, because the hub behind that edge registers every engine
+port. Pins of ports that feed the hub sit on M5 straight below the hub's
+own pins. The clock and the scan ports of the tiles and the top are on M7.
+Coordinates are pin centres from the engine's west edge.
+
+.. list-table:: Engine pins, south edge, west to east
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Notes
+   * - ``in_data[255:0]``, then ``in_ready``, ``in_valid``
+     - M5
+     - 142.572 to 167.244
+     - ingress, a pin every 0.096 um in the order of the hub's pins
+   * - ``scan_out`` 8, 6, 4, 2, 15, 11, 0, then ``scan_in`` 8, 6, 4, 2, 15
+     - M7
+     - 176.784 to 179.600
+     - 0.256 um apart
+   * - ``rst_n``
+     - M5
+     - 179.724
+     -
+   * - ``scan_in[11]``, ``scan_in[12]``, ``scan_in[13]``, ``scan_in[0]``
+     - M7, M5, M5, M7
+     - 179.856 to 180.112
+     - 12 and 13 are the hub's chains
+   * - ``clk``
+     - M7
+     - 180.368
+     - 0.160 um wide
+   * - ``scan_in[10]``, ``scan_out[12]``, ``scan_en``, ``scan_in[14]``, ``scan_out[13]``
+     - M7, M5, M5, M7, M5
+     - 180.624 to 180.972
+     -
+   * - ``scan_in`` 1, 3, 5, 7, 9, then ``scan_out`` 10, 14, 1, 3, 5, 7, 9
+     - M7
+     - 181.136 to 183.952
+     - 0.256 um apart
+   * - ``out_data[255:0]``, with ``out_ready`` and ``out_valid`` among them
+     - M5
+     - 181.068 to 218.124
+     - egress, with ``out_ready`` at 193.356 and ``out_valid`` at 193.452
+
+The M5 pins are 24 nm wide and 84 nm deep, the M7 pins 32 nm by 256 nm.
+The engine's LEF (``vue_top.lef``) is the reference for exact shapes.
+
+Supply
+~~~~~~
+
+The engine's supply pins are its M9 and M8 straps, which cover the whole
+outline. The M9 straps run north to south, 4.0 um wide, ``VDD`` and
+``VSS`` alternating at a 10.8 um pitch a net (33 ``VDD``, 34 ``VSS``).
+The M8 straps run east to west, 1.6 um wide, at 6.568 um a net (55 each),
+on the supply rows described under Partitions. The grid writes only stubs
+at the die edge as M8 pins, so the hand-off LEF is written with every M8
+and M9 strap as a pin shape and without the rails' edge stubs on M1 and
+M2.
+
+The chip feeds the engine at bumps on M9 at a 40 um pitch. The drop
+analysis of the top (``[power]`` sources of the top's sign-off
+configuration) assumed one feed point a bump, on the nearest M9 strap of
+its net, in a checkerboard:
+
+.. list-table:: Feed points of the drop analysis (um)
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y
+   * - ``VDD``
+     - 18.2, 104.6, 180.2, 255.8, 342.2
+     - 20, 100, 180, 260, 340
+   * - ``VDD``
+     - 61.4, 137.0, 223.4, 299.0
+     - 60, 140, 220, 300
+   * - ``VSS``
+     - 56.0, 142.4, 218.0, 304.4
+     - 20, 100, 180, 260, 340
+   * - ``VSS``
+     - 23.6, 99.2, 174.8, 261.2, 336.8
+     - 60, 140, 220, 300
+
+That is 41 ``VDD`` and 40 ``VSS`` points. A chip grid that feeds the
+engine more sparsely, or off these straps, must repeat the drop analysis.
+
+The static drop limit is 2.5% a rail from the bump to a cell, split 1.9%
+in the top grid and 0.6% inside each partition. The split was 1.5% and
+1.0% at first. It was moved because the partitions measured 0.36% (tile)
+and 0.22% (hub) in their own sign-off runs, with their supply pins along
+the whole straps, while the top grid carries every partition's current
+from the bumps. The sum per rail is unchanged.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - top grid
+     - 1.9%
+     - to be filled from the final run (1.43% ``VDD``, 1.58% ``VSS`` on the trial build of the supply rows)
+     - top power and drop run of the trial supply-row build
+   * - tile
+     - 0.6%
+     - to be filled from the final run (0.36% with pins along the whole straps)
+     - tile whole sign-off, route-15
+   * - hub
+     - 0.6%
+     - 0.50% ``VDD``, 0.25% ``VSS``
+     - hub whole sign-off
+
+Keep-outs
+~~~~~~~~~
+
+The LEF closes every layer from M1 to M9 over the whole outline, apart
+from the pins, so the chip routes nothing across the engine and joins it
+only at its pins. The M9 straps reach 9 nm past the north and south edges
+(from -0.009 to 360.729 um), and the obstructions 23 nm. Abutting engines
+therefore need a gap of at least the M9 spacing plus those 9 nm on each
+side, or the straps of the two must be the same nets and be merged.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+One clock, ``clk``, enters at the M7 pin in the middle of the south edge.
+It runs at 943 ps in operation and 10 ns during scan shift. Inside, a
+scripted trunk climbs the lower arm of the central cross to the die centre,
+where four root clock gates drive the tile branches and an ungated buffer
+drives the hub's branch. The chip's clock wire should arrive on M7 at the
+pin's width of 0.160 um with 64 nm spacing, the rule of the trunk, which
+may not step down to a narrower wire on the pin.
+
+Every port is timed against the mean clock arrival of the hub's port
+registers rather than the ``clk`` pin. Inputs may arrive up to 425 ps after
+that edge and outputs are valid 425 ps before the next, with 0 ps for
+hold, each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded
+with 5 fF. The projector should therefore clock its own port registers at
+that arrival.
+
+.. list-table:: Hub port registers from ``clk`` (H-tree report)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Spread about the mean
+   * - SS, 0.63 V, 100 C
+     - 485.8 ps
+     - 14.5 ps (limit 20)
+   * - FF
+     - 261.7 ps
+     - 5.5 ps
+
+These come from the H-tree report on the flow's own extraction, over the
+775 registers on port paths, all inside the hub. The hand-off SDC names
+one of the top's registers as the reference pin, the one nearest the mean
+at SS and FF together. The top's tree is balanced to the hub's port
+registers, so the reference stands for them.
+
+The engine's timing models count from the ``clk`` pin, as Liberty must.
+At SS an ``in_data`` bit then needs about -166 ps of setup and 277 ps of
+hold at the pin, which a projector whose port registers are clocked at the
+arrival in the table meets.
+
+Scan
+~~~~
+
+There are 16 chains. Each scan flop shifts ``SI`` to ``QN``, so a bit
+leaves a chain inverted once for every flop it passed. Tile ``t`` holds
+chains ``3t`` to ``3t + 2``, the hub 12 and 13 and the top 14 and 15.
+
+.. list-table:: Scan chains (stitching of the supply-row build)
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out``
+     - Level
+     - Length (flops)
+     - Out against in
+   * - 0 to 11
+     - tiles, three chains each
+     - 4,022 each
+     - same polarity
+   * - 12, 13
+     - hub
+     - 3,295 each
+     - inverted
+   * - 14
+     - top
+     - 658, and a lockup latch
+     - same polarity
+   * - 15
+     - top
+     - 659, and a lockup latch
+     - inverted
+
+In the top's chains the lockup latch stands between the last rising-edge
+flop and the falling-edge station flops, and one rising-edge flop follows
+the stations, so every chain starts and ends on a rising edge.
+
+To shift, hold ``scan_en`` high and run ``clk`` at 10 ns. A pattern takes
+4,022 shift cycles, the longest chain, and shorter chains take their bits
+last. The scan ports have 3 ns of each 10 ns cycle outside the engine, from
+the same reference as the functional ports. To capture, lower ``scan_en``
+for one edge. ``scan_en`` must stay low in operation, and the functional
+constraints hold it at 0.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low and is the only reset. It must stay
+low for at least 16 cycles of ``clk``, which must run throughout. The hub
+registers it twice and the top fans it out by registers, so the tiles see
+it about five cycles after the pin. ``in_ready`` and ``out_valid`` are low
+while the reset spreads, and the first ingress beat can be taken at most 8
+cycles after ``rst_n`` rises. The interface specification, section Reset,
+gives what a reset clears.
+
+Power
+~~~~~
+
+.. list-table:: Engine power at TT
+   :header-rows: 1
+
+   * - State
+     - Power
+     - Run
+   * - sustained workload
+     - to be filled from the final run (266.9 mW on the trial build of the supply rows, 262.7 mW of it in the partitions and SRAMs)
+     - top power and drop run of the trial supply-row build
+   * - idle at the barrier, standard cells
+     - to be filled from the final run (6.36 mW, 4.7% of the workload's 136.69 mW, and 10.09 mW in the SRAMs)
+     - idle power check on route-6, RTL activity and placement parasitics, an estimate
+
+Idle means configured and waiting at the barrier. The root gates then stop
+every tile branch, and only the trunk, the hub's port registers and
+control, and the top's control still switch.
+
+Partitions
+----------
+
+Budgets
+~~~~~~~
 
 Every partition pin is registered inside the partition, with only a buffer
 between pin and flip-flop, and meets a top-level station that captures or
-launches on the falling edge. A link between two partitions therefore
-crosses two half-cycle hops of 471.5 ps, and each hop is shared between one
-partition and the top level.
-
-We give the station side a fixed 250 ps of each hop, counted from the
-falling edge at the mean clock arrival of the registers. The partition gets
-the rest. The station's share is sized for the longest hop, a hub link to a
-far tile with its station halfway along the cross (about 110 um of wire on
-each side):
+launches on the falling edge. A link between two partitions crosses two
+half-cycle hops of 471.5 ps, and each hop is shared between the partition
+and the top. The station's side gets a fixed 250 ps, counted from the
+falling edge at the mean clock arrival of the partition's registers, sized
+for the longest hop (a hub link to a far tile, with its station halfway
+along the cross and about 110 um of wire on each side):
 
 .. list-table:: Station share of one hop at SS
    :header-rows: 1
 
    * - Item
      - ps
-   * - station flop clock to output (DFFLQNx1, 77 ps measured on a synthesized netlist)
+   * - station flop clock to output (DFFLQNx1)
      - 80
    * - repeated wire of about 110 um to the partition pin
      - 90
@@ -46,61 +292,273 @@ each side):
      - 32
    * - margin
      - 48
-   * - total, the port delay in the partition's constraints
+   * - station share, the port delay in the partition's constraints
      - 250
 
-The partition then has 471.5 - 250 = 221.5 ps, of which the timer takes the
-30 ps of setup uncertainty. The 191.5 ps left covers an input buffer, the
-wire to the register and its setup (about 95 ps), or a clock-to-output,
-the wire and an output buffer (about 145 ps).
+The partition keeps 471.5 - 250 = 221.5 ps, less the 30 ps of setup
+uncertainty. Hold is not at risk on these hops, since launch and capture
+are half a period apart, so the minimum port delays are 0. The hub's pins
+towards the engine's ports get 475 ps of the full cycle instead, which is
+the projector's 425 ps plus 50 ps for the top's port buffer, the wire to
+the die edge and the spread of the port registers about their mean.
 
-Hold is not at risk on these hops. The launching edge lies half a period
-from the capturing one, so the port delays use a minimum of 0.
+The tables give each port delay with the edge it counts from, and what it
+means at the pin. For an input that is the latest arrival, and for an
+output the time by which it must be valid, both measured from the clock
+edge at the partition's ``clk`` pin with the mean register latency of the
+partition's own sign-off run. The shift mode uses the same port delays at
+its 10 ns period.
 
-The four tiles are one hardened block placed in four orientations (R0, MY,
-MX plus MY, MX). The master tile has its link pins on the south and east
-edges near the die center, so mirroring brings every tile's pins to the
-central cross, and the worst hop is the same for all four. One set of tile
-constraints therefore holds in every placement.
-
-The hub's pins toward the engine's own ports are budgeted differently. The
-projector has 425 ps of each cycle, and the top level 50 ps for the port
-buffer, the short wire from the die edge to the hub and the spread of the
-port registers about their mean. The hub's constraints give these pins
-475 ps, which leaves the hub 943 - 475 - 30 = 438 ps.
-
-.. list-table:: Port delays of each level
+.. list-table:: Tile pin budgets (mean register latency 195.7 ps at SS, 126.0 ps at FF)
    :header-rows: 1
 
-   * - Level
+   * - Interface
      - Pins
-     - Delay
-     - Counted from
-   * - tile
-     - every pin but ``clk``
-     - 250 ps max, 0 min
-     - falling edge, mean arrival
-   * - hub
-     - ``rst_n``, ``in_*``, ``out_*``
-     - 475 ps max, 0 min
-     - rising edge, mean arrival
-   * - hub
-     - every other pin but ``clk``
-     - 250 ps max, 0 min
-     - falling edge, mean arrival
-   * - top, functional
-     - every port but ``clk``
-     - 425 ps max, 0 min
-     - rising edge, mean arrival
-   * - top, shift
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 3 ns max, 0 min
-     - rising edge, mean arrival
+     - Dir
+     - Delay, edge
+     - At the pin, SS / FF
+   * - feed
+     - ``feed_valid``, ``feed_kind``, ``feed_data[127:0]``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 917.2 / 847.5 ps
+   * - feed
+     - ``feed_ready``
+     - out
+     - 250 ps before the falling edge
+     - valid by 417.2 / 347.5 ps
+   * - deltas
+     - ``dlt_valid``, ``dlt_data[15:0]``
+     - out
+     - 250 ps before the falling edge
+     - valid by 417.2 / 347.5 ps
+   * - deltas
+     - ``dlt_ready``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 917.2 / 847.5 ps
+   * - status
+     - ``sts_busy``, ``sts_done``, ``sts_idle``, ``sts_row[4:0]``
+     - out
+     - 250 ps before the falling edge
+     - valid by 417.2 / 347.5 ps
+   * - control and configuration
+     - ``ctl_start``, ``ctl_color``, ``cfg_huber_t[14:0]``, ``cfg_beta_xy[7:0]``, ``cfg_beta_z[7:0]``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 917.2 / 847.5 ps
+   * - halo, across (east edge, M4)
+     - ``lkx_in_*``, ``lkx_out_*``: ``valid``, ``plane``, ``addr[7:0]``, ``data[63:0]``
+     - in, out
+     - 250 ps after / before the falling edge
+     - in by 917.2 / 847.5 ps, out by 417.2 / 347.5 ps
+   * - halo, column
+     - ``lky_in_*``, ``lky_out_*``, as above
+     - in, out
+     - 250 ps after / before the falling edge
+     - as above
+   * - reset and index
+     - ``rst_n``, ``tile_index[1:0]`` (tied at the top)
+     - in
+     - 250 ps after the falling edge
+     - arrives by 917.2 / 847.5 ps
+   * - scan
+     - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, out
+     - 250 ps after / before the falling edge
+     - in by 917.2 / 847.5 ps, out by 417.2 / 347.5 ps
+
+.. list-table:: Hub pin budgets (mean register latency 205.4 ps at SS, 114.1 ps at FF)
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Dir
+     - Delay, edge
+     - At the pin, SS / FF
+   * - ingress
+     - ``in_valid``, ``in_data[255:0]``
+     - in
+     - 475 ps after the rising edge
+     - arrives by 680.4 / 589.1 ps
+   * - ingress
+     - ``in_ready``
+     - out
+     - 475 ps before the rising edge
+     - valid by 673.4 / 582.1 ps
+   * - egress
+     - ``out_valid``, ``out_data[255:0]``
+     - out
+     - 475 ps before the rising edge
+     - valid by 673.4 / 582.1 ps
+   * - egress
+     - ``out_ready``
+     - in
+     - 475 ps after the rising edge
+     - arrives by 680.4 / 589.1 ps
+   * - reset
+     - ``rst_n``
+     - in
+     - 475 ps after the rising edge
+     - arrives by 680.4 / 589.1 ps
+   * - reset fan-out
+     - ``rst_sync_n``
+     - out
+     - 250 ps before the falling edge
+     - valid by 426.9 / 335.6 ps
+   * - feeds
+     - ``feed_valid[3:0]``, ``feed_kind[3:0]``, ``feed_data[511:0]``
+     - out
+     - 250 ps before the falling edge
+     - valid by 426.9 / 335.6 ps
+   * - feeds
+     - ``feed_ready[3:0]``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 926.9 / 835.6 ps
+   * - deltas
+     - ``dlt_valid[3:0]``, ``dlt_data[63:0]``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 926.9 / 835.6 ps
+   * - deltas
+     - ``dlt_ready[3:0]``
+     - out
+     - 250 ps before the falling edge
+     - valid by 426.9 / 335.6 ps
+   * - configuration writes
+     - ``cfgw_valid``, ``cfgw_addr[7:0]``, ``cfgw_data[31:0]``
+     - out
+     - 250 ps before the falling edge
+     - valid by 426.9 / 335.6 ps
+   * - barrier
+     - ``bar_start``, ``bar_done``
+     - in
+     - 250 ps after the falling edge
+     - arrives by 926.9 / 835.6 ps
+   * - clock request
+     - ``gck_req`` out, ``gck_ack`` in
+     - out, in
+     - 250 ps before / after the falling edge
+     - out by 426.9 / 335.6 ps, in by 926.9 / 835.6 ps
+   * - scan
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 250 ps after / before the falling edge
+     - in by 926.9 / 835.6 ps, out by 426.9 / 335.6 ps
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
-5 fF. The partitions' abstracts are written with the Tcl variable
-``abstract_views`` set, which leaves out the driving cell, because the
-timing model would otherwise count the driver into every arc.
+5 fF. The hand-off's budget SDC of each partition (``vue_tile.func.sdc``,
+``vue_tile.shift.sdc`` and the hub's) is the partition's own constraints
+as read on its final layout, with the reference register written out.
+
+The four tiles are one hardened block placed in four orientations (R0,
+MY, MX plus MY, MX). The master tile has its link pins on the south and
+east edges near the die centre, so mirroring brings every tile's pins to
+the central cross and one set of tile constraints serves every copy. The
+section Checking the views shows it from the flat timing of all four.
+
+Clock taps and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has one clock pin on M5. The tile's lies inside its
+outline at (86.832, 31.380) um of the master tile, over the middle of the
+band under its SRAM columns, and the hub's on its south edge at
+x = 85.644 um. The
+top's branches reach them from above on M6 and M7. The tap is the
+arrival at the first clock cell inside the partition, from the H-tree
+report on the flow's own extraction. The insertion is the mean latency of
+the partition's registers from its ``clk`` pin in its own sign-off run.
+
+.. list-table:: Clock taps and insertion delay
+   :header-rows: 1
+
+   * - Partition
+     - Tap, SS
+     - Tap, FF
+     - Insertion, SS
+     - Insertion, FF
+   * - ``u_tile0``
+     - 280.6 ps
+     - 142.5 ps
+     - 195.7 ps
+     - 126.0 ps
+   * - ``u_tile1``
+     - 280.2 ps
+     - 142.1 ps
+     - 195.7 ps
+     - 126.0 ps
+   * - ``u_tile2``
+     - 281.4 ps
+     - 142.6 ps
+     - 195.7 ps
+     - 126.0 ps
+   * - ``u_tile3``
+     - 280.0 ps
+     - 142.2 ps
+     - 195.7 ps
+     - 126.0 ps
+   * - ``u_hub``
+     - 274.6 ps
+     - 147.0 ps
+     - 205.4 ps
+     - 114.1 ps
+
+The five taps lie within 6.7 ps at SS and 4.9 ps at FF (limit 15 ps).
+
+Power
+~~~~~
+
+.. list-table:: Partition power at TT on the workload
+   :header-rows: 1
+
+   * - Partition
+     - Total
+     - SRAMs
+     - Run
+   * - tile
+     - to be filled from the final run (61.7 mW on route-15)
+     - to be filled from the final run (42.9 mW on route-15)
+     - tile whole sign-off, which on the supply-row build measured no power because its final netlist fails the workload
+   * - hub
+     - 15.94 mW
+     - 9.96 mW
+     - hub whole sign-off
+
+Supply pins
+~~~~~~~~~~~
+
+A partition's grid ends on M5 straps, 0.12 um wide at a 5.376 um pitch,
+and its supply pins are short pieces of those straps, 1.6 um long, at
+every supply row of the engine. The top's M8 straps run along those rows,
+1.6 um wide, and a via stack from M8 down to M5 lands on each piece, so
+each level's drop analysis feeds the partition exactly where the metal
+joins. The rows repeat every 6.568 um a net, ``VDD`` and ``VSS``
+alternating every 3.284 um. A ``VDD`` row runs through the middle of every
+tile (129.612 and 287.244 um above the engine's south edge, 24 pitches
+apart), so the pattern is symmetric about it and every mirrored copy finds
+the same net over the same pins. The hub is not mirrored and takes the rows
+where they fall on it, 4.320 um above the south edge.
+
+.. list-table:: Partition supply pins (hand-off LEFs)
+   :header-rows: 1
+
+   * - Partition
+     - ``VDD`` pieces
+     - ``VSS`` pieces
+     - Layer
+   * - tile
+     - 672 (21 rows on 32 straps)
+     - 704 (22 rows on 32 straps)
+     - M5, 0.12 x 1.6 um
+   * - hub
+     - 192 (6 rows on 32 straps)
+     - 224 (7 rows on 32 straps)
+     - M5, 0.12 x 1.6 um
+
+Each stack crosses M6 and M7, where the deck allows at most 0.64 um
+across a layer's direction, so every cut layer of a stack has at most
+eight rows (0.60 um) at a 0.078 um cut pitch.
 
 Constraints of each level
 -------------------------
@@ -112,84 +570,183 @@ Constraints of each level
      - Mode
      - Period
      - ``scan_en``
-   * - ``constraints/vue_tile.func.sdc``
+   * - ``constraints/vue_tile.func.sdc``, ``vue_hub.func.sdc``, ``vue_top.func.sdc``
      - func
      - 943 ps
      - held at 0 by case analysis
-   * - ``constraints/vue_tile.shift.sdc``
+   * - ``constraints/vue_tile.shift.sdc``, ``vue_hub.shift.sdc``, ``vue_top.shift.sdc``
      - shift
      - 10 ns
      - free, timed as an input
-   * - ``constraints/vue_hub.func.sdc``
-     - func
-     - 943 ps
-     - held at 0 by case analysis
-   * - ``constraints/vue_hub.shift.sdc``
-     - shift
-     - 10 ns
-     - free, timed as an input
-   * - ``constraints/vue_top.func.sdc``
-     - func
-     - 943 ps
-     - held at 0 by case analysis
-   * - ``constraints/vue_top.shift.sdc``
-     - shift
-     - 10 ns
-     - free, timed as an input
-   * - ``constraints/vue_tile.layout.sdc``, ``constraints/vue_hub.layout.sdc``
+   * - ``constraints/vue_tile.layout.sdc``, ``vue_hub.layout.sdc``, ``vue_top.layout.sdc``
      - layout
      - 943 ps
-     - free, launched at the rising edge
+     - free, launched at the registers' mean arrival
 
-In the shift mode ``scan_en`` is left free so that every clock gate passes
-the clock and the shift paths behind the gates are timed and repaired for
-hold. The case analysis on ``scan_en`` in the functional mode is the only
-timing exception so far. Each file sources the sign-off helper and takes
-its port delays from ``at_mean_arrival``, which adds the reference pin once
-the clock tree is built.
+Both modes use 30 ps of setup and 8 ps of hold uncertainty and derate
+cells and nets by 5% early and late. The SRAMs have only a typical view, so
+the partitions derate them by 10% each way. All constraint files are in
+picoseconds and femtofarads. In the shift mode ``scan_en`` is free, so
+every clock gate passes the clock and the shift paths behind the gates are
+timed and repaired for hold. The case analysis on ``scan_en`` in the
+functional mode is the only timing exception.
 
-The partition layout reads its own file, which is the functional one with
-``scan_en`` free, so that placement and the clock tree repair the shift
-paths for hold at the functional clock. It launches ``scan_en`` at the
-rising edge rather than within the station budget, because ``scan_en``
-changes only during shift and its tree reaches every scan flop. Sign-off
-never reads the layout files.
+The layout files are the functional ones with ``scan_en`` free, so that the
+flow repairs shift paths for hold at the functional clock. The timing
+views are written from them too, so the views carry the shift paths, and
+the chip holds ``scan_en`` at 0 in its own functional constraints. Each
+file takes its port delays from the registers' mean clock arrival through
+sign-off's helper. The hand-off SDC files are written from a session on
+the final layout instead, with the reference register named, and need no
+helper.
 
-The SRAMs have only a typical timing view, so the partition constraints
-derate them by 10% each way instead of 5%. The partitions' sign-off
-configurations repeat the port budgets above as their port limits, so the
-early and full runs hold the constraints to them.
+Checking the views
+------------------
 
-Projector clock
----------------
+The views are right when the top, timed on the partitions' timing views,
+sees the same slack on every path as the engine timed flat. ``make
+handoff-check`` runs both on the same netlists and parasitics (those of
+the sign-off runs) at SS and FF in both modes. It takes the worst ten
+paths of each, one for each endpoint, times the same path in the other (the
+same start, partition pins and end), and fails if any pair differs by more
+than 2 ps. Paths that start or end at an engine port are shown but not
+judged, because their port delays count from the mean arrival of the
+registers, which takes in the partitions' registers only in the flat run.
+Paths wholly inside a partition have no counterpart in its view and are
+covered by the partition's own sign-off.
 
-The engine's 425 ps port budgets count from the mean clock arrival of the
-hub's port registers. At the top the hub is a macro, so the helper picks
-its reference pin among the top's own rising-edge registers, whose tree is
-balanced to the hub's port registers within 20 ps at SS and FF. The
-projector's clock must reach its own port registers at that same arrival,
-measured from the engine's ``clk`` pin.
+On the route-15 tile, hub and route-6 top, the views that the top was
+built with disagreed with flat timing by up to 3.1 ps, and on the
+supply-row build by up to 3.0 ps, both on setup into the tiles (tables
+below). The cause is the parasitics they were written on. The flow's view
+session extracts the partition itself with the kit's rules, and the kit's
+LEF gives the cut layers no resistance, while sign-off sets each via's
+resistance before it extracts (17.2 ohm a cut on V1 to V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7). A path into a tile passes an input buffer and a few
+vias, the tile's clock tree many more, so the missing resistance moved
+each constraint arc by its own amount, from -2 to +3 ps. Written on
+sign-off's parasitics, as ``make handoff`` writes them, the views agree
+within 0.3 ps at SS on both builds. The remaining difference at FF, up to
+1.4 ps, is on the hub's outputs, which drive about 160 um of wire to the
+stations, and comes from the views' lumped load.
 
-.. list-table:: Mean clock arrival at the port registers
+.. list-table:: Views against flat, route-15 tile, hub and route-6 top, functional mode
    :header-rows: 1
 
-   * - Corner
-     - Hub port registers, from ``clk``
-     - Top's own registers (the SDC reference)
-   * - SS, 0.63 V, 100 C
-     - about 493 ps (estimate)
-     - 484.2 ps
-   * - TT
-     - to be measured
-     - to be measured
-   * - FF
-     - to be measured
-     - 244.4 ps
+   * - Check
+     - Worst on the views
+     - Worst flat
+     - Largest difference, the top's views
+     - Largest difference, views on sign-off's parasitics
+   * - setup, SS
+     - 16.37 ps
+     - 18.35 ps
+     - 3.08 ps
+     - 0.29 ps
+   * - hold, SS
+     - 17.81 ps
+     - 17.81 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - setup, FF
+     - 221.32 ps
+     - 221.32 ps
+     - 2.19 ps
+     - 1.37 ps
+   * - hold, FF
+     - 9.99 ps
+     - 7.31 ps (inside the hub)
+     - 0.00 ps
+     - 0.00 ps
 
-The SS figure for the hub's port registers is the hub's tap (259.1 ps) plus
-their mean latency inside the hub's clock tree database (234.2 ps). Both
-columns come from the first clock tree of the top, with estimated wires
-and partition views written from their clock tree stage, so they are
-estimates until the routed top is extracted. The projector should aim its
-port registers at the SS and FF arrivals of the hub's port registers once
-they are measured on the extracted layout.
+.. list-table:: Views against flat, supply-row build, both modes (make handoff-check)
+   :header-rows: 1
+
+   * - Check
+     - Worst on the hand-off views
+     - Worst flat
+     - Largest difference, the top's views
+     - Largest difference, hand-off views
+   * - setup, func, SS
+     - 1.55 ps
+     - 1.58 ps
+     - 2.96 ps
+     - 0.08 ps
+   * - hold, func, SS
+     - 18.55 ps
+     - 18.55 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - setup, func, FF
+     - 211.25 ps
+     - 211.41 ps
+     - 1.88 ps
+     - 0.78 ps
+   * - hold, func, FF
+     - 8.36 ps
+     - 5.81 ps (inside the hub)
+     - 0.00 ps
+     - 0.00 ps
+   * - setup, shift, SS
+     - 1,524.50 ps
+     - 1,561.81 ps
+     - port paths only
+     - port paths only
+   * - hold, shift, SS
+     - 18.55 ps
+     - 14.88 ps (at ``scan_en``)
+     - port paths only
+     - port paths only
+
+The worst hold paths on the views run between stations of the top, so
+both runs agree exactly, and the flat run's worst functional hold lies
+inside the hub or the tiles, where a view has no path. In the shift mode
+the worst paths start at ``scan_en``. Its input delay counts from the
+registers' mean arrival, which in the flat run takes in the partitions'
+56,000 registers and lies 32 to 37 ps away from the top's own mean, so the
+flat run shows ``scan_en`` into ``u_reset_fanout.top_rst_n`` with 14.9 ps
+of hold where the views show 47.4 ps. The top's sign-off, which times on
+the views, therefore overstates that margin by 32.5 ps. It is still
+positive flat.
+
+One set of tile constraints holds in all four placements. The flat run of
+the supply-row build gives each copy's worst slack over every path through
+its input pins and through its output pins:
+
+.. list-table:: Tile copies on their port paths, flat, supply-row build, functional mode
+   :header-rows: 1
+
+   * - Copy
+     - Inputs, setup SS
+     - Inputs, hold SS / FF
+     - Outputs, setup SS
+     - Outputs, hold SS / FF
+   * - ``u_tile0`` (R0)
+     - 12.10 ps
+     - 127.93 / 68.53 ps
+     - 131.05 ps
+     - 249.43 / 155.76 ps
+   * - ``u_tile1`` (MY)
+     - 2.94 ps
+     - 152.64 / 77.31 ps
+     - 128.93 ps
+     - 261.40 / 150.79 ps
+   * - ``u_tile2`` (MX plus MY)
+     - 7.47 ps
+     - 132.88 / 74.96 ps
+     - 131.21 ps
+     - 250.06 / 141.50 ps
+   * - ``u_tile3`` (MX)
+     - 1.58 ps
+     - 128.79 / 73.27 ps
+     - 108.95 ps
+     - 258.19 / 152.24 ps
+
+The worst input setup of every copy is a feed or configuration bit from its
+station, the worst input hold a ``scan_in`` bit from the engine's port,
+the worst output setup a delta bit into its station, and the worst output
+hold a ``scan_out`` bit to the engine's port. Setup at FF is above 228 ps
+in every copy, and the shift mode gives the same holds but for
+``u_tile1``'s inputs (138.32 ps at SS, from ``scan_en``). The feed links
+of ``u_tile3`` and ``u_tile1`` keep only 1.6 and 2.9 ps at SS, so the
+station's 250 ps share is nearly used up on those hops.
