@@ -67,7 +67,8 @@ def main():
     parser.add_argument("--source", action="append", default=[],
                         help="a file simulated with the netlists: SRAM models, packages, the bench, the probe")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--hold-on", help="a clock gate whose enable is tied high in the copy")
+    parser.add_argument("--hold-on", action="append", default=[],
+                        help="a clock gate of the top whose enable is tied high in the copy")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -90,8 +91,9 @@ def main():
         copy = inputs / f"{level}{suffix}"
         if suffix == ".v":
             text = Path(path).read_text()
-            if args.hold_on and level == args.top:
-                text = hold_enable(text, args.hold_on)
+            if level == args.top:
+                for gate in args.hold_on:
+                    text = hold_enable(text, gate)
             copy.write_text(text)
             texts.append(map_flavours(text))
         else:
@@ -115,7 +117,7 @@ def main():
         sys.exit(f"no cell models in {args.cells}")
     (sim / "cells.f").write_text("\n".join(str(model) for model in models) + "\n")
     print(f"inputs: {len(args.level)} netlists, {len(args.spef)} parasitics files in {inputs}"
-          + (f", {args.hold_on} held on" if args.hold_on else ""))
+          + "".join(f", {gate} held on" for gate in args.hold_on))
 
 
 if __name__ == "__main__":

@@ -11,7 +11,8 @@ IDLE_FINAL_NETLIST_vue_hub ?= $(BUILD)/signoff/vue_hub/layout/final.v
 IDLE_FINAL_SPEF_vue_top ?= $(BUILD)/signoff/vue_top/parasitics/$(IDLE_FINAL_CORNER).spef
 IDLE_FINAL_SPEF_vue_tile ?= $(BUILD)/signoff/vue_tile/parasitics/$(IDLE_FINAL_CORNER).spef
 IDLE_FINAL_SPEF_vue_hub ?= $(BUILD)/signoff/vue_hub/parasitics/$(IDLE_FINAL_CORNER).spef
-# a clock gate whose enable is tied high in the copies, for a run on a bad input
+# clock gates of the top whose enables are tied high in the copies, for a run
+# on a bad input
 IDLE_FINAL_HOLD_ON ?=
 
 IDLE_FINAL_SOURCES = $(macro_models) rtl/vue_pkg.sv $(BENCH_FILES) checks/harness/vue_power_probe.sv
@@ -27,7 +28,7 @@ check-idle-power-final:
 		$(foreach level,vue_top vue_tile vue_hub,--level $(level)=$(IDLE_FINAL_NETLIST_$(level))) \
 		$(foreach level,vue_top vue_tile vue_hub,--spef $(level)=$(IDLE_FINAL_SPEF_$(level))) \
 		$(addprefix --source ,$(IDLE_FINAL_SOURCES)) --cells $(CELL_MODELS) \
-		$(if $(IDLE_FINAL_HOLD_ON),--hold-on '$(IDLE_FINAL_HOLD_ON)') --out $(IDLE_FINAL)
+		$(foreach gate,$(IDLE_FINAL_HOLD_ON),--hold-on '$(gate)') --out $(IDLE_FINAL)
 
 # both windows at once, each its own run of the workload
 	for window in busy idle; do \
