@@ -217,13 +217,14 @@ def read_gate_window(log_path, window):
         text = open(log_path).read()
     except OSError as error:
         raise Unreadable(f"cannot read {log_path}: {error}")
+    failure = re.search(r"^BENCH FAIL.*$", text, re.M)
+    if failure:
+        raise Unreadable(f"{log_path}: the bench failed on the netlists: {failure.group(0)}")
     match = re.search(r"POWER window (\S+) from ([\d.]+) ns to ([\d.]+) ns, (\d+) cycles", text)
     if not match:
         raise Unreadable(f"{log_path} has no complete window")
     if match.group(1) != window:
         raise Unreadable(f"{log_path} holds the {match.group(1)} window, not the {window} window")
-    if "BENCH FAIL" in text:
-        raise Unreadable(f"{log_path}: the bench failed on the netlists")
     status = re.findall(r"^exit status (\d+)$", text, re.M)
     if not status or status[-1] != "0":
         raise Unreadable(f"{log_path}: the simulator ended with {status[-1] if status else 'no status'}")
