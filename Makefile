@@ -385,8 +385,12 @@ signoff-early-$(1): $(call early_input,$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
 signoff-$(1): $(call signoff_input,$(1))
-	signoff run signoff/$(1).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
 endef
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the whole runs'
+# figures, after a change that moves them.
+SIGNOFF_FLAGS ?=
 
 # A whole run needs the level's finished layout, which for the top is the
 # whole layout target with both partitions.

@@ -348,3 +348,85 @@ latencies, reset with gated tiles and the scan order.
      - minor
      - Corrected in the design plan, Floorplan and Layers and power.
      -
+
+Review of the supply rows
+-------------------------
+
+The power grid changed after the top's first whole sign-off: the
+partitions' supply pins became the pieces of their M5 straps under the
+top's M8 straps, the M8 straps follow supply rows symmetric about every
+tile's middle row, the via stacks keep to eight cut rows, and the drop
+budget was split 1.9% for the top grid and 0.6% inside a partition. A
+reviewer who had no part in it read only the requirements and the design
+plan and worked cases through the change. The cases that held include the
+rows of all four tile placements and the hub against the M8 straps of
+their net, the pin counts (672 ``VDD`` and 704 ``VSS`` a tile), the
+1.684 um gap between straps of opposite nets, the stack resistance
+(3.5 ohm, about 1 mV at a tile), every SRAM and pin channel crossed by
+straps of both nets, and the join of the two levels' drop analyses at the
+pin pieces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A resistor model of the mesh fed at 4 um bump points, at 0.2 A a
+       tile (the only current the plan implied), dropped 22 mV at the
+       west edge, 3.5% against 1.9%; most of it within one strap pitch of
+       each bump. The model meets 1.9% up to 107 mA a tile.
+     - serious as written
+     - The plan now gives each partition's power from its own run (tile
+       61.7 mW, about 88 mA; hub 15.9 mW), under the bound. Bumps stay
+       points on one M9 strap, the harder case.
+     - The top's drop with the supply-row grid: 1.43% ``VDD`` and 1.58%
+       ``VSS`` (power and drop run on the trial build), then the top's
+       whole sign-off (run record Power grid, supply rows and via stacks).
+   * - P2
+     - With pins only at the rows, a tile's ``VDD`` strap runs about 7 um
+       past its last pin at either edge, on 0.12 um M5, adding about 0.3%
+       per 100 mA to the partition's own drop; the hub's lowest ``VDD``
+       row leaves 6.3 um.
+     - serious as written
+     - No change: the straps cannot reach the outline, where the
+       partitions' M5 signal pins stand. The partitions' own runs measure
+       the drop fed at the pins.
+     - Hub's whole sign-off on the supply-row build: drop within 0.6%
+       (pass). Tile: its whole sign-off (run record Power grid, supply
+       rows and via stacks).
+   * - P3
+     - The reviewer placed the upper tiles 24 nm higher than the
+       floorplan does and found the rows 24 nm off, and the plan's
+       Floorplan section still gave the outline of the first synthesis
+       (tile 174.528 x 146.880 um, an 8.64 um hub channel).
+     - minor
+     - The Floorplan section now gives the outline fixed at RTL freeze
+       and the arm of 10.728 um that puts the tile middles 157.632 um
+       apart. The top's grid stage stops if a tile's middle is off a
+       ``VDD`` row, and if any partition pin lies under no M8 strap of its
+       net.
+     - The top's grid stage: all 5,920 partition supply pins under M8 of
+       their net.
+   * - P4
+     - An M6 landing of 0.64 um is an even multiple of 32 nm, which the
+       deck's M6.W.3 forbids; the legal bound is 0.608 um, and M7 is bound
+       the same way across its direction.
+     - minor
+     - Eight rows of cuts at a 0.078 um pitch give landings of 0.60 um
+       on M6 and M7, under both bounds.
+     - The drc check on the assembled top: no marker in M6.W.2, M6.W.3,
+       M7.W.2 or V7.M7.EN.1 (drc-only run on the supply-row build).
+   * - P5
+     - In the hub channel only a ``VSS`` strap crosses, so top cells there
+       have no ``VDD`` stack nearby.
+     - minor
+     - None needed: the channel's rows take ``VDD`` from their rails,
+       which reach stacks in the corners and the cross, and the top's drop
+       analysis includes them.
+     - The top's grid and drop checks (the worst node lies in the cross,
+       not the channel).

@@ -615,8 +615,7 @@ two in slab order, a central cross between them and the hub on the south
 edge under the cross. The first estimate of the plan was 317 um. The tile
 came out of its first synthesis at 6,300 um2 of standard cells with one
 lane, against 3,600 um2 planned, so the outline grew with it. The sizes
-below are those of the current floorplan scripts, which derive them from
-the synthesized areas.
+below were fixed at RTL freeze and are those of the floorplan scripts.
 
 .. list-table::
    :header-rows: 1
@@ -625,25 +624,33 @@ the synthesized areas.
      - Size
      - Contents
    * - tiles
-     - 174.528 x 146.880 um each
+     - 173.688 x 146.904 um each
      - one slab each
    * - central cross
-     - 11.664 um (vertical arm) and 10.800 um (horizontal arm)
+     - 11.976 um (vertical arm) and 10.728 um (horizontal arm)
      - root gates, H-tree buffers, stations, barrier, reset fan-out
    * - hub
-     - 168.048 x 47.520 um, centered on the south edge
+     - 172.368 x 47.520 um, centered 4.320 um above the south edge
      - two upright staging SRAMs, ingress, feeds, packer, egress
+   * - port strip
+     - 4.320 um under the hub
+     - the buffers of the ports that feed the hub
+   * - hub channel
+     - 4.320 um between the hub and the lower tiles
+     - top cells and the hub links' wires
    * - corners beside the hub
-     - about 96.3 x 56.2 um each
+     - 94.176 x 56.160 um each
      - configuration block, decoupling
 
-Across, two tiles and a 10 um arm give 2 x 174.528 + 10 = 359.056 um.
-The outline is rounded up to a multiple of 2.16 um (the row height times
-eight) as 360.72 um, which makes the vertical arm 360.72 - 2 x 174.528 =
-11.664 um. Up, the hub, two
-tiles and the horizontal arm take 47.52 + 2 x 146.88 + 10.8 = 352.08 um,
-which leaves an 8.64 um channel between the hub and the lower tiles. The
-tile's aspect ratio (0.843) was chosen so that both sums meet in a square.
+Up, from the south edge, the port strip, the hub, the hub channel, two
+tiles and a 10 um arm take 4.32 + 47.52 + 4.32 + 2 x 146.904 + 10 =
+359.968 um. The side is rounded up to whole rows on the 48 nm track grid
+as 360.72 um. The upper tiles stand on that grid 24 nm under the north
+edge, which leaves the horizontal arm 10.728 um, so the middles of the two
+rows of tiles lie 157.632 um apart. Across, two tiles and the arm need
+only 357.376 um; the arm takes 11.976 um and the tiles stand 0.672 um
+from the west edge and 0.696 um from the east. The tile's aspect ratio
+(0.843) was chosen so that both sums meet in a square.
 
 .. list-table:: Tile placement
    :header-rows: 1
@@ -791,6 +798,9 @@ rows on each of its 32 straps a net. Because the pattern is symmetric about
 a tile's middle row, the copies mirrored about that row (MX) find the
 same net over the same pins. The hub is never mirrored and takes the rows
 where they fall on it, 4.320 um above the engine's south edge.
+
+A tile draws 61.7 mW at the workload and the hub 15.9 mW, from their own
+sign-off runs, about 88 and 23 mA a rail.
 
 This places a partition's current where the metal joins in the drop
 analysis of both levels. A partition's own run feeds it over its pins, and

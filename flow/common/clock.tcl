@@ -8,7 +8,9 @@ source $flow_dir/$level/clock.tcl
 
 set srams [detach_macro_clocks $macro_clock_pin]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-root_buffer_to_clock_pin clk
+if {[info exists clock_root_offset]} {
+  root_buffer_to_clock_pin clk $clock_root_offset
+}
 if {[info exists macro_clock_buffer]} {
   buffer_macro_clocks $srams $macro_clock_pin $macro_clock_buffer
   detailed_placement

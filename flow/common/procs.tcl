@@ -450,13 +450,14 @@ proc report_sram_clocks {} {
   }
 }
 
-# Each SRAM's clock buffer takes its input from the clock buffer near it
-# whose output, plus the SRAM buffer's own delay, lands closest to the
-# registers' mean, looking twice as far where nothing stands within the
-# reach. A net far up the tree lies far away: fed from there over
-# 80 um of wire, the SRAMs at the top of the columns came out 60 to 125 ps
-# off the mean once routed, while placement estimated 25. Within the reach
-# the new wire is short, so the estimate holds after routing.
+# Each SRAM's clock buffer takes its input from the clock buffer near it,
+# on the same branch of the same clock gate, whose output, plus the SRAM
+# buffer's own delay, lands closest to the registers' mean. Where nothing
+# stands within the reach it looks twice as far. A net far up the tree lies
+# far away: fed from there over 80 um of wire, the SRAMs at the top of the
+# columns came out 60 to 125 ps off the mean once routed, while placement
+# estimated 25. Within the reach the new wire is short, so the estimate
+# holds after routing.
 proc feed_macro_clocks {reach} {
   global clock_buffers clock_root_buffer
   set buffers [concat $clock_buffers [list $clock_root_buffer]]
@@ -468,7 +469,8 @@ proc feed_macro_clocks {reach} {
         && [[$inst findITerm Y] getNet] ne "NULL"} {
       set box [$inst getBBox]
       lappend drivers [list $inst [$box xCenter] [$box yCenter] \
-                         [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+                         [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+                         [[clock_source_net [[$inst findITerm Y] getNet]] getName]]
     }
   }
   foreach inst [$block getInsts] {
@@ -477,14 +479,15 @@ proc feed_macro_clocks {reach} {
     }
     set box [$inst getBBox]
     set input [$inst findITerm A]
+    set source [[clock_source_net [$input getNet]] getName]
     set own [expr {[sram_clock_offset $inst $mean] + $mean - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
     set best ""
     set current [sram_clock_offset $inst $mean]
     set best_offset $current
     foreach distance [list $reach [expr {2 * $reach}]] {
       foreach entry $drivers {
-        lassign $entry driver x y arrival
-        if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > [dbu $distance]} {
+        lassign $entry driver x y arrival driver_source
+        if {$driver_source ne $source || abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > [dbu $distance]} {
           continue
         }
         set offset [expr {$arrival + $own - $mean}]
@@ -632,11 +635,11 @@ proc pin_supply_rows {first_row} {
 }
 
 # The partition's tap, its first clock cell, stands at its clock pin. The
-# top balances its branches at the partitions' pins, and a root buffer
-# 26 um inside put the hub's tap 17 ps off the tiles' taps where the pins
-# were balanced. Its input wire is then a few microns, and the root buffer
-# drives the rest, so tap and pin see the same arrival.
-proc root_buffer_to_clock_pin {port_name} {
+# top balances its branches at the partitions' pins, and the hub's root
+# buffer 26 um inside put its tap 14 ps after the tiles' taps where the
+# pins were balanced. Its input wire is then a few microns, and the root buffer
+# drives the rest, so tap and pin see nearly the same arrival.
+proc root_buffer_to_clock_pin {port_name offset} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set loads [[$bterm getNet] getITerms]
@@ -649,12 +652,51 @@ proc root_buffer_to_clock_pin {port_name} {
   set width [[$root getMaster] getWidth]
   set height [[$root getMaster] getHeight]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  # The buffer stands a little toward the die's middle, so that the router
+  # leaves the pin along its track.
+  set step [dbu $offset]
+  if {([$pin yMin] + [$pin yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
+    set step [expr {-$step}]
+  }
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2 + $step, [$core yMin]), [$core yMax] - $height)}]
   lassign [$root getLocation] old_x old_y
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   detailed_placement
   lassign [$root getLocation] new_x new_y
-  puts [format "flow: root buffer %s moved from (%.3f, %.3f) to (%.3f, %.3f) um, at the clock pin" [$root getName] \
+  puts [format "flow: root buffer %s moved from (%.3f, %.3f) to (%.3f, %.3f) um, beside the clock pin" [$root getName] \
           [microns $old_x] [microns $old_y] [microns $new_x] [microns $new_y]]
+}
+
+# Nets in the router's leftover markers lose their wires and are routed
+# again from scratch, up to twice, since the router does not undo a knot
+# that it tied itself. Extraction stops on a short, so none may stay.
+# Supply nets are never touched, and clock nets only where the caller
+# allows it.
+proc reroute_marked_nets {report {kept {POWER GROUND CLOCK}}} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $handle]]]
+    close $handle
+    set nets {}
+    foreach entry $names {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni $kept} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets] == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "flow: router markers left, [llength $nets] nets routed again (round $round)"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
 }

@@ -134,5 +134,6 @@ set_route_layers
 read_guides $results_dir/6_global.guide
 
 detailed_route -output_drc $results_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+reroute_marked_nets $results_dir/7_route_drc.rpt
 check_antennas
 save_stage 7_route 1

@@ -6,6 +6,9 @@
 # at about 360 ps at the slow corner, and in LVT at about 270.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The root buffer stays where the tree builder puts it, about 26 um from
+# the clock pin. Moved beside the pin, the router's drop to it broke the M5
+# rules at the off-track pin, which the top's mirrored copies fix in place.
 set clock_max_skew 45
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL

@@ -13,6 +13,7 @@ set eco_clock_slew_slow 60.0
 # Setup slack (ps) that the repair and the threshold swaps aim for, on
 # extracted wires and with the ports' reference arrival read on them too
 set eco_setup_margin 10.0
+set eco_hold_margin 8.0
 set before [cell_places]
 
 # Clock pins over the slew limit
@@ -92,6 +93,11 @@ set port_cells [lsort -unique $port_cells]
 set_dont_touch [get_cells $port_cells]
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,size,swap,vt_swap" -skip_last_gasp
+# Sizing for setup takes hold from short register-to-register paths (the
+# window's rows lost it down to -5.5 ps at FF here), so hold is repaired
+# after it with a margin for the via resistance that sign-off's extraction
+# adds and the flow's leaves out.
+repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch [get_cells $port_cells]
 
 # A buffer that drives a single pin on a path still under the margin comes
@@ -157,6 +163,15 @@ foreach bpin [$clock_port getBPins] {
   set y_high [$box yMax]
   odb::dbBPin_destroy $bpin
 }
+# The narrower pin is centred on the M5 track inside the old one, since a
+# via landing off the track breaks the on-grid rule. The tile's outline is
+# a half pitch wide, so the track is a track in every mirrored copy too.
+set x_old $x_centre
+foreach track [[$block findTrackGrid $layer] getGridX] {
+  if {abs($track - $x_old) < abs($x_centre - $x_old) || $x_centre == $x_old} {
+    set x_centre $track
+  }
+}
 set half_width [expr {[$layer getWidth] / 2}]
 set bpin [odb::dbBPin_create $clock_port]
 odb::dbBox_create $bpin $layer [expr {$x_centre - $half_width}] $y_low [expr {$x_centre + $half_width}] $y_high
@@ -165,7 +180,7 @@ set clock_net [$clock_port getNet]
 if {[$clock_net getWire] ne "NULL"} {
   odb::dbWire_destroy [$clock_net getWire]
 }
-puts [format "flow: clock pin redrawn %.3f um wide" [microns [$layer getWidth]]]
+puts [format "flow: clock pin redrawn %.3f um wide on the track at %.3f um" [microns [$layer getWidth]] [microns $x_centre]]
 
 # The lowest pin of an upper SRAM (rd_out[0], 48 nm above its lower edge)
 # lies near the SRAM below it. The router once reached such a pin from M5
@@ -371,7 +386,11 @@ unroute_changed_nets $before
 global_route -start_incremental
 global_route -end_incremental
 global_connect
-detailed_route -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $results_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The clock root net, routed again after the pin's redraw, may take its
+# turn too.
+reroute_marked_nets $results_dir/8_eco_drc.rpt {POWER GROUND}
 
 # Setup by threshold voltage
 # Sign-off launches the tile's station inputs at the registers' mean clock
