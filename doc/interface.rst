@@ -324,6 +324,204 @@ beat.
 * The status beat of a group leaves on egress at most 8 cycles after the
   last halo write of the group, when ``out_ready`` is high.
 
+Egress stalls
+-------------
+
+The tiles go on retiring updates while ``out_ready`` is low, until the engine
+can hold no more deltas. Behind the port it holds 143 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Beats
+   * - output registers
+     - 2
+   * - output queue
+     - 4
+   * - staging memories (two 256x64 macros side by side, two entries a beat)
+     - 128
+   * - delta queues (eight words of four deltas a tile)
+     - 8
+   * - packer's beat register
+     - 1
+
+Only when all 143 beats are held do the lanes stop. From an engine that holds
+nothing, that is 572 updates a tile, or 572 cycles with one lane. When
+``out_ready`` rises again the held beats leave first. Staging makes one
+access a cycle and a beat takes two, so the held beats leave at about one
+every two cycles, and all of them within 300 cycles while ``out_ready`` stays
+high. New deltas follow them.
+
+For example, a stall of 1,000 cycles that starts at delta beat 20 of a group
+stops the lanes after about 570 cycles. In the 300 cycles after ``out_ready``
+rises, at least the 143 held beats leave.
+
+Clock gating
+------------
+
+Each tile's branch of the clock passes a root clock gate at the center of the
+engine, so a tile with no work gets no clock edges. The hub's branch is not
+gated at the root. The hub keeps its port registers and control on the
+free-running clock and gates its datapath registers by their own valid bits.
+A stopped tile keeps every register and memory, so gating changes no delta
+and no status beat. At the ports it shows only in the cycles in which a
+packet's beats are taken. The gates are what meets the idle power target of
+the design plan (Power and idle), which is measured with the engine
+configured and waiting at the barrier.
+
+Below, edge ``n`` is the ``n``-th rising edge of ``clk``, and a register's
+value "after ``n``" is the one it takes at that edge. The links between the
+hub, the tiles and the top pass falling-edge stations, which add no cycle. A
+register that changes at edge ``n`` in one partition is seen by a register of
+another partition at edge ``n+1``.
+
+Root gates
+~~~~~~~~~~
+
+The root gate of tile ``k`` has an enable register and a hold counter beside
+it. Tile ``k`` gets edge ``n+1`` exactly when ``enabled`` is 1 after edge
+``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset value
+     - Value after each edge
+   * - ``hold``
+     - 3
+     - 4
+     - 4 when ``wake`` is high, else one less, down to 0
+   * - ``enabled``
+     - 1
+     - 1
+     - 1 when ``wake`` is high or ``hold`` was not 0 before the edge
+
+``wake`` is the OR of the terms below, each the value that its register took
+at the previous edge.
+
+.. list-table:: Wake terms of the root gate of tile ``k``
+   :header-rows: 1
+
+   * - Term
+     - High while
+   * - ``sts_busy`` of tile ``k``
+     - the tile has a group in progress
+   * - ``sts_idle`` of tile ``k`` low
+     - the tile has any work: a feed beat, a halo word, a prefetch read, a
+       write-back or a delta not yet sent
+   * - ``sts_busy`` of tile ``k-1`` or ``k+1``
+     - a neighbor may still send halo words
+   * - ``gck_req`` of the hub
+     - the hub holds a beat that may need the tiles
+   * - launch pending in the barrier
+     - a group is launched and has not started
+   * - ``ctl_start`` of tile ``k``
+     - the barrier starts a group
+   * - ``feed_valid`` of tile ``k``
+     - a feed beat is on its way to the tile
+   * - ``lkx_in_valid`` or ``lky_in_valid`` of tile ``k``
+     - a halo word is on its way to the tile
+
+So when ``wake`` is high at edge ``W`` for the last time, the tile gets every
+edge up to ``W+5`` and none after it until ``wake`` rises again. When
+``wake`` rises at edge ``R``, the tile gets edge ``R+1``. A tile is stopped
+only after it has sent its last delta and halo word and reports
+``sts_idle``.
+
+The gates take their reset from the top's copy of ``rst_n``, which passes two
+registers in the hub, a station and the reset fan-out register. When ``r`` is
+the first edge that sees ``rst_n`` low, the gates are in reset from edge
+``r+3``, so ``enabled`` is 1 from then on and every tile gets its reset by
+edge ``r+4``. When ``q`` is the first edge that sees ``rst_n`` high again,
+the gates leave reset at edge ``q+3`` and the tiles at ``q+4``. A tile
+reports ``sts_idle`` low through its reset, so the tiles get every edge up
+to ``q+9``. The minimum reset length of 16 cycles covers the three edges
+before the gates are enabled.
+
+Clock requests of the hub
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub sends a feed beat only once every tile branch has run for two
+cycles. It asks for the clocks with ``gck_req`` and the top answers with
+``gck_ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - 1 after edge ``n`` when
+   * - ``gck_req``
+     - hub
+     - a beat is taken at edge ``n`` or ``n-1``, the input queue holds a beat
+       after ``n``, the parser is inside a gradient or brick load packet, or
+       a feed beat leaves at ``n``
+   * - ``gck_ack``
+     - top
+     - ``gck_req`` was 1 after ``n-1``, and every root gate was enabled after
+       both ``n-1`` and ``n-2``
+   * - ``gck_ack`` port register
+     - hub
+     - ``gck_ack`` was 1 after ``n-1``, which lets a feed beat leave at
+       ``n+1``
+
+The barrier likewise starts a group only while every branch has run for two
+cycles. Configuration writes, and the data beats of brick loads to memory
+codes 6 and 7, need no feed beat and never wait for ``gck_ack``.
+
+Seen at the ports
+~~~~~~~~~~~~~~~~~
+
+A packet whose header is taken at edge ``P`` finds the tiles running when
+they get edge ``P+1`` through an earlier wake term, and has to restart them
+otherwise. A restart costs two cycles: the first feed beat leaves at edge
+``P+5`` instead of ``P+3``. With the input queue empty and the beats offered
+back to back, a brick load of six or more data beats shows the difference on
+``in_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles at the header
+     - Beats taken, in edges after the header's
+   * - running
+     - 0, 1, 2, 3, 4, 5, 6
+   * - restarted
+     - 0, 1, 2, 3, 4, 6, 7 (none at edge 5, where ``in_ready`` is low)
+
+The last tile edge after each kind of activity follows from the rules above.
+Each row assumes that every branch had stopped before the activity and that
+nothing else is offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Last tile edge
+     - Because
+   * - configuration write taken at edge ``A``
+     - ``A+7``
+     - ``gck_req`` is 1 after ``A`` and ``A+1``
+   * - brick load of one data beat, taken at edge ``A``
+     - ``A+12``
+     - the beat restarts the tiles and leaves at ``A+4``, and the tile
+       reports ``sts_idle`` low after ``A+6``
+   * - group with ``out_ready`` high throughout, status beat taken at ``S``
+     - ``S``
+     - the tiles' last wake term is high at ``S-5``
+   * - reset, ``rst_n`` first seen high at edge ``q``
+     - ``q+9``
+     - as above
+
+For example, a configuration write taken at edge 100 followed by a brick load
+whose header is taken at edge 105 finds the tiles running, and the load's
+beats are taken at edges 105 to 111. With its header at edge 107 it restarts
+them, and no beat is taken at edge 112. A packet that arrives while the
+engine waits at the barrier always restarts the tiles.
+
 Reset
 -----
 
