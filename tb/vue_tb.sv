@@ -20,6 +20,18 @@ module vue_tb;
   localparam int RING_STALL_BEAT = 270;
   localparam int RING_STALL_LIMIT = 4000;
   localparam int RING_FULL_RUN = 200;
+  // root gates: last tile edge after each kind of activity, probe length
+  localparam int CONFIG_RUN_EDGES = 7;
+  localparam int BRICK_RUN_EDGES = 12;
+  localparam int RESET_RUN_EDGES = 9;
+  localparam int PROBE_BEATS = 6;
+  // staging: stall length, beats held behind it, window they leave in
+  localparam int STAGING_STALL = 1000;
+  localparam int STAGING_HELD = 143;
+  localparam int STAGING_WINDOW = 300;
+  // trickle parts of the stall run: stream seeds, groups in each
+  localparam logic [31:0] TRICKLE_SEEDS [2] = '{32'd7, 32'd14};
+  localparam int TRICKLE_GROUPS = 2;
 
   localparam int PATTERN_SMOOTH = 0;
   localparam int PATTERN_CORNER = 1;
@@ -105,6 +117,7 @@ module vue_tb;
   } egress_t;
 
   ingress_t ingress [$];
+  int accepted_at [$];
   egress_t expected [$];
   engine_model model;
   string test_name = "workload";
@@ -122,6 +135,11 @@ module vue_tb;
   bit measuring_first_beat = 1'b0;
   int release_cycle = 0;
   int first_beat_worst = 0;
+  int probes_checked = 0;
+  int probes_restarted = 0;
+  // last probe, for the clock pin checks bound in by the extra bench
+  int probe_header = 0;
+  int probe_last_edge = 0;
 
   // ingress and egress policies, set by the tests
   int gap_percent = 0;
@@ -166,6 +184,7 @@ module vue_tb;
       end else begin
         taken = ingress.pop_front();
         ingress_taken++;
+        accepted_at.push_back(cycle);
         if (taken.gradient_header)
           header_cycles.push_back(cycle);
         if (measuring_first_beat) begin
@@ -525,6 +544,60 @@ module vue_tb;
     measuring_first_beat = ingress.size() > 0;
   endtask
 
+  // A brick load of PROBE_BEATS data beats offered back to back into an
+  // empty ingress queue shows whether the tile branches had to restart:
+  // in_ready falls for one cycle, in the sixth cycle, only after a restart.
+  task automatic send_probe(int gap, output int header_index);
+    logic [BEAT_BITS-1:0] words [$];
+    logic [BEAT_BITS-1:0] beat;
+    int code;
+    int start;
+    for (int i = 0; i < PROBE_BEATS; i++) begin
+      beat = random_beat(data_random);
+      for (int v = 0; v < 16; v++)
+        beat[16 * v + 15] = 1'b0;
+      words.push_back(beat);
+    end
+    code = pick(data_random, 6);
+    start = pick(data_random, 256);
+    header_index = ingress_taken + ingress.size();
+    push(brick_header(code, start, PROBE_BEATS), 1'b0, gap);
+    for (int i = 0; i < PROBE_BEATS; i++) begin
+      push(words[i], 1'b0, 0);
+      model.load_beat(code, (start + i) % 256, words[i]);
+    end
+  endtask
+
+  task automatic check_probe(int header_index, int last_edge, string label);
+    int header;
+    int offsets [PROBE_BEATS+1];
+    bit running;
+    bit restarted;
+    wait_ingress(header_index + PROBE_BEATS + 1);
+    header = accepted_at[header_index];
+    running = 1'b1;
+    restarted = 1'b1;
+    for (int i = 0; i <= PROBE_BEATS; i++) begin
+      offsets[i] = accepted_at[header_index + i] - header;
+      running &= offsets[i] == i;
+      restarted &= offsets[i] == ((i < 5) ? i : i + 1);
+    end
+    if (!running && !restarted)
+      fail($sformatf("%s: beats of the packet taken at offsets %p, neither with the tiles running nor after a restart",
+                     label, offsets));
+    if (restarted && header + 1 <= last_edge)
+      fail($sformatf("%s: the tiles had to restart, but by the root gates they run until %0d cycles after the header",
+                     label, last_edge - header));
+    if (!restarted && header + 1 > last_edge)
+      fail($sformatf("%s: the tiles were still running, but by the root gates their last edge is %0d cycles before the header",
+                     label, header - last_edge));
+    probe_header = header;
+    probe_last_edge = last_edge;
+    probes_checked++;
+    if (restarted)
+      probes_restarted++;
+  endtask
+
   // tests
   task automatic test_workload();
     int groups;
@@ -545,6 +618,8 @@ module vue_tb;
   endtask
 
   task automatic test_stalls();
+    int first;
+    int released;
     gap_percent = 20;
     gap_max = 6;
     withdraw_percent = 5;
@@ -569,6 +644,52 @@ module vue_tb;
     // a burst that ends, then status with in_valid low
     send_group(1'b0, GRADIENT_TYPICAL);
     wait_drained();
+
+    // A stall long enough to stop the lanes. The beats held behind it leave
+    // first once out_ready rises.
+    repeat (40)
+      @(negedge clk);
+    first = egress_taken + expected.size();
+    stall_at.push_back(first + 20);
+    stall_length.push_back(STAGING_STALL);
+    send_group(1'b1, GRADIENT_TYPICAL);
+    wait_egress(first + 20);
+    while (stall_left > 0)
+      @(negedge clk);
+    released = egress_taken;
+    repeat (STAGING_WINDOW)
+      @(negedge clk);
+    if (egress_taken - released < STAGING_HELD)
+      fail($sformatf("%0d beats left in the %0d cycles after a %0d-cycle stall, against %0d held", egress_taken - released,
+                     STAGING_WINDOW, STAGING_STALL, STAGING_HELD));
+    $display("stalls: %0d beats left in the %0d cycles after a %0d-cycle stall", egress_taken - released, STAGING_WINDOW,
+             STAGING_STALL);
+    wait_drained();
+
+    // A trickle on both ports keeps the engine full while the gradient ring
+    // runs dry now and then, which shifts the point at which the lanes stop.
+    // The streams restart from fixed seeds after a reset, which makes the
+    // lanes stop right after the last update of a row step, once in each
+    // part. The group after each part reads what its write-backs left.
+    foreach (TRICKLE_SEEDS[i]) begin
+      begin_reset(1'b0);
+      send_load(PATTERN_SMOOTH, 30 + i);
+      end_reset();
+      wait_drained();
+      data_random = 32'h2545_f491 ^ TRICKLE_SEEDS[i] * 32'h9e37_79b9;
+      gap_random = 32'h4f6c_dd1d ^ TRICKLE_SEEDS[i] * 32'h85eb_ca6b;
+      ready_random = 32'h1b87_3593 ^ TRICKLE_SEEDS[i] * 32'hc2b2_ae35;
+      ready_percent = 5;
+      gap_percent = 60;
+      gap_max = 6;
+      for (int n = 0; n < TRICKLE_GROUPS; n++)
+        send_group(1'(n % 2), GRADIENT_TYPICAL);
+      wait_drained();
+      ready_percent = 100;
+      gap_percent = 0;
+      send_group(1'(TRICKLE_GROUPS % 2), GRADIENT_TYPICAL);
+      wait_drained();
+    end
   endtask
 
   task automatic test_two_loads();
@@ -671,11 +792,18 @@ module vue_tb;
 
   // The next packet at each offset after a status beat, while the tiles'
   // clocks stop. The offsets run to 21 so that the group number passes 64.
+  // Brick loads are probes of the root gates: the tiles' last edge is the one
+  // that takes the status beat, so every probe finds them stopped.
   task automatic test_wake();
     int color;
+    int first;
+    int probe;
+    int anchor;
     begin_reset(1'b0);
+    first = ingress_taken + ingress.size();
     send_load(PATTERN_SMOOTH, 11);
     end_reset();
+    check_probe(first, release_cycle + 1 + RESET_RUN_EDGES, "first packet after reset");
     color = 0;
     send_group(1'(color), GRADIENT_TYPICAL);
     for (int offset = 0; offset <= 21; offset++)
@@ -684,13 +812,47 @@ module vue_tb;
         repeat (offset)
           @(negedge clk);
         if (kind == 0)
-          send_random_word(1);
+          send_probe(0, probe);
         if (kind == 1)
           send_config(8'(pick(data_random, 3)), 32'(1 + pick(data_random, 600)));
         color = 1 - color;
         send_group(1'(color), GRADIENT_TYPICAL);
+        if (kind == 0)
+          check_probe(probe, status_cycles[status_cycles.size() - 1], $sformatf("probe %0d cycles after a status beat", offset));
       end
     wait_drained();
+
+    // at the idle barrier for a while
+    repeat (200)
+      @(negedge clk);
+    send_probe(0, probe);
+    check_probe(probe, status_cycles[status_cycles.size() - 1], "probe 200 cycles after a status beat");
+    wait_drained();
+
+    // the hold after a lone configuration write and after a one-beat brick load
+    for (int gap = 3; gap <= 7; gap++) begin
+      repeat (40)
+        @(negedge clk);
+      anchor = ingress_taken + ingress.size();
+      send_config(CFG_ADDR_BETA_Z, 32'(gap));
+      send_probe(gap, probe);
+      wait_ingress(anchor + 1);
+      check_probe(probe, accepted_at[anchor] + CONFIG_RUN_EDGES, $sformatf("probe after a configuration write, gap %0d", gap));
+      wait_drained();
+    end
+    for (int gap = 8; gap <= 12; gap++) begin
+      repeat (40)
+        @(negedge clk);
+      anchor = ingress_taken + ingress.size() + 1;
+      send_random_word(1);
+      send_probe(gap, probe);
+      wait_ingress(anchor + 1);
+      check_probe(probe, accepted_at[anchor] + BRICK_RUN_EDGES, $sformatf("probe after a one-beat brick load, gap %0d", gap));
+      wait_drained();
+    end
+    send_group(1'(1 - color), GRADIENT_TYPICAL);
+    wait_drained();
+    $display("wake: %0d packets checked against the root gates, %0d of them restarted the tiles", probes_checked, probes_restarted);
   endtask
 
   task automatic test_ordering();
