@@ -852,6 +852,14 @@ module vue_tb;
     end
     send_group(1'(1 - color), GRADIENT_TYPICAL);
     wait_drained();
+
+    // a reset with nothing behind it
+    begin_reset(1'b0);
+    end_reset();
+    repeat (40)
+      @(negedge clk);
+    send_probe(0, probe);
+    check_probe(probe, release_cycle + 1 + RESET_RUN_EDGES, "probe 40 cycles after a reset");
     $display("wake: %0d packets checked against the root gates, %0d of them restarted the tiles", probes_checked, probes_restarted);
   endtask
 
