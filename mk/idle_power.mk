@@ -44,3 +44,6 @@ check-idle-power-final:
 		--corner $(IDLE_FINAL_CORNER) --sdc constraints/vue_top.func.sdc --out $(IDLE_FINAL)/power \
 		--busy $(IDLE_FINAL)/busy.vcd $(IDLE_FINAL)/busy.log --idle $(IDLE_FINAL)/idle.vcd $(IDLE_FINAL)/idle.log \
 		| tee $(IDLE_FINAL_REPORT)
+
+# The measured ratio joins the project's own checks.
+checks: check-idle-power-final
