@@ -83,5 +83,63 @@ if {$best ne $routed_master} {
   detailed_route -output_drc $results_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set_dont_touch [$hub_root getName]
+
+# Threshold recovery
+# Repair on the global routes reaches for SLVT buffers wherever they are
+# fastest, and the top came out with 31% of its cells in SLVT against 28%.
+# Most of them sit on station hops with a half period to spare. On the
+# extracted wires, with the derates back, every SLVT cell off the clock
+# nets whose pins all keep this much setup slack takes its LVT twin, which
+# has the same layout, so nothing is routed again. The worst slack is then
+# checked against the margin of the flow's repair.
+set recovery_slack 60.0
+read_constraints
+set_propagated_clock [all_clocks]
+set recovered {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  set twin "[string range $master 0 end-2]L"
+  if {$on_clock || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    continue
+  }
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "" || $worst < $recovery_slack} {
+    continue
+  }
+  lappend recovered [list [$inst getName] $master]
+}
+foreach entry $recovered {
+  lassign $entry name master
+  replace_cell $name "[string range $master 0 end-2]L"
+}
+set setup [sta::worst_slack_cmd max]
+puts [format "flow: %d SLVT cells with %.0f ps of slack took their LVT twins, worst setup now %.1f ps" \
+        [llength $recovered] $recovery_slack [sta::time_sta_ui $setup]]
+if {[sta::time_sta_ui $setup] < 10.0} {
+  foreach entry $recovered {
+    lassign $entry name master
+    replace_cell $name $master
+  }
+  puts "flow: threshold recovery taken back, since setup fell under 10 ps"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 check_antennas
 save_stage 8_eco 1
