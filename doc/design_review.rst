@@ -384,9 +384,8 @@ pin pieces.
      - The plan now gives each partition's power from its own run (tile
        61.7 mW, about 88 mA; hub 15.9 mW), under the bound. Bumps stay
        points on one M9 strap, the harder case.
-     - The top's drop with the supply-row grid: 1.43% ``VDD`` and 1.58%
-       ``VSS`` (power and drop run on the trial build), then the top's
-       whole sign-off (run record Power grid, supply rows and via stacks).
+     - The top's whole sign-off of release 1.0: drop 1.33% ``VDD`` and
+       1.27% ``VSS`` (pass; run records Power grid and Release 1.0).
    * - P2
      - With pins only at the rows, a tile's ``VDD`` strap runs about 7 um
        past its last pin at either edge, on 0.12 um M5, adding about 0.3%
@@ -396,9 +395,9 @@ pin pieces.
      - No change: the straps cannot reach the outline, where the
        partitions' M5 signal pins stand. The partitions' own runs measure
        the drop fed at the pins.
-     - Hub's whole sign-off on the supply-row build: drop within 0.6%
-       (pass). Tile: its whole sign-off (run record Power grid, supply
-       rows and via stacks).
+     - Whole sign-off of release 1.0: tile 0.42% / 0.43%, hub 0.50% /
+       0.26%, both within 0.6% (pass); the tile's worst node is not at an
+       edge.
    * - P3
      - The reviewer placed the upper tiles 24 nm higher than the
        floorplan does and found the rows 24 nm off, and the plan's
@@ -419,8 +418,9 @@ pin pieces.
      - minor
      - Eight rows of cuts at a 0.078 um pitch give landings of 0.60 um
        on M6 and M7, under both bounds.
-     - The drc check on the assembled top: no marker in M6.W.2, M6.W.3,
-       M7.W.2 or V7.M7.EN.1 (drc-only run on the supply-row build).
+     - The drc check on the assembled top: no marker beyond a stock
+       block's classes, none in M6.W.2, M6.W.3, M7.W.2 or V7.M7.EN.1
+       (release 1.0).
    * - P5
      - In the hub channel only a ``VSS`` strap crosses, so top cells there
        have no ``VDD`` stack nearby.

@@ -14,9 +14,11 @@ views agree with the layout.
 The views are built by ``make handoff`` into ``build/handoff``, whose
 generated README lists every file. Each figure below names the run it comes
 from. Unless a figure says otherwise, the runs are of the supply-row build
+of release 1.0 (commit ``d8fa86d``, run record Release 1.0); the view
+check and the clock-pin tables come from the first supply-row build
 (final DEFs with sha256 beginning ``6e4a88d4`` for the top, ``eab1fe95``
-for the tile and ``2f89d8cd`` for the hub). Figures marked "to be filled
-from the final run" are not yet measured on a layout that is handed off.
+for the tile and ``2f89d8cd`` for the hub), whose tile layout differs from
+the release's.
 
 Engine
 ------
@@ -128,12 +130,12 @@ from the bumps. The sum per rail is unchanged.
      - Run
    * - top grid
      - 1.9%
-     - to be filled from the final run (1.43% ``VDD``, 1.58% ``VSS`` on the trial build of the supply rows)
-     - top power and drop run of the trial supply-row build
+     - 1.33% ``VDD``, 1.27% ``VSS``
+     - top whole sign-off, release 1.0
    * - tile
      - 0.6%
-     - to be filled from the final run (0.36% with pins along the whole straps)
-     - tile whole sign-off, route-15
+     - 0.42% ``VDD``, 0.43% ``VSS``
+     - tile whole sign-off, release 1.0
    * - hub
      - 0.6%
      - 0.50% ``VDD``, 0.25% ``VSS``
@@ -254,11 +256,11 @@ Power
      - Power
      - Run
    * - sustained workload
-     - to be filled from the final run (266.9 mW on the trial build of the supply rows, 262.7 mW of it in the partitions and SRAMs)
-     - top power and drop run of the trial supply-row build
+     - 267.6 mW
+     - top whole sign-off, release 1.0
    * - idle at the barrier, standard cells
-     - to be filled from the final run (6.36 mW, 4.7% of the workload's 136.69 mW, and 10.09 mW in the SRAMs)
-     - idle power check on route-6, RTL activity and placement parasitics, an estimate
+     - 6.4 mW, 7.1% of the workload's 91.2 mW, with 10.1 mW in the SRAMs besides
+     - idle ratio on the routed netlists (gate-level activity, the flow's extraction) of the trial supply-row build; the SRAMs' figure rests on their typical-only model and is an estimate
 
 Idle means configured and waiting at the barrier. The root gates then stop
 every tile branch, and only the trunk, the hub's port registers and
@@ -517,9 +519,9 @@ Power
      - SRAMs
      - Run
    * - tile
-     - to be filled from the final run (61.7 mW on route-15)
-     - to be filled from the final run (42.9 mW on route-15)
-     - tile whole sign-off, which on the supply-row build measured no power because its final netlist fails the workload
+     - 61.8 mW
+     - 42.9 mW
+     - tile whole sign-off, release 1.0
    * - hub
      - 15.94 mW
      - 9.96 mW

@@ -39,3 +39,6 @@ route-4,vue_top,sign-off,1,6651,,17.2,35.3,0,0.2,0,,941.5,top_signoff.rst
 route-5,vue_top,sign-off,1,6892,,14.0,38.4,0,8.4,0,,979.8,top_signoff.rst
 route-15,vue_tile,sign-off,1,,,,10.5,0,9.0,0,0,7707.2,vue_tile_signoff.rst
 route-6,vue_top,sign-off,1,6020,,15.3,16.4,0,10.0,0,1757,846.6,top_signoff.rst
+release-1,vue_tile,sign-off,1,42863,,11.4,13.9,0,9.1,0,0,7676.5,release.rst
+release-1,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release.rst
+release-1,vue_top,sign-off,1,6505,,31.3,22.6,0,8.5,0,0,908.8,release.rst

@@ -1,44 +1,44 @@
 name,figure,value
 vue_hub,bench_group_cycles,1845
 vue_hub,bench_lanes,1
-vue_hub,cell_area_um2,3532.81
+vue_hub,cell_area_um2,3548.39
 vue_hub,core_area_um2,7701.04
 vue_hub,die_area_um2,8190.93
 vue_hub,excepted_endpoints,0
 vue_hub,exceptions,1
-vue_hub,hold_slack_ns,0.007308
+vue_hub,hold_slack_ns,0.007979
 vue_hub,period_ns,0.943
-vue_hub,power_mw,15.9374
-vue_hub,setup_slack_ns,0.049891
+vue_hub,power_mw,15.9525
+vue_hub,setup_slack_ns,0.030501
 vue_hub,synth_cells,12707
 vue_hub,timed_endpoints,34989
-vue_hub,wire_length_um,115118
+vue_hub,wire_length_um,115372
 vue_tile,bench_group_cycles,1845
 vue_tile,bench_lanes,1
-vue_tile,cell_area_um2,7707.15
+vue_tile,cell_area_um2,7676.5
 vue_tile,core_area_um2,24757.5
 vue_tile,die_area_um2,25515.5
 vue_tile,excepted_endpoints,0
 vue_tile,exceptions,1
-vue_tile,hold_slack_ns,0.009046
+vue_tile,hold_slack_ns,0.009098
 vue_tile,period_ns,0.943
-vue_tile,power_mw,61.7405
-vue_tile,setup_slack_ns,0.010532
+vue_tile,power_mw,61.8316
+vue_tile,setup_slack_ns,0.013889
 vue_tile,synth_cells,37015
 vue_tile,timed_endpoints,66592
-vue_tile,wire_length_um,451989
+vue_tile,wire_length_um,462677
 vue_top,bench_group_cycles,1845
 vue_top,bench_lanes,1
-vue_top,cell_area_um2,846.559
+vue_top,cell_area_um2,908.771
 vue_top,core_area_um2,130119
 vue_top,die_area_um2,130119
 vue_top,excepted_endpoints,0
 vue_top,exceptions,1
-vue_top,hold_slack_ns,0.009989
+vue_top,hold_slack_ns,0.008541
 vue_top,lane_cycles_per_group,1845
 vue_top,period_ns,0.943
-vue_top,power_mw,251.159
-vue_top,setup_slack_ns,0.016366
+vue_top,power_mw,267.591
+vue_top,setup_slack_ns,0.022552
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
-vue_top,wire_length_um,187658
+vue_top,wire_length_um,188793

@@ -12,61 +12,54 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 
 ![The routed top level](runs/vue_top_routed.png)
 
-## Status
-
-The engine is **not signed off**. The figures below come from the runs
-recorded up to commit `912b748`; each names its run record under `runs/`,
-and every miss stands in `signoff/pending` with its figure and cause.
-
-- **Tile** (`vue_tile`): `signoff run` whole says **SIGNOFF PASS** (27
-  checks) on route-15, the final route with its scripted ECO (run record
-  of the tile's sign-off): setup +10.5 ps at SS, hold +9.0 ps at FF,
-  clock slew 52.7 ps at TT, drop 0.36% against 1.0% (the limit then; now 0.6%).
-- **Hub** (`vue_hub`): `signoff run` whole says **SIGNOFF PASS** (run
-  record of the hub's sign-off), run again on the GDS that the top merges.
-- **Top** (`vue_top`): routed with 0 router violations on the tile's
-  signed-off views and assembled with the partitions' GDS (route-6). Its
-  whole run went to the end: 26 checks pass (slack +16.4 / +10.0 ps,
-  clocks, routing, lvs, mutants, coverage and the rest) and it says
-  SIGNOFF FAIL on drc (two rules on the M5-to-M8 via stacks, 1,497 and
-  260 markers, pending), levels (the hub's GDS had been written again
-  with new time stamps; its own run has since judged it) and an open
-  drop of 2.74% / 2.87% against 1.9% (1.5% when it ran) at the tiles' middle rows.
-- **Own checks** on the final data: flat timing (+18.3 ps setup, +17.8 /
-  +7.3 ps hold), Vt and hold-buffer shares and root-to-flop latency
-  (529.1 ps) pass. Tap spread (17.6 / 20.8 ps against 15), flat skew at SS
-  (159.6 ps, 92.5 ps over flip-flops alone) and the stacked drop fail and
-  are pending.
-- **RTL** is frozen (run record RTL freeze). The bench passes all ten
-  runs; mutants and coverage pass at every level.
-- `make signoff` ran from a clean checkout to its end (run record make
-  signoff from a clean checkout): the tile and hub pass, the top fails on
-  the pending drc, drop and one recorded figure (power counted without the
-  hub in route-6's run), and the own checks fail only on their pending
-  rows. The rebuilt DEFs equal the working ones byte for byte; the GDS
-  files differ only in the writer's time stamps.
-
-
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, group cycles x lanes | at most 1,960 | 1,845 x 1 | bench `workload`, `runs/verification.rst` |
-| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | hub +49.9 / +7.3 ps; tile +10.5 / +9.0 ps; top +16.4 / +10.0 ps | whole sign-off runs, `runs/vue_hub_signoff.rst`, `runs/vue_tile_signoff.rst` (route-15), `runs/top_signoff.rst` (route-6) |
-| Flat timing across both levels, extracted | no negative slack | setup +18.3 ps at SS, hold +17.8 / +7.3 ps at SS / FF | `make checks` on tile route-15 and top route-6, `runs/own_checks.rst` |
-| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | top route-6 whole run |
+| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | hub +30.5 / +8.0 ps; tile +13.9 / +9.1 ps; top +22.6 / +8.5 ps | release whole runs, `runs/release.rst` |
+| Flat timing across both levels, extracted | no negative slack | setup +22.3 ps at SS, hold +22.1 / +8.0 ps at SS / FF | release `make checks` |
+| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release top run |
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
-| Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check, route-14 |
-| SLVT share per level, tile / hub / top | at most 28% | 11.8% / 2.6% / 15.3% | `runs/own_checks.rst` (final data) |
-| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.9% / 6.9% / 6.4% | `runs/own_checks.rst` (final data) |
-| Tap arrivals, one per partition | within 15 ps | 17.6 ps at SS, 20.8 ps at FF at the first cell inside each partition (open) | `make checks`, top route-6, `runs/own_checks.rst` |
-| Root to any flop | at most 595 ps | 529.1 ps at SS | `make checks`, top route-6 |
-| Flat skew | within 100 ps | 159.6 ps at SS with the SRAMs (open), 92.5 ps over flip-flops; 85.6 ps at FF | `make checks`, top route-6 |
-| Idle standard-cell power over the workload's | at most 15% | 4.7% (estimate, RTL activity on clock-tree netlists) | `runs/own_checks.rst` |
-| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.36%, hub 0.22%; top 2.74% / 2.87% (open); stacked 3.23% (open) | whole sign-off runs |
-| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | `make check-latency`, `runs/own_checks.rst` |
-| Group status on egress after the last halo write | within 8 cycles | 6 cycles | `make check-latency` |
+| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release whole runs (goals pass) |
+| Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check |
+| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 31.3% (top open) | release `make checks` |
+| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / 5.0% | release `make checks` |
+| Tap arrivals, one per partition | within 15 ps | 21.6 ps at SS, 22.5 ps at FF on sign-off's extraction (open) | release `make checks`, `runs/clock_closure.rst` |
+| Root to any flop | at most 595 ps | 521.9 ps at SS | release `make checks` |
+| Flat skew, every clock pin | within 100 ps | 88.1 ps at SS, 65.8 ps at FF | release `make checks` |
+| Idle standard-cell power over the workload's | at most 15% | 7.1% measured on routed netlists (trial build, flow's extraction); 4.8% estimated from RTL activity on the release | `runs/release.rst` |
+| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.33 / 1.27%, stacked 1.83 / 1.71% | release whole runs, `runs/supply_rows.rst` |
+| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release `make checks` |
+| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release `make checks` |
 
+## Status
+
+The engine is **not signed off**. Release 1.0 is commit `d8fa86d`: one
+`make signoff` from a clean checkout of it, with an empty build folder,
+and `make handoff` after it (run record Release 1.0, `runs/release.rst`).
+The figures below come from that run unless a row says otherwise. Later
+commits add records, the bench's new checks and the top's threshold
+recovery (`ddaacdc`), which no whole run has judged yet.
+
+- **Hub** (`vue_hub`): **SIGNOFF PASS**, 27 checks: setup +30.5 ps, hold
+  +8.0 ps, drop 0.50% / 0.26% against 0.6%.
+- **Tile** (`vue_tile`): SIGNOFF FAIL on one check, electrical: a single
+  pin over the slew limit (389 ps against 320) where the router took a
+  40 um net 328 um round the SRAM columns' tops. 26 checks pass: setup
+  +13.9 ps, hold +9.1 ps, drop 0.42% / 0.43% against 0.6%. Pending.
+- **Top** (`vue_top`): 27 checks pass, among them drc with no marker
+  beyond a stock block's classes (the via stacks' M6.W.2 and V7.M7.EN.1
+  are gone), drop 1.33% / 1.27% against 1.9%, setup +22.6 ps and hold
+  +8.5 ps. Its levels check fails because the tile's run failed.
+- **Own checks**: flat timing, hold-buffer shares, root-to-flop latency,
+  flat skew (88.1 ps at SS with the SRAMs, was 159.6), the hub's port
+  registers, the stacked drop (1.83%, was 3.23%), the latencies and the
+  idle ratio pass. Two fail and are pending: the tap spread (21.6 / 22.5
+  ps on sign-off's extraction, 2.1 / 6.4 ps on the flow's, so the hub
+  branch is sized on the wrong one) and the top's SLVT share (31.3%,
+  answered by `ddaacdc` but not yet judged).
+- Open items with their causes are in `signoff/pending`.
 
 ## Building
 
@@ -82,8 +75,11 @@ redone when the content of its inputs changes. Build outputs go to
 | `make place-tile`, `place-hub`, `route-tile`, `route-hub`, `final` | the partitions' layout, stage by stage, to GDS |
 | `make views` | each partition's LEF and timing views for the top |
 | `make layout` | both partitions and the top to the assembled GDS |
-| `make signoff` | the whole sign-off of every level |
-| `make checks` | the project's own checks of the targets that sign-off does not measure |
+| `make signoff` | the whole sign-off of every level; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, the measured idle ratio among them |
+| `make htree-report` | the H-tree report of every top rebuild: taps, root to the latest register, flat skew and hub port registers on the flow's extraction |
+| `make handoff` | every hand-off view of the engine and the partitions from the final databases and the sign-off runs, into `build/handoff/` with a README of its files |
+| `make handoff-check` | the top timed on the partitions' views against flat timing, path for path |
 | `make sim-scan`, `sim-xreset` | the scan shift simulation of every chain and the four-state reset test |
 
 CI runs `.ci/run`, which installs what the build uses and calls `make ci`.
@@ -103,8 +99,9 @@ which step each runs; nothing outside `tools/` names them.
   reset. The bench and the reference model are written from it.
 - `doc/plan.rst`: the design plan, with its schedule, clocking, floorplan,
   power and scan.
-- `doc/integration.rst`: partition budgets, the constraints of each level,
-  the clock the projector must supply.
+- `doc/integration.rst`: how to place the engine, the hand-off views and
+  their check, partition budgets, the constraints of each level and the
+  clock the projector must supply.
 - `doc/design_review.rst`: the design review's failing cases, their fixes
   and what covers them.
 - `runs/`: the run table (`runs/runs.csv`), a record of each run that
