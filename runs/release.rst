@@ -104,3 +104,25 @@ without time stamps.
 What was not run: the whole sign-off of the top on commit ``ddaacdc`` with
 the threshold recovery; the idle ratio and the view check on the release's
 sign-off data.
+
+Top on commit ddaacdc
+---------------------
+
+After the release run, the same clone took commit ``ddaacdc`` (the top's
+threshold recovery, and the bench's new checks of the clock gating and the
+egress stall) and ran ``make signoff-vue_top SIGNOFF_FLAGS=--record``; only
+the top's ECO and what follows were rebuilt, and the partitions' runs
+stayed those of the release. Then ``make check-cell-shares
+check-clock-arrivals``::
+
+   SIGNOFF FAIL vue_top (not signed off): 27 passed; failed: levels
+   mutants all 96.667 % (at least 85), 29 of 30 caught
+   mutants control 85 % (at least 70), 17 of 20 caught
+   vue_top slvt_share 2.28 % limit <= 28.0 % (148 of 6505 cells) pass
+   tap_spread SS 21.6 ps limit <= 15.0 FAIL
+
+Setup +19.3 ps and hold +9.3 ps at the top, drop 1.33%, power 267.5 mW.
+The recovery took back nearly every SLVT cell of the top, with no slack
+below the flow's margin. The levels check still fails on the tile's run.
+The surviving mutants are top 21, 91, 92 and 96, which the pending list
+argues.

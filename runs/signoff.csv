@@ -34,11 +34,11 @@ vue_top,core_area_um2,130119
 vue_top,die_area_um2,130119
 vue_top,excepted_endpoints,0
 vue_top,exceptions,1
-vue_top,hold_slack_ns,0.008541
+vue_top,hold_slack_ns,0.009285
 vue_top,lane_cycles_per_group,1845
 vue_top,period_ns,0.943
-vue_top,power_mw,267.591
-vue_top,setup_slack_ns,0.022552
+vue_top,power_mw,267.531
+vue_top,setup_slack_ns,0.019271
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
 vue_top,wire_length_um,188793

@@ -23,7 +23,7 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
 | Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release whole runs (goals pass) |
 | Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check |
-| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 31.3% (top open) | release `make checks` |
+| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 2.3% (top on `ddaacdc`; 31.3% in the release) | `make checks`, `runs/release.rst` |
 | Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / 5.0% | release `make checks` |
 | Tap arrivals, one per partition | within 15 ps | 21.6 ps at SS, 22.5 ps at FF on sign-off's extraction (open) | release `make checks`, `runs/clock_closure.rst` |
 | Root to any flop | at most 595 ps | 521.9 ps at SS | release `make checks` |
@@ -40,7 +40,7 @@ The engine is **not signed off**. Release 1.0 is commit `d8fa86d`: one
 and `make handoff` after it (run record Release 1.0, `runs/release.rst`).
 The figures below come from that run unless a row says otherwise. Later
 commits add records, the bench's new checks and the top's threshold
-recovery (`ddaacdc`), which no whole run has judged yet.
+recovery (`ddaacdc`); the top's whole run on `ddaacdc` is recorded too.
 
 - **Hub** (`vue_hub`): **SIGNOFF PASS**, 27 checks: setup +30.5 ps, hold
   +8.0 ps, drop 0.50% / 0.26% against 0.6%.
@@ -51,14 +51,16 @@ recovery (`ddaacdc`), which no whole run has judged yet.
 - **Top** (`vue_top`): 27 checks pass, among them drc with no marker
   beyond a stock block's classes (the via stacks' M6.W.2 and V7.M7.EN.1
   are gone), drop 1.33% / 1.27% against 1.9%, setup +22.6 ps and hold
-  +8.5 ps. Its levels check fails because the tile's run failed.
+  +8.5 ps. Its levels check fails because the tile's run failed. On
+  `ddaacdc` the same holds (setup +19.3 ps, hold +9.3 ps, mutants 96.7%
+  and 85%).
 - **Own checks**: flat timing, hold-buffer shares, root-to-flop latency,
   flat skew (88.1 ps at SS with the SRAMs, was 159.6), the hub's port
   registers, the stacked drop (1.83%, was 3.23%), the latencies and the
-  idle ratio pass. Two fail and are pending: the tap spread (21.6 / 22.5
-  ps on sign-off's extraction, 2.1 / 6.4 ps on the flow's, so the hub
-  branch is sized on the wrong one) and the top's SLVT share (31.3%,
-  answered by `ddaacdc` but not yet judged).
+  idle ratio pass. The tap spread fails and is pending (21.6 / 22.5 ps
+  on sign-off's extraction, 2.1 / 6.4 ps on the flow's, so the hub
+  branch is sized on the wrong one). The top's SLVT share failed in the
+  release (31.3%) and passes on `ddaacdc` (2.3%).
 - Open items with their causes are in `signoff/pending`.
 
 ## Building
