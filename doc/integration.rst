@@ -157,10 +157,11 @@ Clock and ports
 One clock, ``clk``, enters at the M7 pin in the middle of the south edge.
 It runs at 943 ps in operation and 10 ns during scan shift. Inside, a
 scripted trunk climbs the lower arm of the central cross to the die centre,
-where four root clock gates drive the tile branches and an ungated buffer
-drives the hub's branch. The chip's clock wire should arrive on M7 at the
-pin's width of 0.160 um with 64 nm spacing, the rule of the trunk, which
-may not step down to a narrower wire on the pin.
+where four root clock gates drive the tile branches. An ungated buffer
+beside them, fed one trunk stage earlier, drives the hub's branch. The
+chip's clock wire should arrive on M7 at the pin's width of 0.160 um with
+64 nm spacing, the trunk's spacing, and may not step down to a narrower
+wire on the pin.
 
 Every port is timed against the mean clock arrival of the hub's port
 registers rather than the ``clk`` pin. Inputs may arrive up to 425 ps after

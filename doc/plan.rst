@@ -457,10 +457,14 @@ The clock pin is mid-south, under the hub. A scripted trunk on M7 climbs
 the lower arm of the central cross to the die center. There four root
 clock gates drive the tile branches, and an H on M6 and M7 carries each
 branch to the center of its tile, where the tile's clock pin sits on M5.
-The hub's branch leaves the same center node without a gate (a buffer of
-the gate's drive takes its place) and runs back south beside the trunk to
-the hub's center. Its length, about 158 um, matches a tile branch (about
-152 um to the center of tile 0), so all five taps share exactly the trunk.
+The hub's branch starts beside the same center node without a gate (a
+buffer of the gate's drive takes its place) and runs back south beside the
+trunk to the hub's center. Its straight length, about 158 um, matches a
+tile branch (about 152 um to the center of tile 0), but its routed wire
+carries about 3.0 kOhm against a tile branch's 1.8, so its buffer takes
+the trunk's last stage but one and gains that stage's delay. The trunk and
+the branches use double spacing at the least width, since sign-off's
+extraction counts any wider wire at the least width.
 The top's own registers hang on a tree from the center node that is
 balanced to the same latency as the partitions' flops.
 

@@ -29,11 +29,11 @@ set pad_master BUFx2_ASAP7_75t_R
 set trunk_stages 3
 set branch_stages 1
 
-# The trunk and the H take the second width of the M6 and M7 width tables.
-# A plain double width is not in those tables, so the router drew it at the
-# least width, and the hub's 164 um leg put the hub's tap 40 ps after the
-# tiles'.
-create_ndr -name clock_wide -width [list M6 $clock_wire_width M7 $clock_wire_width] -spacing {M6 0.064 M7 0.064}
+# The trunk and the H keep double spacing at the least width. Sign-off's
+# extraction rules hold one width a layer, so it read the wider wires drawn
+# before at the least width, three times the flow's resistance, and the
+# hub's tap came 20 ps after the tiles' there while the flow saw 2 ps.
+create_ndr -name clock_wide -spacing {M6 0.064 M7 0.064}
 
 # Layers of the trunk and H
 # The trunk and the branches run on M6 and M7 over the partitions, so the
@@ -134,12 +134,14 @@ dict for {name entry} $root_gates {
 }
 
 # Hub branch
-# It leaves the centre node through an ungated buffer that stands in for a
-# root gate and runs back down the vertical arm beside the trunk, with the
-# same stage count as a tile branch.
+# It runs back down the vertical arm beside the trunk through an ungated
+# buffer that stands in for a root gate, with the same stage count as a
+# tile branch. Its two nets carry about 3.0 kOhm on sign-off's extraction
+# against a tile branch's 1.8, so the buffer takes the trunk's last stage
+# but one, beside the centre node, and gains the last trunk buffer's delay.
 set hub_root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hub_root_candidates 0]] clk_hub_root]
 place_near $hub_root [expr {$centre_x - 2.0}] [expr {$centre_y - 0.5}]
-[$hub_root findITerm A] connect $centre_net
+[$hub_root findITerm A] connect [lindex $trunk_nets end-1]
 set hub_net [odb::dbNet_create $block clk_hub_0]
 $hub_net setSigType CLOCK
 [$hub_root findITerm Y] connect $hub_net
@@ -212,6 +214,13 @@ proc top_register_arrivals {corner} {
 # Only clk_top is built, so the trunk and the branches stay as scripted.
 # The top's own clock gates drive their eight to ten registers directly:
 # given their nets too, the tree builder hung them 150 ps behind the rest.
+# A gate with registers out of reach first moves to their centre: u_config's
+# gates stood 70 um below their shadow registers, whose split buffer left
+# them the top's latest pins and the flat skew at 102 ps on sign-off's
+# extraction.
+set moved [centre_gates_on_registers $gate_reach]
+detailed_placement
+puts "flow: $moved clock gates moved to their registers"
 clock_tree_synthesis -clk_nets clk_top -root_buf $top_root_master -buf_list $top_tree_buffers
 read_clock_constraints
 

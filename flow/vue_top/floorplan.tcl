@@ -146,7 +146,7 @@ set slots [track_slots $middle [expr {$loose_pin_spacing * [dbu $pitch]}] [lleng
 foreach name $loose x $slots {
   lassign $loose_pin_size width length
   if {$name eq "clk"} {
-    set width $clock_wire_width
+    set width $clock_pin_width
   }
   place_pin -pin_name $name -layer $loose_pin_layer -location [list [microns $x] [expr {$length / 2}]] \
     -pin_size [list $width $length]

@@ -292,6 +292,57 @@ proc report_register_clock_slews {} {
 # Clock gates of the top drive their registers directly (clock stage). Where
 # some of them lie farther from the gate than reach, those get one buffer at
 # their centre, so that no register hangs at the end of a long gated wire.
+# A top clock gate whose registers lie far from it moves to their centre
+# before the tree is built, so that the tree reaches the gate there and no
+# register waits behind an extra buffer. Returns the count moved.
+proc centre_gates_on_registers {reach} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [net_loads $net]
+    set sum_x 0.0
+    set sum_y 0.0
+    set registers 0
+    foreach iterm $loads {
+      if {![is_register [$iterm getInst]]} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr registers
+    }
+    if {$registers == 0 || $registers != [llength $loads]} {
+      continue
+    }
+    set x [expr {$sum_x / $registers}]
+    set y [expr {$sum_y / $registers}]
+    lassign [pin_centre [$inst findITerm GCLK]] gate_x gate_y
+    set far 0
+    foreach iterm $loads {
+      lassign [pin_centre $iterm] load_x load_y
+      if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > $reach} {
+        incr far
+      }
+    }
+    if {$far == 0} {
+      continue
+    }
+    $inst setLocation [dbu $x] [dbu $y]
+    puts [format "flow: %s moved from %.1f %.1f to its %d registers' centre at %.1f %.1f" \
+            [$inst getName] $gate_x $gate_y $registers $x $y]
+    incr count
+  }
+  return $count
+}
+
 proc split_far_gate_loads {reach master} {
   set block [ord::get_db_block]
   set count 0

@@ -65,9 +65,8 @@ set loose_pin_layer M7
 set loose_pin_tracks {0.016 0.064}
 set loose_pin_spacing 4
 set loose_pin_size {0.032 0.256}
-# width of the trunk and the H on M6 and M7, the second entry of their
-# width tables; the clock port takes it too
-set clock_wire_width 0.160
+# width of the clock port's pin, the second entry of its layer's width table
+set clock_pin_width 0.160
 set strap_pitch 5.376
 set mesh_pitch 10.8
 set bump_pitch 40.0
