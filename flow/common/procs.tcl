@@ -700,3 +700,157 @@ proc reroute_marked_nets {report {kept {POWER GROUND CLOCK}}} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   }
 }
+
+# Routed detours
+# The point halfway along the routed wire from one pin of a net to
+# another, in database units, away from any macro, or "" where the wire
+# does not join them. The wire's segments become a graph on their end
+# points, split where a segment ends on another one's middle.
+proc wire_segments {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set points [dict create]
+  set segments {}
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      set previous [dict get $points [$decoder getJunctionValue]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set points [$decoder getJunctionId] $point
+      if {$previous ne "" && $previous ne $point} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
+proc routed_midpoint {net from_iterm to_iterm} {
+  set segments [wire_segments $net]
+  set nodes {}
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    lappend nodes [list $x0 $y0] [list $x1 $y1]
+  }
+  set nodes [lsort -unique $nodes]
+  set graph [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on [list [list $x0 $y0] [list $x1 $y1]]
+    foreach node $nodes {
+      lassign $node x y
+      if {($x == $x0 && $x == $x1 && $y > min($y0, $y1) && $y < max($y0, $y1)) ||
+          ($y == $y0 && $y == $y1 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        lappend on $node
+      }
+    }
+    set on [lsort -unique $on]
+    if {$x0 == $x1} {
+      set on [lsort -integer -index 1 $on]
+    } else {
+      set on [lsort -integer -index 0 $on]
+    }
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set a [lindex $on [expr {$i - 1}]]
+      set b [lindex $on $i]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
+    }
+  }
+  if {[dict size $graph] == 0} {
+    return ""
+  }
+  set ends {}
+  foreach iterm [list $from_iterm $to_iterm] {
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    foreach node [dict keys $graph] {
+      set distance [expr {abs([lindex $node 0] - $px) + abs([lindex $node 1] - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends source target
+  set distance [dict create $source 0]
+  set parent [dict create]
+  set open [list $source]
+  while {[llength $open] > 0} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {$node eq $target} {
+      break
+    }
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set parent $next $node
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    return ""
+  }
+  set path [list $target]
+  while {[lindex $path 0] ne $source} {
+    set path [linsert $path 0 [dict get $parent [lindex $path 0]]]
+  }
+  set total [dict get $distance $target]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [dbu 1.0]
+  set step [dbu 1.0]
+  for {set offset 0} {$offset <= $total / 2} {incr offset $step} {
+    foreach sign {1 -1} {
+      set point [path_point $path [expr {$total / 2 + $sign * $offset}]]
+      lassign $point x y
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        continue
+      }
+      set clear 1
+      foreach inst [block_instances] {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y $total]
+      }
+    }
+  }
+  return ""
+}
+
+# The point at a distance along a path of nodes
+proc path_point {path at} {
+  set walked 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $length >= $at} {
+      set share [expr {$length == 0 ? 0.0 : double($at - $walked) / $length}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lindex $path end]
+}

@@ -453,3 +453,98 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "flow: $swapped cells changed to SLVT for setup"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Slew on routed detours
+# The SRAM columns stand flush with the north edge, so a net between their
+# two sides can only go round them, and when the strip above them is full
+# the router takes the long way: on the release build one 40 um net ran
+# 328 um and its load saw 389 ps of slew against sign-off's 320. A load
+# over the bar on a net routed more than twice its span gets a buffer
+# halfway along the wire. The round repeats on the new wires, since routing
+# the buffers again moves other detours.
+set eco_slew_limit 280.0
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
+for {set round 1} {$round <= 3} {incr round} {
+  set repairs {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[[$net getWire] getLength] < 2 * $span + [dbu 50.0]} {
+      continue
+    }
+    set far {}
+    set worst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $eco_slew_limit} {
+        lappend far [$iterm getName]
+        if {$worst eq "" || $slew > $worst_slew} {
+          set worst $iterm
+          set worst_slew $slew
+        }
+      }
+    }
+    if {$worst ne ""} {
+      lappend repairs [list $net $driver $worst $far $worst_slew]
+    }
+  }
+  if {[llength $repairs] == 0} {
+    puts "flow: slew round $round, no load on a routed detour over $eco_slew_limit ps"
+    break
+  }
+  set before [cell_places]
+  foreach repair $repairs {
+    lassign $repair net driver worst far slew
+    set middle [routed_midpoint $net $driver $worst]
+    if {$middle eq ""} {
+      puts [format "flow: %s at %.1f ps, its wire does not join its pins" [$worst getName] $slew]
+      continue
+    }
+    lassign $middle x y length
+    insert_buffer -buffer_cell $eco_slew_buffer -load_pins $far -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
+    puts [format "flow: slew round %d, %s at %.1f ps on %.1f um of wire, buffer at (%.3f, %.3f) um" \
+      $round [$worst getName] $slew [microns $length] [microns $x] [microns $y]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  unroute_changed_nets $before
+  global_route -start_incremental
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $results_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  reroute_marked_nets $results_dir/8_eco_drc.rpt {POWER GROUND}
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/8_eco_routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/8_eco_routed.spef
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
