@@ -414,9 +414,13 @@ ci: signoff-design sim signoff-mutants-vue_top signoff-coverage-vue_top place-ti
 # The whole sign-off of every level, partitions first (the top counts
 # their power and judges their verdicts), then the project's own checks on
 # the data those runs leave. Every run and check goes ahead after a failure,
-# and the target fails if any did.
+# and the target fails if any did. The layout is built first in one make,
+# since under -j the top's layout and a partition's own run would each
+# start that partition's synthesis in the same folder.
 signoff:
-	status=0; $(MAKE) -k $(addprefix signoff-,$(LEVELS)) || status=1; \
+	status=0; $(MAKE) layout || status=1; \
+	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	$(MAKE) -k signoff-vue_top || status=1; \
 	$(MAKE) -k checks || status=1; exit $$status
 
 clean-stamps:
