@@ -13,12 +13,12 @@ views agree with the layout.
 
 The views are built by ``make handoff`` into ``build/handoff``, whose
 generated README lists every file. Each figure below names the run it comes
-from. Unless a figure says otherwise, the runs are of the supply-row build
-of release 1.0 (commit ``d8fa86d``, run record Release 1.0); the view
-check and the clock-pin tables come from the first supply-row build
+from. Unless a figure says otherwise, the runs are those of release 1.1
+(commit ``53edf47``, run record Release 1.1), every level of which is
+signed off; the insertion delays come from the first supply-row build
 (final DEFs with sha256 beginning ``6e4a88d4`` for the top, ``eab1fe95``
-for the tile and ``2f89d8cd`` for the hub), whose tile layout differs from
-the release's.
+for the tile and ``2f89d8cd`` for the hub), whose partitions' clock trees
+equal the release's.
 
 Engine
 ------
@@ -130,12 +130,12 @@ from the bumps. The sum per rail is unchanged.
      - Run
    * - top grid
      - 1.9%
-     - 1.33% ``VDD``, 1.27% ``VSS``
-     - top whole sign-off, release 1.0
+     - 1.58% ``VDD``, 1.54% ``VSS``
+     - top whole sign-off, release 1.1
    * - tile
      - 0.6%
      - 0.42% ``VDD``, 0.43% ``VSS``
-     - tile whole sign-off, release 1.0
+     - tile whole sign-off, release 1.1
    * - hub
      - 0.6%
      - 0.50% ``VDD``, 0.25% ``VSS``
@@ -170,21 +170,21 @@ hold, each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded
 with 5 fF. The projector should therefore clock its own port registers at
 that arrival.
 
-.. list-table:: Hub port registers from ``clk`` (H-tree report)
+.. list-table:: Hub port registers from ``clk`` (sign-off's extraction)
    :header-rows: 1
 
    * - Corner
      - Mean arrival
      - Spread about the mean
    * - SS, 0.63 V, 100 C
-     - 485.8 ps
-     - 14.5 ps (limit 20)
+     - 463.6 ps
+     - 14.1 ps (limit 20)
    * - FF
-     - 261.7 ps
+     - 268.4 ps
      - 5.5 ps
 
-These come from the H-tree report on the flow's own extraction, over the
-775 registers on port paths, all inside the hub. The hand-off SDC names
+These come from the project's clock check of release 1.1 on sign-off's
+extraction, over the 775 registers on port paths, all inside the hub. The hand-off SDC names
 one of the top's registers as the reference pin, the one nearest the mean
 at SS and FF together. The top's tree is balanced to the hub's port
 registers, so the reference stands for them.
@@ -257,11 +257,11 @@ Power
      - Power
      - Run
    * - sustained workload
-     - 267.6 mW
-     - top whole sign-off, release 1.0
+     - 267.8 mW
+     - top whole sign-off, release 1.1
    * - idle at the barrier, standard cells
-     - 6.4 mW, 7.1% of the workload's 91.2 mW, with 10.1 mW in the SRAMs besides
-     - idle ratio on the routed netlists (gate-level activity, the flow's extraction) of the trial supply-row build; the SRAMs' figure rests on their typical-only model and is an estimate
+     - 6.65 mW, 7.3% of the workload's 91.2 mW, with 10.1 mW in the SRAMs besides
+     - idle ratio on the routed netlists of release 1.1 (gate-level activity, sign-off's extraction); the SRAMs' figure rests on their typical-only model and is an estimate
 
 Idle means configured and waiting at the barrier. The root gates then stop
 every tile branch, and only the trunk, the hub's port registers and
@@ -469,8 +469,8 @@ outline at (86.832, 31.380) um of the master tile, over the middle of the
 band under its SRAM columns, and the hub's on its south edge at
 x = 85.644 um. The
 top's branches reach them from above on M6 and M7. The tap is the
-arrival at the first clock cell inside the partition, from the H-tree
-report on the flow's own extraction. The insertion is the mean latency of
+arrival at the first clock cell inside the partition, from the project's
+clock check of release 1.1 on sign-off's extraction. The insertion is the mean latency of
 the partition's registers from its ``clk`` pin in its own sign-off run.
 
 .. list-table:: Clock taps and insertion delay
@@ -482,32 +482,32 @@ the partition's registers from its ``clk`` pin in its own sign-off run.
      - Insertion, SS
      - Insertion, FF
    * - ``u_tile0``
-     - 280.6 ps
-     - 142.5 ps
+     - 255.9 ps
+     - 147.3 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile1``
-     - 280.2 ps
-     - 142.1 ps
+     - 255.1 ps
+     - 146.1 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile2``
-     - 281.4 ps
-     - 142.6 ps
+     - 255.1 ps
+     - 146.7 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile3``
-     - 280.0 ps
-     - 142.2 ps
+     - 254.7 ps
+     - 146.8 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_hub``
-     - 274.6 ps
-     - 147.0 ps
+     - 253.7 ps
+     - 153.3 ps
      - 205.4 ps
      - 114.1 ps
 
-The five taps lie within 6.7 ps at SS and 4.9 ps at FF (limit 15 ps).
+The five taps lie within 2.2 ps at SS and 7.2 ps at FF (limit 15 ps).
 
 Power
 ~~~~~
@@ -522,11 +522,11 @@ Power
    * - tile
      - 61.8 mW
      - 42.9 mW
-     - tile whole sign-off, release 1.0
+     - tile whole sign-off, release 1.1
    * - hub
-     - 15.94 mW
+     - 15.95 mW
      - 9.96 mW
-     - hub whole sign-off
+     - hub whole sign-off, release 1.1
 
 Supply pins
 ~~~~~~~~~~~

@@ -43,3 +43,6 @@ release-1,vue_tile,sign-off,1,42863,,11.4,13.9,0,9.1,0,0,7676.5,release.rst
 release-1,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release.rst
 release-1,vue_top,sign-off,1,6505,,31.3,22.6,0,8.5,0,0,908.8,release.rst
 ddaacdc,vue_top,sign-off,1,6505,,2.3,19.3,0,9.3,0,0,908.8,release.rst
+release-2,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_1.rst
+release-2,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_1.rst
+release-2,vue_top,sign-off,1,6990,,24.4,8.9,0,8.7,0,0,952.2,release_1_1.rst

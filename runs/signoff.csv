@@ -15,30 +15,30 @@ vue_hub,timed_endpoints,34989
 vue_hub,wire_length_um,115372
 vue_tile,bench_group_cycles,1845
 vue_tile,bench_lanes,1
-vue_tile,cell_area_um2,7676.5
+vue_tile,cell_area_um2,7676.94
 vue_tile,core_area_um2,24757.5
 vue_tile,die_area_um2,25515.5
 vue_tile,excepted_endpoints,0
 vue_tile,exceptions,1
 vue_tile,hold_slack_ns,0.009098
 vue_tile,period_ns,0.943
-vue_tile,power_mw,61.8316
-vue_tile,setup_slack_ns,0.013889
+vue_tile,power_mw,61.8338
+vue_tile,setup_slack_ns,0.013752
 vue_tile,synth_cells,37015
 vue_tile,timed_endpoints,66592
-vue_tile,wire_length_um,462677
+vue_tile,wire_length_um,462618
 vue_top,bench_group_cycles,1845
 vue_top,bench_lanes,1
-vue_top,cell_area_um2,908.771
+vue_top,cell_area_um2,952.22
 vue_top,core_area_um2,130119
 vue_top,die_area_um2,130119
 vue_top,excepted_endpoints,0
 vue_top,exceptions,1
-vue_top,hold_slack_ns,0.009285
+vue_top,hold_slack_ns,0.008738
 vue_top,lane_cycles_per_group,1845
 vue_top,period_ns,0.943
-vue_top,power_mw,267.531
-vue_top,setup_slack_ns,0.019271
+vue_top,power_mw,267.824
+vue_top,setup_slack_ns,0.008895
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
-vue_top,wire_length_um,188793
+vue_top,wire_length_um,189165

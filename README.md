@@ -17,51 +17,49 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, group cycles x lanes | at most 1,960 | 1,845 x 1 | bench `workload`, `runs/verification.rst` |
-| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | hub +30.5 / +8.0 ps; tile +13.9 / +9.1 ps; top +22.6 / +8.5 ps | release whole runs, `runs/release.rst` |
-| Flat timing across both levels, extracted | no negative slack | setup +22.3 ps at SS, hold +22.1 / +8.0 ps at SS / FF | release `make checks` |
-| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release top run |
+| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | tile +13.8 / +9.1 ps; hub +30.5 / +8.0 ps; top +8.9 / +8.7 ps | release 1.1 whole runs, `runs/release_1_1.rst` |
+| Flat timing across both levels, extracted | no negative slack | setup +8.2 ps at SS, hold +15.3 / +8.0 ps at SS / FF | release 1.1 `make checks` |
+| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release 1.1 top run |
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
-| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release whole runs (goals pass) |
+| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release 1.1 whole runs (goals pass) |
 | Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check |
-| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 2.3% (top on `ddaacdc`; 31.3% in the release) | `make checks`, `runs/release.rst` |
-| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / 5.0% | release `make checks` |
-| Tap arrivals, one per partition | within 15 ps | 21.6 ps at SS, 22.5 ps at FF on sign-off's extraction (open) | release `make checks`, `runs/clock_closure.rst` |
-| Root to any flop | at most 595 ps | 521.9 ps at SS | release `make checks` |
-| Flat skew, every clock pin | within 100 ps | 88.1 ps at SS, 65.8 ps at FF | release `make checks` |
-| Idle standard-cell power over the workload's | at most 15% | 7.1% measured on routed netlists (trial build, flow's extraction); 4.8% estimated from RTL activity on the release | `runs/release.rst` |
-| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.33 / 1.27%, stacked 1.83 / 1.71% | release whole runs, `runs/supply_rows.rst` |
-| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release `make checks` |
-| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release `make checks` |
+| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 24.4% | release 1.1 `make checks` |
+| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / **10.7%** (open) | release 1.1 `make checks` |
+| Tap arrivals, one per partition | within 15 ps | 2.2 ps at SS, 7.2 ps at FF on sign-off's extraction | release 1.1 `make checks`, `runs/tap_spread.rst` |
+| Root to any flop | at most 595 ps | 536.6 ps at SS | release 1.1 `make checks` |
+| Flat skew, every clock pin | within 100 ps | **100.9 ps** at SS (open), 55.3 ps at FF | release 1.1 `make checks` |
+| Idle standard-cell power over the workload's | at most 15% | 7.3% on the routed netlists with sign-off's extraction (6.65 of 91.2 mW) | release 1.1 `make checks` |
+| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.58 / 1.54%, stacked 2.08 / 1.98% | release 1.1 whole runs and `make checks` |
+| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release 1.1 `make checks` |
+| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release 1.1 `make checks` |
 
 ## Status
 
-The engine is **not signed off**. Release 1.0 is commit `d8fa86d`: one
-`make signoff` from a clean checkout of it, with an empty build folder,
-and `make handoff` after it (run record Release 1.0, `runs/release.rst`).
-The figures below come from that run unless a row says otherwise. Later
-commits add records, the bench's new checks and the top's threshold
-recovery (`ddaacdc`); the top's whole run on `ddaacdc` is recorded too.
+Every level is **signed off**: release 1.1 is commit `53edf47` (tag
+`v1.1`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of it, with an empty build folder, gave SIGNOFF PASS for
+`vue_tile`, `vue_hub` and `vue_top` in 113 minutes, followed by
+`make handoff` (run record Release 1.1, `runs/release_1_1.rst`). The
+figures above come from that run. Later commits hold records only.
 
-- **Hub** (`vue_hub`): **SIGNOFF PASS**, 27 checks: setup +30.5 ps, hold
-  +8.0 ps, drop 0.50% / 0.26% against 0.6%.
-- **Tile** (`vue_tile`): SIGNOFF FAIL on one check, electrical: a single
-  pin over the slew limit (389 ps against 320) where the router took a
-  40 um net 328 um round the SRAM columns' tops. 26 checks pass: setup
-  +13.9 ps, hold +9.1 ps, drop 0.42% / 0.43% against 0.6%. Pending.
-- **Top** (`vue_top`): 27 checks pass, among them drc with no marker
-  beyond a stock block's classes (the via stacks' M6.W.2 and V7.M7.EN.1
-  are gone), drop 1.33% / 1.27% against 1.9%, setup +22.6 ps and hold
-  +8.5 ps. Its levels check fails because the tile's run failed. On
-  `ddaacdc` the same holds (setup +19.3 ps, hold +9.3 ps, mutants 96.7%
-  and 85%).
-- **Own checks**: flat timing, hold-buffer shares, root-to-flop latency,
-  flat skew (88.1 ps at SS with the SRAMs, was 159.6), the hub's port
-  registers, the stacked drop (1.83%, was 3.23%), the latencies and the
-  idle ratio pass. The tap spread fails and is pending (21.6 / 22.5 ps
-  on sign-off's extraction, 2.1 / 6.4 ps on the flow's, so the hub
-  branch is sized on the wrong one). The top's SLVT share failed in the
-  release (31.3%) and passes on `ddaacdc` (2.3%).
-- Open items with their causes are in `signoff/pending`.
+- **Tile** (`vue_tile`): SIGNOFF PASS, 27 checks: setup +13.8 ps, hold
+  +9.1 ps, worst slew 294.6 ps against 320, drop 0.42% / 0.43%.
+- **Hub** (`vue_hub`): SIGNOFF PASS, 27 checks: setup +30.5 ps, hold
+  +8.0 ps, drop 0.50% / 0.26%.
+- **Top** (`vue_top`): SIGNOFF PASS, 28 checks, levels among them: setup
+  +8.9 ps, hold +8.7 ps, drop 1.58% / 1.54% against 1.9%, drc with no
+  marker beyond a stock block's classes, mutants 96.7% and 85%, engine
+  power 267.8 mW on the workload.
+- **Own checks**: two of them miss and are open. The flat skew reads
+  100.9 ps at SS against 100, its latest pins two shadow registers behind
+  a split clock buffer. The top's hold buffers take 10.7% of its cell
+  area against 10%, most of them on paths into the hub, whose tap lands
+  6.5 ps after the tiles' at FF. Every other own check passes, the tap
+  spread among them (it was the open item of release 1.0).
+- Open items with their causes are in `signoff/pending`, including the
+  mutants that survive with their arguments.
+- Release 1.0 (commit `d8fa86d`, tag `v1.0`, `runs/release.rst`) was not
+  signed off: the tile failed on one slew pin.
 
 ## Building
 
