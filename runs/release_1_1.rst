@@ -125,7 +125,20 @@ the taps within 10.9 ps at SS and 2.7 ps at FF, the latest register at
 531.2 ps and the flat skew at 100.5 / 53.0 ps. The two extractions now
 agree within a few picoseconds.
 
-Hand-off: see the end of this record.
+Hand-off: ``make handoff`` wrote 31 views into ``build/handoff`` (the
+engine's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
+modes, and the same for each partition) in 42 s, pass. ``make
+handoff-check`` (506 s) failed: of the judged pairs, two differ by just
+over its 2 ps bar, both on partition boundaries::
+
+    setup func SS  g_link[1].u_st_feed.q[31] -> u_tile1/feed_data[31]      views 19.94, flat 17.87, -2.07 ps
+    setup func FF  u_hub/feed_data[248] -> g_link[1].u_st_feed.q[120]/D    views 234.75, flat 237.05, +2.30 ps
+
+The worst slacks agree within 0.7 ps for setup (8.89 ps on the views,
+8.20 flat) and within 0.8 ps for hold at FF (8.74 against 7.98). On the
+first supply-row build the largest judged difference was 0.08 ps at SS and
+0.78 ps at FF. The cause of the larger spread here was not found; the row
+is pending.
 
 What was not run: the whole runs with ``--release``; a second clean build
 to compare files byte for byte (the hub's picture and figures equal

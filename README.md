@@ -56,6 +56,10 @@ figures above come from that run. Later commits hold records only.
   area against 10%, most of them on paths into the hub, whose tap lands
   6.5 ps after the tiles' at FF. Every other own check passes, the tap
   spread among them (it was the open item of release 1.0).
+- **Hand-off**: `make handoff` passes (31 views). `make handoff-check`
+  fails narrowly: two boundary paths differ between the views and flat
+  timing by 2.07 and 2.30 ps against its 2 ps bar, while the worst
+  slacks agree within 0.8 ps. Open.
 - Open items with their causes are in `signoff/pending`, including the
   mutants that survive with their arguments.
 - Release 1.0 (commit `d8fa86d`, tag `v1.0`, `runs/release.rst`) was not
