@@ -466,7 +466,15 @@ the trunk's last stage but one and gains that stage's delay. The trunk and
 the branches use double spacing at the least width, since sign-off's
 extraction counts any wider wire at the least width.
 The top's own registers hang on a tree from the center node that is
-balanced to the same latency as the partitions' flops.
+balanced to the hub's port registers, the reference of the port budgets.
+Those are among the first of the hub's registers to see the clock, so the
+clock stage aims the top's mean arrival at SS at the hub's tap plus the
+early latency of its timing view, with buffers of about 13 ps ahead of the
+top's root. Aimed at the middle of the hub's latency, the top's registers
+came 54 ps after the port registers on sign-off's extraction and were the
+latest clock pins of the engine. A register that placement put far from
+the other registers of its clock gate joins them before the tree is built,
+so that no split buffer gives it a stage of its own.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1

@@ -65,6 +65,12 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Hold repair to a margin, in ps. The layout tool's hooks may give it
+# options of their own.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 proc read_constraints {} {
   global platform_dir dont_use_cells
   read_sdc [flow_setting FLOW_SDC]

@@ -8,4 +8,8 @@ set level [flow_setting FLOW_LEVEL]
 set results_dir [flow_setting FLOW_RESULTS]
 file mkdir $results_dir
 source $flow_dir/$level/setup.tcl
+set hooks [flow_setting FLOW_HOOKS none]
+if {$hooks ne "none"} {
+  source $hooks
+}
 set_thread_count [flow_setting FLOW_THREADS 4]

@@ -214,13 +214,15 @@ proc top_register_arrivals {corner} {
 # Only clk_top is built, so the trunk and the branches stay as scripted.
 # The top's own clock gates drive their eight to ten registers directly:
 # given their nets too, the tree builder hung them 150 ps behind the rest.
-# A gate with registers out of reach first moves to their centre: u_config's
+# Registers far from the rest of their gate's registers join them, and a
+# gate with registers out of reach then moves to their centre: u_config's
 # gates stood 70 um below their shadow registers, whose split buffer left
 # them the top's latest pins and the flat skew at 102 ps on sign-off's
 # extraction.
+set gathered [gather_gate_registers $gate_reach]
 set moved [centre_gates_on_registers $gate_reach]
 detailed_placement
-puts "flow: $moved clock gates moved to their registers"
+puts "flow: $gathered registers gathered, $moved clock gates moved to their registers"
 clock_tree_synthesis -clk_nets clk_top -root_buf $top_root_master -buf_list $top_tree_buffers
 read_clock_constraints
 
@@ -256,12 +258,17 @@ set_dont_touch [$hub_root getName]
 puts "flow: hub branch root is $best"
 
 # Balance of the top's tree
-# The top's registers meet the hub's registers, tap plus the middle of the
-# latency that the hub's view gives, at SS. Buffers go in at the centre
-# ahead of the top's root until the next one would overshoot.
+# The top's registers meet the hub's port registers at SS, which the port
+# budgets count from. Those are among the first of the hub's registers to
+# see the clock (463.6 ps against 454.4 to 501.5 on sign-off's extraction,
+# release 1.1), so the target is the hub's tap plus the early latency of
+# its view. Balanced on the middle of that latency instead, the top's
+# registers came 54 ps after the port registers and set the latest clock
+# pins of the engine. Buffers go in at the centre ahead of the top's root
+# until the next one would overshoot.
 set tap_slew [get_property [get_pins [$hub getName]/clk] slew_max_rise]
 lassign [partition_latency vue_hub SS $tap_slew] hub_early hub_late
-set target [expr {[dict get [tap_arrivals slow] u_hub] + ($hub_early + $hub_late) / 2}]
+set target [expr {[dict get [tap_arrivals slow] u_hub] + $hub_early}]
 set pads 0
 while {1} {
   set mean [lindex [statistics [top_register_arrivals slow]] 0]
@@ -300,8 +307,8 @@ foreach inst $scripted_cells {
 }
 set_dont_touch [$centre_net getName]
 repair_timing -setup
-tighten_hub_port_hold $hub_port_hold
-repair_timing -hold -hold_margin 10
+hold_hub_ports_at_mean
+repair_hold 10
 detailed_placement
 check_placement -verbose
 global_connect

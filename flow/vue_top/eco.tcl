@@ -90,12 +90,17 @@ set_dont_touch [$hub_root getName]
 # Most of them sit on station hops with a half period to spare. On the
 # extracted wires, with the derates back, every SLVT cell off the clock
 # nets whose pins all keep this much setup slack takes its LVT twin, which
-# has the same layout, so nothing is routed again. The worst slack is then
-# checked against the margin of the flow's repair.
+# has the same layout, so nothing is routed again. Where a path then falls
+# under the repair's margin, or under the slack it had before if that was
+# less, the swapped cells on it go back, in rounds. Release 1.1 took back
+# all 1,028 cells because the worst path stood at 5.1 ps before any swap.
 set recovery_slack 60.0
+set recovery_margin 10.0
 read_constraints
 set_propagated_clock [all_clocks]
-set recovered {}
+set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set floor [expr {min($recovery_margin, $before)}]
+set recovered [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} {
@@ -122,21 +127,45 @@ foreach inst [$block getInsts] {
   if {$worst eq "" || $worst < $recovery_slack} {
     continue
   }
-  lappend recovered [list [$inst getName] $master]
+  dict set recovered [$inst getName] $master
 }
-foreach entry $recovered {
-  lassign $entry name master
+dict for {name master} $recovered {
   replace_cell $name "[string range $master 0 end-2]L"
 }
-set setup [sta::worst_slack_cmd max]
-puts [format "flow: %d SLVT cells with %.0f ps of slack took their LVT twins, worst setup now %.1f ps" \
-        [llength $recovered] $recovery_slack [sta::time_sta_ui $setup]]
-if {[sta::time_sta_ui $setup] < 10.0} {
-  foreach entry $recovered {
-    lassign $entry name master
+set swapped [dict size $recovered]
+set restored 0
+for {set round 0} {$round < 10} {incr round} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup >= $floor - 0.05} {
+    break
+  }
+  set back {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $floor \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $recovered $name] && $name ni $back} {
+        lappend back $name
+      }
+    }
+  }
+  if {$back eq {}} {
+    set back [dict keys $recovered]
+  }
+  foreach name $back {
+    replace_cell $name [dict get $recovered $name]
+    dict unset recovered $name
+    incr restored
+  }
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "flow: %d of %d SLVT cells with %.0f ps of slack kept their LVT twins, worst setup %.1f ps (%.1f before)" \
+        [dict size $recovered] $swapped $recovery_slack $setup $before]
+if {$setup < $floor - 0.05} {
+  dict for {name master} $recovered {
     replace_cell $name $master
   }
-  puts "flow: threshold recovery taken back, since setup fell under 10 ps"
+  puts "flow: threshold recovery taken back, since setup stayed under [format %.1f $floor] ps"
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

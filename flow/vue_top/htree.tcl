@@ -289,6 +289,56 @@ proc report_register_clock_slews {} {
   }
 }
 
+# A register that placement put far from the other registers of its clock
+# gate moves to their median before the tree is built. A split buffer for
+# it would add a stage that only it sees: u_config's shadow bits 3 and 7
+# stood 65 um from their seven siblings and came 40 ps after them, the
+# latest clock pins of the engine. Their data are configuration, static
+# while the engine runs, so the longer wires cost nothing. Returns the
+# count moved.
+proc gather_gate_registers {reach} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [net_loads $net]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      if {![is_register [$iterm getInst]] || [[$iterm getInst] getPlacementStatus] ne "PLACED"} {
+        set xs {}
+        break
+      }
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 3} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set median_x [lindex [lsort -real $xs] $middle]
+    set median_y [lindex [lsort -real $ys] $middle]
+    foreach iterm $loads x $xs y $ys {
+      if {abs($x - $median_x) + abs($y - $median_y) <= $reach} {
+        continue
+      }
+      set register [$iterm getInst]
+      $register setLocation [dbu $median_x] [dbu $median_y]
+      puts [format "flow: %s moved from %.1f %.1f to the median of %s's registers" \
+              [$register getName] $x $y [$inst getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Clock gates of the top drive their registers directly (clock stage). Where
 # some of them lie farther from the gate than reach, those get one buffer at
 # their centre, so that no register hangs at the end of a long gated wire.
@@ -472,16 +522,19 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
   }
 }
 
-# The ports that feed the hub, each through its buffer in the strip, get
-# extra ps of hold on top of the constraints, counted from the same mean
-# arrival. Sign-off picks that reference register for each corner alone,
-# and after the strip's feed went in it saw these paths 2.5 ps short at FF
-# where the flow's own choice had left them 10 ps over.
-proc tighten_hub_port_hold {extra} {
+# The ports that feed the hub, each through its buffer in the strip, are
+# held for hold repair against the top register nearest the mean clock
+# arrival of all the top's registers at FF, rising and falling edge alike.
+# That is the reference sign-off takes, one corner at a time. The SDC's own
+# choice in a session of three corners counts the rising-edge registers
+# alone: on release 1.1 it came 17.7 ps before sign-off's at FF, and with
+# 15 ps more on top these paths kept 52 ps of hold at sign-off, behind 507
+# hold buffers.
+proc hold_hub_ports_at_mean {} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -491,9 +544,23 @@ proc tighten_hub_port_hold {extra} {
       }
     }
   }
-  set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -min [expr {-$extra}] [get_ports $names]
-  puts [format "flow: %d ports into the hub held %.0f ps early for hold repair" [llength $names] $extra]
+  set arrivals {}
+  foreach pin [get_pins */CLK] {
+    if {[get_property $pin is_register_clock]} {
+      dict set arrivals [get_full_name $pin] [clock_arrival $pin fast]
+    }
+  }
+  set mean [lindex [statistics [dict values $arrivals]] 0]
+  set reference ""
+  dict for {name arrival} $arrivals {
+    if {$reference eq "" || abs($arrival - $mean) < $gap} {
+      set reference $name
+      set gap [expr {abs($arrival - $mean)}]
+    }
+  }
+  set_input_delay -clock clk -reference_pin [get_pins $reference] -min 0 [get_ports $names]
+  puts [format "flow: %d ports into the hub held against %s, %.1f ps from the mean of %d registers at FF" \
+          [llength $names] $reference $gap [dict size $arrivals]]
 }
 
 # The grid was built while the centre square had no rows, so its rails stop

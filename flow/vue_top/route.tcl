@@ -63,8 +63,8 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  tighten_hub_port_hold $hub_port_hold
-  repair_timing -hold -hold_margin $hold_margin
+  hold_hub_ports_at_mean
+  repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $results_dir/6_global_congestion_repaired.rpt

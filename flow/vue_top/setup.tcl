@@ -55,8 +55,6 @@ set clock_slew_target 45.0
 # clock gates whose registers lie farther away than this get a buffer
 # beside the far ones
 set gate_reach 25.0
-# extra hold, ps, that repair gives the ports into the hub
-set hub_port_hold 15.0
 
 set routing_layers M1-M7
 set hub_pin_layer M5
