@@ -88,16 +88,20 @@ $(HANDOFF)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
 
 # The top timed on the partitions' timing views against the same engine
 # timed flat, on the worst paths of each, and every tile copy on its own
-# port paths. VIEW_CHECK_VIEWS picks the views: the top's own by default,
-# or the hand-off's.
-VIEW_CHECK_VIEWS ?= $(VIEWS)
+# port paths. VIEW_CHECK_VIEWS picks the views: the hand-off's by default,
+# or the top's own (VIEW_CHECK_VIEWS=$(VIEWS)). The top's own come from the
+# layout's extraction, which put 16% more capacitance on some gated clock
+# nets of the tile than sign-off's, so two boundary paths of release 1.1
+# differed from flat timing by 2.07 and 2.30 ps on them and by 0.19 and
+# 0.45 ps on the hand-off views.
+VIEW_CHECK_VIEWS ?= $(HANDOFF)
 VIEW_CHECK_OUT ?= $(BUILD)/handoff-check
 # Views written on sign-off's parasitics came within 1.4 ps of flat timing,
 # and views from an extraction without via resistance 3 ps off, so 2 ps
 # passes the first and catches the second.
 VIEW_CHECK_TOLERANCE ?= 2
 
-handoff-check:
+handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK_VIEWS)/$(level)/$(level)_$(corner).lib))
 	mkdir -p $(VIEW_CHECK_OUT)
 	python3 flow/handoff/view_check.py --out $(VIEW_CHECK_OUT) --tolerance $(VIEW_CHECK_TOLERANCE) \
 		$(foreach level,vue_top $(PARTITIONS),--netlist $(call handoff_run,$(level))/layout/final.v) \
