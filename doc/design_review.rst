@@ -166,13 +166,13 @@ the project's own scripts is given in the README and the run records.
        giving 80 ps. OCV is carried by the timing checks, where the
        half-cycle stations absorb it (design plan, Clocks, modes and
        resets).
-     - Flat skew script at SS and FF, which also reports the derated
-       skew, and the flat timing script. Flat timing passes on extracted
-       parasitics. On the final extracted data (tile route-15, top
-       route-6) the skew script reads 159.6 ps at SS and 85.6 ps at FF,
-       the low end being each tile's SRAM ``u_plane1``, clocked about
-       125 ps early; over flip-flops alone it is 92.5 ps at SS. Open in
-       the pending list; the script does not yet print the derated skew.
+     - Flat skew script at SS and FF and the flat timing script, both on
+       sign-off's extraction. Release 1.2 reads 65.6 ps at SS and 73.5 ps
+       at FF over every clock pin, SRAMs included, and flat timing passes
+       (run record Release 1.2). Release 1.1 had read 100.9 ps at SS with
+       the top's tree balanced 54 ps after the hub's port registers (run
+       record of the top's clock balance). The script does not print the
+       derated skew; OCV is judged by the timing checks.
    * - R12
      - A wake register and a reset register at the die center, on
        top-level port paths and balanced only to the flat budget, could

@@ -13,8 +13,8 @@ views agree with the layout.
 
 The views are built by ``make handoff`` into ``build/handoff``, whose
 generated README lists every file. Each figure below names the run it comes
-from. Unless a figure says otherwise, the runs are those of release 1.1
-(commit ``53edf47``, run record Release 1.1), every level of which is
+from. Unless a figure says otherwise, the runs are those of release 1.2
+(commit ``486cb23``, run record Release 1.2), every level of which is
 signed off; the insertion delays come from the first supply-row build
 (final DEFs with sha256 beginning ``6e4a88d4`` for the top, ``eab1fe95``
 for the tile and ``2f89d8cd`` for the hub), whose partitions' clock trees
@@ -130,12 +130,12 @@ from the bumps. The sum per rail is unchanged.
      - Run
    * - top grid
      - 1.9%
-     - 1.58% ``VDD``, 1.54% ``VSS``
-     - top whole sign-off, release 1.1
+     - 1.37% ``VDD``, 1.30% ``VSS``
+     - top whole sign-off, release 1.2
    * - tile
      - 0.6%
      - 0.42% ``VDD``, 0.43% ``VSS``
-     - tile whole sign-off, release 1.1
+     - tile whole sign-off, release 1.2
    * - hub
      - 0.6%
      - 0.50% ``VDD``, 0.25% ``VSS``
@@ -177,21 +177,24 @@ that arrival.
      - Mean arrival
      - Spread about the mean
    * - SS, 0.63 V, 100 C
-     - 463.6 ps
+     - 464.0 ps
      - 14.1 ps (limit 20)
    * - FF
-     - 268.4 ps
+     - 269.9 ps
      - 5.5 ps
 
-These come from the project's clock check of release 1.1 on sign-off's
+These come from the project's clock check of release 1.2 on sign-off's
 extraction, over the 775 registers on port paths, all inside the hub. The hand-off SDC names
 one of the top's registers as the reference pin, the one nearest the mean
 at SS and FF together. The top's tree is balanced to the hub's port
-registers, so the reference stands for them.
+registers (its registers' mean arrival is 480.6 ps at SS and 260.1 ps at
+FF on the same extraction), so the reference stands for them within
+about 17 ps.
 
 The engine's timing models count from the ``clk`` pin, as Liberty must.
-At SS an ``in_data`` bit then needs about -166 ps of setup and 277 ps of
-hold at the pin, which a projector whose port registers are clocked at the
+At SS ``in_data[0]`` then needs about -162 ps of setup and 269 ps of
+hold at the pin at the smallest input slew (the engine's SS view of
+release 1.2), which a projector whose port registers are clocked at the
 arrival in the table meets.
 
 Scan
@@ -257,11 +260,11 @@ Power
      - Power
      - Run
    * - sustained workload
-     - 267.8 mW
-     - top whole sign-off, release 1.1
+     - 267.4 mW
+     - top whole sign-off, release 1.2
    * - idle at the barrier, standard cells
-     - 6.65 mW, 7.3% of the workload's 91.2 mW, with 10.1 mW in the SRAMs besides
-     - idle ratio on the routed netlists of release 1.1 (gate-level activity, sign-off's extraction); the SRAMs' figure rests on their typical-only model and is an estimate
+     - 6.46 mW, 7.1% of the workload's 90.8 mW, with 10.1 mW in the SRAMs besides
+     - idle ratio on the routed netlists of release 1.2 (gate-level activity, sign-off's extraction); the SRAMs' figure rests on their typical-only model and is an estimate
 
 Idle means configured and waiting at the barrier. The root gates then stop
 every tile branch, and only the trunk, the hub's port registers and
@@ -470,7 +473,7 @@ band under its SRAM columns, and the hub's on its south edge at
 x = 85.644 um. The
 top's branches reach them from above on M6 and M7. The tap is the
 arrival at the first clock cell inside the partition, from the project's
-clock check of release 1.1 on sign-off's extraction. The insertion is the mean latency of
+clock check of release 1.2 on sign-off's extraction. The insertion is the mean latency of
 the partition's registers from its ``clk`` pin in its own sign-off run.
 
 .. list-table:: Clock taps and insertion delay
@@ -482,32 +485,32 @@ the partition's registers from its ``clk`` pin in its own sign-off run.
      - Insertion, SS
      - Insertion, FF
    * - ``u_tile0``
-     - 255.9 ps
-     - 147.3 ps
+     - 257.6 ps
+     - 147.6 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile1``
-     - 255.1 ps
-     - 146.1 ps
+     - 255.3 ps
+     - 145.8 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile2``
-     - 255.1 ps
-     - 146.7 ps
+     - 256.2 ps
+     - 146.6 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_tile3``
-     - 254.7 ps
-     - 146.8 ps
+     - 256.5 ps
+     - 147.1 ps
      - 195.7 ps
      - 126.0 ps
    * - ``u_hub``
-     - 253.7 ps
-     - 153.3 ps
+     - 254.0 ps
+     - 154.6 ps
      - 205.4 ps
      - 114.1 ps
 
-The five taps lie within 2.2 ps at SS and 7.2 ps at FF (limit 15 ps).
+The five taps lie within 3.5 ps at SS and 8.8 ps at FF (limit 15 ps).
 
 Power
 ~~~~~
@@ -522,11 +525,11 @@ Power
    * - tile
      - 61.8 mW
      - 42.9 mW
-     - tile whole sign-off, release 1.1
+     - tile whole sign-off, release 1.2
    * - hub
      - 15.95 mW
      - 9.96 mW
-     - hub whole sign-off, release 1.1
+     - hub whole sign-off, release 1.2
 
 Supply pins
 ~~~~~~~~~~~
@@ -711,6 +714,47 @@ flat run shows ``scan_en`` into ``u_reset_fanout.top_rst_n`` with 14.9 ps
 of hold where the views show 47.4 ps. The top's sign-off, which times on
 the views, therefore overstates that margin by 32.5 ps. It is still
 positive flat.
+
+The check reads the hand-off views by default (``VIEW_CHECK_VIEWS``). On
+release 1.1 it had read the top's own views and missed its bar on two
+boundary paths by 2.07 and 2.30 ps. Those views now carry via resistance,
+but the layout's extraction still gives some of the tile's gated clock
+nets about 16% more capacitance than sign-off's, which moves the tile's
+input arcs by about 1.9 ps. The same two paths differ by 0.19 and 0.45 ps
+on the hand-off views. The top's layout and its sign-off still time on
+the top's own views, and the flat timing check covers that difference.
+
+.. list-table:: Views against flat, release 1.2 (make handoff-check, hand-off views)
+   :header-rows: 1
+
+   * - Check
+     - Worst on the views
+     - Worst flat
+     - Largest judged difference
+   * - setup, func, SS
+     - 12.31 ps
+     - 12.04 ps
+     - 0.58 ps
+   * - hold, func, SS
+     - 21.93 ps
+     - 21.93 ps
+     - 0.00 ps
+   * - setup, func, FF
+     - 213.93 ps
+     - 214.12 ps
+     - 0.60 ps
+   * - hold, func, FF
+     - 8.14 ps
+     - 7.98 ps
+     - 0.00 ps
+   * - setup, shift, SS
+     - 1,534.53 ps
+     - 1,553.17 ps
+     - port paths only
+   * - hold, shift, FF
+     - 8.14 ps
+     - 7.98 ps
+     - 0.00 ps
 
 One set of tile constraints holds in all four placements. The flat run of
 the supply-row build gives each copy's worst slack over every path through

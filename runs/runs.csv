@@ -46,3 +46,10 @@ ddaacdc,vue_top,sign-off,1,6505,,2.3,19.3,0,9.3,0,0,908.8,release.rst
 release-2,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_1.rst
 release-2,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_1.rst
 release-2,vue_top,sign-off,1,6990,,24.4,8.9,0,8.7,0,0,952.2,release_1_1.rst
+balance-1,vue_top,sign-off slack,1,,,11.3,18.9,0,8.7,,,,top_balance.rst
+balance-2,vue_top,sign-off slack,1,,,36.5,42.8,0,5.7,,,,top_balance.rst
+balance-3,vue_top,sign-off slack,1,6244,,3.5,13.0,0,8.1,,,870.5,top_balance.rst
+balance-4,vue_top,sign-off slack,1,5832,,5.9,26.1,0,8.3,,,832.2,top_balance.rst
+release-3,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_2.rst
+release-3,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_2.rst
+release-3,vue_top,sign-off,1,6244,,3.5,13.0,0,8.1,0,0,870.5,release_1_2.rst

@@ -29,16 +29,16 @@ vue_tile,timed_endpoints,66592
 vue_tile,wire_length_um,462618
 vue_top,bench_group_cycles,1845
 vue_top,bench_lanes,1
-vue_top,cell_area_um2,952.22
+vue_top,cell_area_um2,870.513
 vue_top,core_area_um2,130119
 vue_top,die_area_um2,130119
 vue_top,excepted_endpoints,0
 vue_top,exceptions,1
-vue_top,hold_slack_ns,0.008738
+vue_top,hold_slack_ns,0.008143
 vue_top,lane_cycles_per_group,1845
 vue_top,period_ns,0.943
-vue_top,power_mw,267.824
-vue_top,setup_slack_ns,0.008895
+vue_top,power_mw,267.389
+vue_top,setup_slack_ns,0.013044
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
-vue_top,wire_length_um,189165
+vue_top,wire_length_um,185200

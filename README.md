@@ -17,53 +17,66 @@ and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, group cycles x lanes | at most 1,960 | 1,845 x 1 | bench `workload`, `runs/verification.rst` |
-| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | tile +13.8 / +9.1 ps; hub +30.5 / +8.0 ps; top +8.9 / +8.7 ps | release 1.1 whole runs, `runs/release_1_1.rst` |
-| Flat timing across both levels, extracted | no negative slack | setup +8.2 ps at SS, hold +15.3 / +8.0 ps at SS / FF | release 1.1 `make checks` |
-| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release 1.1 top run |
+| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | tile +13.8 / +9.1 ps; hub +30.5 / +8.0 ps; top +13.0 / +8.1 ps | release 1.2 whole runs, `runs/release_1_2.rst` |
+| Flat timing across both levels, extracted | no negative slack | setup +12.0 ps at SS, hold +21.9 / +8.0 ps at SS / FF | release 1.2 `make checks` |
+| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release 1.2 top run |
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
-| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release 1.1 whole runs (goals pass) |
+| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release 1.2 whole runs (goals pass) |
 | Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check |
-| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 24.4% | release 1.1 `make checks` |
-| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / **10.7%** (open) | release 1.1 `make checks` |
-| Tap arrivals, one per partition | within 15 ps | 2.2 ps at SS, 7.2 ps at FF on sign-off's extraction | release 1.1 `make checks`, `runs/tap_spread.rst` |
-| Root to any flop | at most 595 ps | 536.6 ps at SS | release 1.1 `make checks` |
-| Flat skew, every clock pin | within 100 ps | **100.9 ps** at SS (open), 55.3 ps at FF | release 1.1 `make checks` |
-| Idle standard-cell power over the workload's | at most 15% | 7.3% on the routed netlists with sign-off's extraction (6.65 of 91.2 mW) | release 1.1 `make checks` |
-| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.58 / 1.54%, stacked 2.08 / 1.98% | release 1.1 whole runs and `make checks` |
-| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release 1.1 `make checks` |
-| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release 1.1 `make checks` |
+| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.1% / 3.5% | release 1.2 `make checks` |
+| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.2% / 6.6% | release 1.2 `make checks`, `runs/top_balance.rst` |
+| Tap arrivals, one per partition | within 15 ps | 3.5 ps at SS, 8.8 ps at FF on sign-off's extraction | release 1.2 `make checks`, `runs/tap_spread.rst` |
+| Root to any flop | at most 595 ps | 501.8 ps at SS | release 1.2 `make checks` |
+| Flat skew, every clock pin | within 100 ps | 65.6 ps at SS, 73.5 ps at FF | release 1.2 `make checks`, `runs/top_balance.rst` |
+| Idle standard-cell power over the workload's | at most 15% | 7.1% on the routed netlists with sign-off's extraction (6.46 of 90.8 mW) | release 1.2 `make checks` |
+| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.37 / 1.30%, stacked 1.87 / 1.74% | release 1.2 whole runs and `make checks` |
+| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release 1.2 `make checks` |
+| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release 1.2 `make checks` |
 
 ## Status
 
-Every level is **signed off**: release 1.1 is commit `53edf47` (tag
-`v1.1`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of it, with an empty build folder, gave SIGNOFF PASS for
-`vue_tile`, `vue_hub` and `vue_top` in 113 minutes, followed by
-`make handoff` (run record Release 1.1, `runs/release_1_1.rst`). The
-figures above come from that run. Later commits hold records only.
+Every level is **signed off** and every own check passes: release 1.2 is
+commit `486cb23` (tag `v1.2`). One `make -j2 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of it, with an empty build folder, gave SIGNOFF PASS
+for `vue_tile`, `vue_hub` and `vue_top` and passed `make checks`, followed
+by `make handoff` and `make handoff-check` (run record Release 1.2,
+`runs/release_1_2.rst`). The figures above come from that run. Later
+commits hold records only.
 
-- **Tile** (`vue_tile`): SIGNOFF PASS, 27 checks: setup +13.8 ps, hold
-  +9.1 ps, worst slew 294.6 ps against 320, drop 0.42% / 0.43%.
-- **Hub** (`vue_hub`): SIGNOFF PASS, 27 checks: setup +30.5 ps, hold
+- **Tile** (`vue_tile`): SIGNOFF PASS, 28 checks: setup +13.8 ps, hold
+  +9.1 ps, drop 0.42% / 0.43%.
+- **Hub** (`vue_hub`): SIGNOFF PASS, 28 checks: setup +30.5 ps, hold
   +8.0 ps, drop 0.50% / 0.26%.
-- **Top** (`vue_top`): SIGNOFF PASS, 28 checks, levels among them: setup
-  +8.9 ps, hold +8.7 ps, drop 1.58% / 1.54% against 1.9%, drc with no
+- **Top** (`vue_top`): SIGNOFF PASS, 29 checks, levels among them: setup
+  +13.0 ps, hold +8.1 ps, drop 1.37% / 1.30% against 1.9%, drc with no
   marker beyond a stock block's classes, mutants 96.7% and 85%, engine
-  power 267.8 mW on the workload.
-- **Own checks**: two of them miss and are open. The flat skew reads
-  100.9 ps at SS against 100, its latest pins two shadow registers behind
-  a split clock buffer. The top's hold buffers take 10.7% of its cell
-  area against 10%, most of them on paths into the hub, whose tap lands
-  6.5 ps after the tiles' at FF. Every other own check passes, the tap
-  spread among them (it was the open item of release 1.0).
-- **Hand-off**: `make handoff` passes (31 views). `make handoff-check`
-  fails narrowly: two boundary paths differ between the views and flat
-  timing by 2.07 and 2.30 ps against its 2 ps bar, while the worst
-  slacks agree within 0.8 ps. Open.
-- Open items with their causes are in `signoff/pending`, including the
-  mutants that survive with their arguments.
-- Release 1.0 (commit `d8fa86d`, tag `v1.0`, `runs/release.rst`) was not
-  signed off: the tile failed on one slew pin.
+  power 267.4 mW on the workload.
+- **Own checks**: all pass, the flat skew (65.6 ps at SS) and the top's
+  hold-buffer share (6.6%) among them, which were open in release 1.1
+  (`runs/top_balance.rst`).
+- **Hand-off**: `make handoff` passes (31 views) and `make handoff-check`
+  passes: on the hand-off views the judged paths agree with flat timing
+  within 0.60 ps, and the worst slacks within 0.3 ps for setup at SS and
+  0.2 ps for hold at FF.
+- Open items are in `signoff/pending`: five mutants that survive, each
+  with the argument why no test within the specification shows it.
+- Release 1.1 (commit `53edf47`, tag `v1.1`, `runs/release_1_1.rst`) was
+  signed off with two own checks just over their limits. Release 1.0
+  (commit `d8fa86d`, tag `v1.0`, `runs/release.rst`) was not signed off.
+
+### Known weaknesses
+
+- The top's layout and its sign-off time the partitions on the layout
+  views, which the layout tool writes from its own extraction. That
+  extraction gives some gated clock nets of the tile 16% more capacitance
+  than sign-off's, so boundary arcs of those views stand up to about
+  2.1 ps off flat timing on sign-off's extraction (the hand-off views,
+  written on sign-off's parasitics, within 0.5 ps). The project's flat
+  timing check, which reads every level's netlist and sign-off's
+  parasitics, covers the top's paths across the boundaries.
+- Five mutants survive (`signoff/pending`). Three of them change only a
+  tile's clock pin, which the sign-off bench may not probe; the clock-pin
+  checks in `tb/vue_tb_clocks.sv` catch them but run in no sign-off check.
 
 ## Building
 
