@@ -71,7 +71,7 @@ commits hold records only.
   extraction gives some gated clock nets of the tile 16% more capacitance
   than sign-off's, so boundary arcs of those views stand up to about
   2.1 ps off flat timing on sign-off's extraction (the hand-off views,
-  written on sign-off's parasitics, within 0.5 ps). The project's flat
+  written on sign-off's parasitics, within 0.6 ps). The project's flat
   timing check, which reads every level's netlist and sign-off's
   parasitics, covers the top's paths across the boundaries.
 - Five mutants survive (`signoff/pending`). Three of them change only a
