@@ -1,0 +1,105 @@
+Revision B: changed-voxel counts as a hub ECO
+===============================================
+
+Revision B adds to every status beat, for each tile, the number of that
+tile's entries of the group whose delta is not zero (interface
+specification, Status beat). It is made as an ECO on release 1.2's routed
+hub: release 1.2 stays buildable and unchanged, and the tiles and the top
+keep their layouts.
+
+Function
+--------
+
+The count of tile ``t`` lies in bits ``64t + 42 .. 64t + 32`` of the status
+beat, 0 to 1,800, unsigned. In the packer (``eco/revb_rtl.patch``):
+
+* ``delta_packed`` is set for one cycle after every packed delta beat: the
+  beat register then holds that beat;
+* ``moved_in_beat`` of each tile counts the nonzero deltas among its four
+  in the beat register while ``delta_packed`` is set (0 to 4), and
+  ``moved_total`` adds it to the tile's 11-bit ``moved_count``;
+* ``moved_count`` takes ``moved_total`` every cycle, and clears when the
+  status beat is packed and in reset;
+* the status beat carries ``moved_total``, so a status beat packed in the
+  cycle right after the group's last delta beat still counts that beat.
+
+The counts read the beat register, which revision A already has, rather
+than the delta queues' outputs, which synthesis folds into the beat
+register's input logic: the ECO then finds every net it needs in the routed
+hub, and adds about 460 cells instead of about 1,400 (``hub_patch.py`` on
+both versions of the RTL).
+
+A group's delta beats are packed only while no status beat is awaited, and
+the next group's only after it has been packed, so each count holds exactly
+its group's 450 beats: an ``out_ready`` stall holds the packer and the
+beat register, and a second outstanding gradient packet waits in the delta
+queues. ``delta_packed`` is 0 in the cycle after a status beat, so no beat
+is counted twice. The status beat is formed in the same cycle as in
+revision A, so its latency is unchanged. The counts sit on the ungated
+clock with a synchronous reset, so that the reset clears them whether or
+not beats flow; synthesis gives them no clock gate.
+
+Model and bench follow as patches (``eco/revb_model.patch``,
+``eco/revb_tb.patch``); ``make`` applies all three to copies under
+``build/revb/src`` (``mk/revb_src.mk``).
+
+ECO flow
+--------
+
+``mk/revb_eco.mk`` runs, from release 1.2's build:
+
+1. Synthesis of the patched hub with release 1.2's script, Vt list and
+   constraints (``build/revb/synth/vue_hub``).
+2. ``flow/eco/hub_patch.py``: both synthesised netlists are evaluated on
+   the same random words at every register output and port
+   (``flow/eco/cones.py``), drawn at four densities; registers whose
+   inputs differ have a changed cone. On release 1.2's synthesis and the
+   patched one these are exactly the 44 status bits of the count fields,
+   and 45 registers are new. Each of their cones is copied from the
+   patched netlist, except where the routed netlist has a net with the
+   same word and the same registers and ports in its fan-in, which is
+   reused. Equal words alone are not enough: a first trial that reused on
+   words alone took a net that ORs 16 delta bits for one that ORs them
+   only in a packed beat (random words never drew a zero delta in a packed
+   beat), and the equivalence check failed on all 44 counts. Old cones left
+   without loads are swept. New registers become scan flops (``SDFHx1``),
+   each clocked from the ungated clock leaf of the nearest released
+   register, at most four to a leaf, and are threaded into the two
+   existing chains where that adds the least wire. Chain count and scan
+   ports stay.
+3. ``flow/eco/hub_eco.tcl`` on the released ``final.odb``: the edits; fill
+   within 6 um of the new cells is taken out; the new cells are legalised
+   with every other cell locked (the stage fails if a released cell moved
+   or changed size); repair of slew, load, setup and hold runs with every
+   released cell and untouched net held, so that it works on the patch
+   alone; the touched nets are routed again incrementally, extracted, and
+   repaired once more; fill goes back under the prefix ``ECOFILL_``.
+4. The partition's finish stage (fill, database, DEF, netlist,
+   extraction), the GDS merge, and the hub's layout views.
+5. Revision B's engine GDS: release 1.2's top DEF assembled with the
+   tiles' release GDS and the ECO hub's GDS.
+
+Sign-off
+--------
+
+``signoff/vue_hub_revb.toml`` and ``signoff/vue_top_revb.toml`` include the
+levels' limits unchanged. Each has a ``[frozen]`` table against release 1.2's
+final DEF: at the hub ports, pins, pin order, outline, placement and clock
+tree, with the new count registers and the swept gates named under
+``except``; at the top netlist, placement, base layers, clock tree, pins and
+outline. Goals bound the cells added (hub: the 463 cells of the copied cones and up
+to a third more for repair, 620; top: none) and record the
+nets routed again. Revision B's top is timed on partition views written from
+the partitions' sign-off parasitics (``make revb-partition-views``).
+
+Known risks
+-----------
+
+* The new registers add load to eleven clock leaves of the hub, which
+  moves those leaves' arrivals by a few picoseconds; the hub's port timing
+  counts from the register nearest the mean arrival, which can change.
+* Reused nets gain loads; the held repair buffers them, never the released
+  drivers.
+* Cones are matched by simulation on random words, which can only miss a
+  change, never invent one; the equivalence check of the ECO netlist
+  against the patched synthesis is the proof.

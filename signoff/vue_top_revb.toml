@@ -1,0 +1,70 @@
+# vue_top, revision B: release 1.2's top layout with the ECO hub, judged
+# against the same limits. The partitions are timed on views written from
+# their sign-off runs' parasitics, as the hand-off views are.
+include = "signoff/vue_top.limits.toml"
+design = "designs/revb/vue_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vue_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vue_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "vue_tile"
+lef = "build/revb/handoff/vue_tile/vue_tile.lef"
+gds = "build/layout/vue_tile/final.gds"
+lib = { slow = "build/revb/handoff/vue_tile/vue_tile_SS.lib", typical = "build/revb/handoff/vue_tile/vue_tile_TT.lib", fast = "build/revb/handoff/vue_tile/vue_tile_FF.lib" }
+report = "build/signoff/vue_tile/report.json"
+
+[[macro]]
+name = "vue_hub"
+lef = "build/revb/handoff/vue_hub/vue_hub.lef"
+gds = "build/revb/layout/vue_hub/final.gds"
+lib = { slow = "build/revb/handoff/vue_hub/vue_hub_SS.lib", typical = "build/revb/handoff/vue_hub/vue_hub_TT.lib", fast = "build/revb/handoff/vue_hub/vue_hub_FF.lib" }
+report = "build/signoff/vue_hub_revb/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches of the top's two scan chains, between the last rising-edge flop and the first falling-edge station flop, so that no captured bit is lost in the first shift (design plan, Scan and test); they are open while the clock is low and pass only shift data"
+
+# Bumps on M9 at a 40 um pitch, each on the nearest M9 strap of its net
+# (feed_points.txt of the placed top).
+[power]
+sources.VDD = [["M9", 18.200, 20.000], ["M9", 18.200, 100.000], ["M9", 18.200, 180.000], ["M9", 18.200, 260.000], ["M9", 18.200, 340.000], ["M9", 61.400, 60.000], ["M9", 61.400, 140.000], ["M9", 61.400, 220.000], ["M9", 61.400, 300.000], ["M9", 104.600, 20.000], ["M9", 104.600, 100.000], ["M9", 104.600, 180.000], ["M9", 104.600, 260.000], ["M9", 104.600, 340.000], ["M9", 137.000, 60.000], ["M9", 137.000, 140.000], ["M9", 137.000, 220.000], ["M9", 137.000, 300.000], ["M9", 180.200, 20.000], ["M9", 180.200, 100.000], ["M9", 180.200, 180.000], ["M9", 180.200, 260.000], ["M9", 180.200, 340.000], ["M9", 223.400, 60.000], ["M9", 223.400, 140.000], ["M9", 223.400, 220.000], ["M9", 223.400, 300.000], ["M9", 255.800, 20.000], ["M9", 255.800, 100.000], ["M9", 255.800, 180.000], ["M9", 255.800, 260.000], ["M9", 255.800, 340.000], ["M9", 299.000, 60.000], ["M9", 299.000, 140.000], ["M9", 299.000, 220.000], ["M9", 299.000, 300.000], ["M9", 342.200, 20.000], ["M9", 342.200, 100.000], ["M9", 342.200, 180.000], ["M9", 342.200, 260.000], ["M9", 342.200, 340.000]]
+sources.VSS = [["M9", 23.600, 60.000], ["M9", 23.600, 140.000], ["M9", 23.600, 220.000], ["M9", 23.600, 300.000], ["M9", 56.000, 20.000], ["M9", 56.000, 100.000], ["M9", 56.000, 180.000], ["M9", 56.000, 260.000], ["M9", 56.000, 340.000], ["M9", 99.200, 60.000], ["M9", 99.200, 140.000], ["M9", 99.200, 220.000], ["M9", 99.200, 300.000], ["M9", 142.400, 20.000], ["M9", 142.400, 100.000], ["M9", 142.400, 180.000], ["M9", 142.400, 260.000], ["M9", 142.400, 340.000], ["M9", 174.800, 60.000], ["M9", 174.800, 140.000], ["M9", 174.800, 220.000], ["M9", 174.800, 300.000], ["M9", 218.000, 20.000], ["M9", 218.000, 100.000], ["M9", 218.000, 180.000], ["M9", 218.000, 260.000], ["M9", 218.000, 340.000], ["M9", 261.200, 60.000], ["M9", 261.200, 140.000], ["M9", 261.200, 220.000], ["M9", 261.200, 300.000], ["M9", 304.400, 20.000], ["M9", 304.400, 100.000], ["M9", 304.400, 180.000], ["M9", 304.400, 260.000], ["M9", 304.400, 340.000], ["M9", 336.800, 60.000], ["M9", 336.800, 140.000], ["M9", 336.800, 220.000], ["M9", 336.800, 300.000]]
+
+[files]
+synth = "build/synth/vue_top/netlist.v"
+def = "build/layout/vue_top/final.def"
+gds = "build/revb/layout/vue_top/final.gds"
+
+# The top is release 1.2's: only the hub's GDS and views are new.
+[frozen]
+start = "build/layout/vue_top/final.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "outline"]
+
+# Nothing is added at the top; nets routed again are recorded.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
