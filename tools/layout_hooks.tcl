@@ -6,3 +6,12 @@
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair of an ECO patch (flow/eco/hub_eco.tcl): laypnr's repair may
+# otherwise move cells off sagging rails or along late paths, released
+# cells too, and place a crowded die again. In the first revision B run it
+# moved a released register and a released inverter (RSZ-9496), which the
+# ECO stage refuses.
+proc repair_patch_setup {} {
+  repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_placing_again
+}
