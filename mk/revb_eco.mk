@@ -103,10 +103,9 @@ $(REVB_TOP)/final.gds: $(TOP)/final.def $(REVB_HUB)/final.gds $(BUILD)/layout/vu
 
 revb-layout: eco-hub $(REVB_TOP)/final.gds
 
-# picture of the ECO hub for the run record, the new cells highlighted
-revb-picture: $(REVB_HUB)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(REVB_HUB) FLOW_ECO_CELLS=$(REVB_HUB)/9_eco_cells.txt \
-		FLOW_PICTURE=runs/vue_hub_revb_eco.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-		openroad -no_splash -exit flow/eco/picture.tcl > $(REVB_HUB)/picture.log 2>&1 \
-		|| { tail -5 $(REVB_HUB)/picture.log; exit 1; }
-	grep '^picture:' $(REVB_HUB)/picture.log
+# picture of the ECO hub for the run record: cells from the final DEF, the
+# ECO's own in red
+revb-picture: $(REVB_HUB)/final.def flow/eco/picture.py
+	$(PYTHON_EXE) flow/eco/picture.py $(REVB_HUB)/final.def $(REVB_HUB)/9_eco_cells.txt runs/vue_hub_revb_eco.png 1600 \
+		$(foreach vt,R L SL,$(KIT_LAYOUT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(addprefix $(KIT_LAYOUT)/lef/,$(addsuffix .lef,$(notdir $(basename $(macro_models)))))
