@@ -8,6 +8,13 @@ a 256-bit egress port. This document gives everything that is visible at the
 engine's ports, bit for bit, and is the reference for the bench and the
 reference model in ``model/``.
 
+This is revision B of the interface. It differs from revision A, the
+interface of release 1.2, only in the status beat, which now also carries
+for every tile the number of the group's voxels that changed (see Egress
+packets). Revision A sends 0 in those bits. Revision B's changes to the RTL, the
+reference model and the bench are the patches in ``eco/``, which the build
+applies to copies of release 1.2's files.
+
 Ports
 -----
 
@@ -242,10 +249,44 @@ The delta of tile ``t``'s entry ``4j+i`` lies in bits
      - group number: groups completed since reset, before this one, modulo 65,536
    * - 16
      - the group's color
+   * - 42 .. 32
+     - ``moved`` of tile 0
+   * - 106 .. 96
+     - ``moved`` of tile 1
+   * - 170 .. 160
+     - ``moved`` of tile 2
+   * - 234 .. 224
+     - ``moved`` of tile 3
    * - 255 .. 248
      - ``8'hA5``
 
 All other bits of the status beat are 0.
+
+``moved`` of tile ``t`` lies in bits ``64t + 42 .. 64t + 32``. It is the
+number of the tile's 1,800 entries of the group whose delta is not zero,
+0 to 1,800, unsigned. It counts exactly the deltas of the group's own 450
+delta beats. An ``out_ready`` stall anywhere in the group or around its
+status beat does not change it, and with two gradient packets outstanding no
+delta of the next group is counted, nor any of the group before. Since a
+reset clears the counts (see Reset), the first status beat after a reset
+counts only deltas of its own group. Revision A sends 0 in these bits.
+
+For example, load every voxel of every memory with 16384 and keep the reset
+configuration. A first group of color 0 whose entries all carry ``g = 32767``
+and ``h = 1`` sees every neighbor equal to its voxel, so ``N = 32767``,
+``D = 20736`` and ``q = 404``: every entry moves by -404. Its status beat
+has group number 0, color 0 and ``moved`` 1,800 (``11'h708``) in every tile::
+
+   256'hA5000708_00000000_00000708_00000000_00000708_00000000_00000708_00000000
+
+Read the other way, the status beat
+
+::
+
+   256'hA5000011_00000000_000004D2_00000000_00000000_00000000_00000708_00010005
+
+is that of group number 5, of color 1, in which 1,800 entries of tile 0,
+none of tile 1, 1,234 of tile 2 and 17 of tile 3 moved.
 
 The update
 ----------
@@ -531,9 +572,9 @@ partition after it rises, ``in_ready`` and ``out_valid`` are low. The first
 beat can be accepted at most 8 cycles after ``rst_n`` rises.
 
 A reset empties every packet in flight, clears the configuration registers
-to their reset values, clears the group number and the outstanding groups,
-and leaves memory contents undefined. There is only one clock domain, so
-this is the only reset.
+to their reset values, clears the group number, the outstanding groups and
+the changed-voxel counts, and leaves memory contents undefined. There is
+only one clock domain, so this is the only reset.
 
 Scan
 ----

@@ -1,0 +1,393 @@
+--- a/tb/vue_tb.sv
++++ b/tb/vue_tb.sv
+@@ -38,6 +38,15 @@
+   localparam int GRADIENT_TYPICAL = 0;
+   localparam int GRADIENT_CORNER = 1;
+   localparam int GRADIENT_HEADERLIKE = 2;
++  localparam int GRADIENT_UNCURVED = 3;
++  localparam int GRADIENT_NONE = 4;
++  localparam int GRADIENT_STRONG = 5;
++
++  // changed-voxel counts: field width, value of the flat volume, stall
++  // starts in the count_stall case (beats of each group taken before them)
++  localparam int COUNT_W = 11;
++  localparam int FLAT_VOXEL = 16384;
++  localparam int COUNT_STALL_BEATS [3] = '{308, 310, 312};
+ 
+   // ports
+   logic clk;
+@@ -116,6 +125,16 @@
+     logic [15:0] beat;
+   } egress_t;
+ 
++  // changed-voxel counts of every status beat taken: the port's and the
++  // model's, and the nonzero deltas taken at the port since the last status
++  typedef logic [TILES-1:0][COUNT_W-1:0] counts_t;
++
++  counts_t moved_seen = '0;
++  counts_t status_port [$];
++  counts_t status_model [$];
++  counts_t status_recount [$];
++  logic [15:0] status_group_number [$];
++
+   ingress_t ingress [$];
+   int accepted_at [$];
+   egress_t expected [$];
+@@ -233,6 +252,10 @@
+         return $sformatf("status group number expected %0d got %0d", want.data[15:0], got[15:0]);
+       if (got[16] !== want.data[16])
+         return $sformatf("status color expected %0d got %0d", want.data[16], got[16]);
++      for (int t = 0; t < TILES; t++)
++        if (got[64 * t + 32 +: COUNT_W] !== want.data[64 * t + 32 +: COUNT_W])
++          return $sformatf("status tile %0d count expected %0d got %0d", t, want.data[64 * t + 32 +: COUNT_W],
++                           got[64 * t + 32 +: COUNT_W]);
+       return $sformatf("status reserved bits expected 0 got %h", got);
+     end
+     for (int t = 0; t < TILES; t++)
+@@ -243,6 +266,13 @@
+     return "no difference";
+   endfunction
+ 
++  function automatic counts_t count_fields(logic [BEAT_BITS-1:0] beat);
++    counts_t counts;
++    for (int t = 0; t < TILES; t++)
++      counts[t] = beat[64 * t + 32 +: COUNT_W];
++    return counts;
++  endfunction
++
+   // egress monitor and watchdog
+   task automatic egress_edge();
+     egress_t want;
+@@ -275,6 +305,18 @@
+                        first_difference(want, out_data)));
+       progress = 1'b1;
+       egress_taken++;
++      if (want.beat < DELTA_BEATS) begin
++        for (int t = 0; t < TILES; t++)
++          for (int i = 0; i < 4; i++)
++            if (out_data[64 * t + 16 * i +: 16] != 16'd0)
++              moved_seen[t] = moved_seen[t] + 1'b1;
++      end else begin
++        status_port.push_back(count_fields(out_data));
++        status_model.push_back(count_fields(want.data));
++        status_recount.push_back(moved_seen);
++        status_group_number.push_back(out_data[15:0]);
++        moved_seen = '0;
++      end
+       if (want.beat == DELTA_BEATS - 1) begin
+         last_delta_cycle = cycle;
+         ready_since_delta = 1'b1;
+@@ -444,6 +486,12 @@
+     logic [15:0] h;
+     logic [31:0] noise;
+     noise = next_random(data_random);
++    if (style == GRADIENT_UNCURVED)
++      return {16'd0, noise[31:16]};
++    if (style == GRADIENT_NONE)
++      return {noise[15:0] | 16'd1, 16'd0};
++    if (style == GRADIENT_STRONG)
++      return {16'd1, 16'h7fff};
+     if (style == GRADIENT_TYPICAL) begin
+       g = (noise[3:0] == 0) ? noise[31:16] : 16'(int'(noise[27:16]) - 2048);
+       h = (noise[7:4] == 0) ? 16'(noise[13:8]) * 16'd1024 : (noise[8:4] == 1) ? 16'd0 : 16'(noise[14:9]);
+@@ -529,6 +577,7 @@
+     junk_in_reset = random_traffic;
+     ingress.delete();
+     expected.delete();
++    moved_seen = '0;
+     head_wait = -1;
+     model.reset();
+     repeat (RESET_CYCLES - 1)
+@@ -1009,10 +1058,233 @@
+     wait_drained();
+   endtask
+ 
++  // brick loads that set every voxel of every memory to one value
++  task automatic send_flat_load(int value);
++    logic [BEAT_BITS-1:0] words [$];
++    for (int code = 0; code < 6; code++) begin
++      words.delete();
++      for (int a = 0; a < 256; a++)
++        words.push_back({16{16'(value)}});
++      send_brick(code, 0, 256, words);
++    end
++  endtask
++
++  // Status beat INDEX of the run, counted from 0: every tile's count is the
++  // number of nonzero deltas taken at the port for its group and, unless
++  // VALUE is negative, equal to VALUE at the port and in the model.
++  task automatic check_counts(int index, int value, string label);
++    if (index >= status_port.size())
++      fail($sformatf("%s: status beat %0d was never taken", label, index));
++    for (int t = 0; t < TILES; t++) begin
++      if (status_port[index][t] != status_recount[index][t])
++        fail($sformatf("%s: tile %0d count %0d, but %0d nonzero deltas were taken", label, t, status_port[index][t],
++                       status_recount[index][t]));
++      if (value >= 0 && (status_port[index][t] != COUNT_W'(value) || status_model[index][t] != COUNT_W'(value)))
++        fail($sformatf("%s: tile %0d count %0d, model %0d, expected %0d", label, t, status_port[index][t],
++                       status_model[index][t], value));
++    end
++    $display("%s: %s: counts %0d %0d %0d %0d", test_name, label, status_port[index][0], status_port[index][1],
++             status_port[index][2], status_port[index][3]);
++  endtask
++
++  task automatic check_model_moves_all(string label);
++    for (int t = 0; t < TILES; t++)
++      if (model.moved[t] != ENTRIES_PER_GROUP)
++        fail($sformatf("stimulus: %s moves %0d entries of tile %0d in the model, not all %0d", label, model.moved[t], t,
++                       ENTRIES_PER_GROUP));
++  endtask
++
++  // No delta moves where D = 0 (no curvature, both weights 0) or where N = 0
++  // (no gradient, both weights 0). The last group follows a moving one, so
++  // its zeros show that the counts start again after every status beat.
++  task automatic test_zero_deltas();
++    int first;
++    begin_reset(1'b0);
++    send_load(PATTERN_SMOOTH, 40);
++    end_reset();
++    first = statuses_taken;
++    send_config(CFG_ADDR_BETA_XY, 32'd0);
++    send_config(CFG_ADDR_BETA_Z, 32'd0);
++    send_group(1'b0, GRADIENT_UNCURVED);
++    send_group(1'b1, GRADIENT_NONE);
++    send_config(CFG_ADDR_BETA_XY, 32'(BETA_XY_RESET));
++    send_config(CFG_ADDR_BETA_Z, 32'(BETA_Z_RESET));
++    send_group(1'b0, GRADIENT_TYPICAL);
++    send_config(CFG_ADDR_BETA_XY, 32'd0);
++    send_config(CFG_ADDR_BETA_Z, 32'd0);
++    send_group(1'b1, GRADIENT_UNCURVED);
++    wait_drained();
++    check_counts(first, 0, "no curvature");
++    check_counts(first + 1, 0, "no gradient");
++    check_counts(first + 2, -1, "typical group");
++    for (int t = 0; t < TILES; t++)
++      if (status_port[first + 2][t] == '0)
++        fail($sformatf("stimulus: the typical group moved nothing in tile %0d", t));
++    check_counts(first + 3, 0, "no curvature after a moving group");
++  endtask
++
++  // On the flat volume every neighbor of the first group equals its voxel,
++  // so N = 32767 and D = 20736 move every entry by -404. After that
++  // N >= 32767 - 80 * 256 > 0 and D <= 20736, so every entry moves by at
++  // least 151, and the voxels stay far above 0.
++  task automatic test_all_moving();
++    int first;
++    begin_reset(1'b0);
++    send_flat_load(FLAT_VOXEL);
++    end_reset();
++    first = statuses_taken;
++    for (int n = 0; n < 3; n++) begin
++      send_group(1'(n % 2), GRADIENT_STRONG);
++      check_model_moves_all($sformatf("group %0d", n));
++    end
++    wait_drained();
++    for (int n = 0; n < 3; n++)
++      check_counts(first + n, ENTRIES_PER_GROUP, $sformatf("group %0d", n));
++  endtask
++
++  // Stalls in the middle of a group, in front of its last delta beat, in
++  // front of its status beat and right after it. A long stall that starts
++  // 138 to 142 beats before a group's end fills the egress buffers and
++  // leaves the group's last words in the delta queues while its tiles
++  // finish. Once out_ready rises the packer takes them back to back and
++  // packs the status beat in the cycle after the last one. With release
++  // 1.2's egress, starts from beat 307 to 314 do that, so three inside that
++  // range are used.
++  task automatic test_count_stall();
++    int first;
++    int groups;
++    begin_reset(1'b0);
++    send_load(PATTERN_SMOOTH, 42);
++    end_reset();
++    first = statuses_taken;
++    groups = 2 + $size(COUNT_STALL_BEATS);
++
++    stall_at.push_back(egress_taken + 150);
++    stall_length.push_back(400);
++    stall_at.push_back(egress_taken + DELTA_BEATS - 1);
++    stall_length.push_back(60);
++    stall_at.push_back(egress_taken + DELTA_BEATS);
++    stall_length.push_back(60);
++    stall_at.push_back(egress_taken + DELTA_BEATS + 1);
++    stall_length.push_back(60);
++    foreach (COUNT_STALL_BEATS[i]) begin
++      stall_at.push_back(egress_taken + (DELTA_BEATS + 1) * (i + 1) + COUNT_STALL_BEATS[i]);
++      stall_length.push_back(STAGING_STALL);
++    end
++    for (int n = 0; n < groups - 1; n++)
++      send_group(1'(n % 2), GRADIENT_TYPICAL);
++    wait_drained();
++
++    // a trickle: the packer waits for a free slot at random points
++    ready_percent = 10;
++    send_group(1'((groups - 1) % 2), GRADIENT_TYPICAL);
++    wait_drained();
++    ready_percent = 100;
++    for (int n = 0; n < groups; n++)
++      check_counts(first + n, -1, $sformatf("group %0d", n));
++  endtask
++
++  // Group n stalls on egress at its beat RING_STALL_BEAT while group n+1's
++  // packet goes whole into the gradient ring, and group n+2's header waits
++  // behind them. As in the full ring case, four beats taken after group
++  // n+1's packet show that its last beat has left the hub's input queue.
++  // Both weights are 0: n and n+2 have no curvature and move nothing, and
++  // n+1 moves every voxel of the flat volume to 0, so a delta counted in a
++  // neighboring group shows in two counts.
++  task automatic test_count_outstanding();
++    int first;
++    int gradient_end;
++    int stall_start;
++    int low_run;
++    int behind;
++    bit queued;
++    begin_reset(1'b0);
++    send_flat_load(FLAT_VOXEL);
++    end_reset();
++    first = statuses_taken;
++    send_config(CFG_ADDR_BETA_XY, 32'd0);
++    send_config(CFG_ADDR_BETA_Z, 32'd0);
++    stall_at.push_back(egress_taken + RING_STALL_BEAT);
++    stall_length.push_back(WATCHDOG_TOTAL);
++    send_group(1'b0, GRADIENT_UNCURVED);
++    send_group(1'b1, GRADIENT_STRONG);
++    check_model_moves_all("group n+1");
++    gradient_end = ingress_taken + ingress.size();
++
++    stall_start = -1;
++    low_run = 0;
++    queued = 1'b0;
++    while (low_run < RING_FULL_RUN) begin
++      @(negedge clk);
++      if (stall_start < 0 && stall_left > 0)
++        stall_start = cycle;
++      if (stall_start >= 0 && cycle - stall_start > RING_STALL_LIMIT)
++        fail($sformatf("ring never filled: %0d cycles into the stall, %0d beats of group n+1 left to take",
++                       cycle - stall_start, gradient_end - ingress_taken));
++      if (!queued && stall_start >= 0 && ingress_taken >= gradient_end) begin
++        queued = 1'b1;
++        send_group(1'b0, GRADIENT_UNCURVED);
++      end
++      low_run = (queued && in_ready === 1'b0) ? low_run + 1 : 0;
++    end
++    behind = ingress_taken - gradient_end;
++    if (behind != 4 || statuses_taken != first)
++      fail($sformatf("ring never filled: in_ready low with %0d beats taken after group n+1 and %0d statuses of group n",
++                     behind, statuses_taken - first));
++    $display("%s: all %0d beats of group n+1 and %0d of group n+2 taken, %0d cycles into a stall at beat %0d of group n",
++             test_name, GRADIENT_BEATS + 1, behind, cycle - stall_start, RING_STALL_BEAT);
++    stall_left = 0;
++    wait_drained();
++    check_counts(first, 0, "group n");
++    check_counts(first + 1, ENTRIES_PER_GROUP, "group n+1");
++    check_counts(first + 2, 0, "group n+2");
++  endtask
++
++  // A reset while a group's deltas are held behind a stall, its first 200
++  // beats taken and some 140 more packed. After it the counts start from 0:
++  // the first group moves nothing, the second every voxel.
++  task automatic test_count_reset();
++    int first;
++    int statuses;
++    begin_reset(1'b0);
++    send_flat_load(FLAT_VOXEL);
++    end_reset();
++    first = egress_taken + expected.size();
++    statuses = statuses_taken;
++    stall_at.push_back(first + 200);
++    stall_length.push_back(WATCHDOG_TOTAL);
++    send_group(1'b0, GRADIENT_STRONG);
++    send_group(1'b1, GRADIENT_STRONG);
++    wait_egress(first + 200);
++    repeat (STAGING_WINDOW)
++      @(negedge clk);
++    if (statuses_taken != statuses || stall_left == 0)
++      fail("the reset did not meet the first group's stall");
++
++    begin_reset(1'b0);
++    stall_left = 0;
++    send_flat_load(FLAT_VOXEL);
++    end_reset();
++    first = statuses_taken;
++    send_config(CFG_ADDR_BETA_XY, 32'd0);
++    send_config(CFG_ADDR_BETA_Z, 32'd0);
++    send_group(1'b0, GRADIENT_UNCURVED);
++    send_group(1'b1, GRADIENT_STRONG);
++    check_model_moves_all("the second group after the reset");
++    wait_drained();
++    if (status_group_number[first] != 16'd0)
++      fail($sformatf("first status beat after the reset has group number %0d", status_group_number[first]));
++    check_counts(first, 0, "first group after the reset");
++    check_counts(first + 1, ENTRIES_PER_GROUP, "second group after the reset");
++  endtask
++
+   // main
+   initial begin
+     int seed;
+     int problem;
++    string test_list;
++    string names [$];
++    int start;
+ 
+     // From a random start the design's checks read their own reset
+     // registers before the reset has reached them, so they stay off until
+@@ -1023,8 +1295,8 @@
+     in_data = '0;
+     out_ready = 1'b0;
+     model = new();
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
++    if (!$value$plusargs("test=%s", test_list))
++      test_list = "workload";
+     seed = 1;
+     if ($value$plusargs("seed=%d", seed)) begin
+       data_random ^= 32'(seed) * 32'h9e37_79b9;
+@@ -1036,18 +1308,35 @@
+     if (problem != 0)
+       fail($sformatf("reference model misses worked example %0d", problem));
+ 
+-    case (test_name)
+-      "workload": test_workload();
+-      "stalls": test_stalls();
+-      "two_loads": test_two_loads();
+-      "config": test_config();
+-      "corners": test_corners();
+-      "reset": test_reset();
+-      "wake": test_wake();
+-      "ordering": test_ordering();
+-      "ignored": test_ignored();
+-      default: fail("unknown test");
+-    endcase
++    // a run may name several tests, separated by commas, which run in turn
++    start = 0;
++    for (int i = 0; i <= test_list.len(); i++)
++      if (i == test_list.len() || test_list.getc(i) == ",") begin
++        names.push_back(test_list.substr(start, i - 1));
++        start = i + 1;
++      end
++
++    foreach (names[i]) begin
++      test_name = names[i];
++      case (test_name)
++        "workload": test_workload();
++        "stalls": test_stalls();
++        "two_loads": test_two_loads();
++        "config": test_config();
++        "corners": test_corners();
++        "reset": test_reset();
++        "wake": test_wake();
++        "ordering": test_ordering();
++        "ignored": test_ignored();
++        "zero_deltas": test_zero_deltas();
++        "all_moving": test_all_moving();
++        "count_stall": test_count_stall();
++        "count_outstanding": test_count_outstanding();
++        "count_reset": test_count_reset();
++        default: fail("unknown test");
++      endcase
++    end
++    test_name = test_list;
+ 
+     // nothing more may leave the engine
+     repeat (64)
