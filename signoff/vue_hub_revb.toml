@@ -222,3 +222,9 @@ max = 620
 
 [[goal]]
 figure = "nets_rerouted"
+
+# A status beat packed right after the group's last delta beat must still
+# count that beat: the bench's stall case catches the packer that drops it.
+[[fault]]
+patch = "tests/revb/last_beat_lost.patch"
+fails = "bench"
