@@ -89,11 +89,17 @@ REVB_HUB_VIEWS := $(addprefix $(REVB_VIEWS)/vue_hub/vue_hub,.lef _SS.lib _TT.lib
 revb-views: $(REVB_HUB_VIEWS)
 eco-hub: $(REVB_HUB)/final.gds $(REVB_HUB_VIEWS)
 
-# revision B's engine: release 1.2's top layout with the ECO hub's GDS
-$(REVB_TOP)/final.gds: $(TOP)/final.def $(REVB_HUB)/final.gds $(BUILD)/layout/vue_tile/final.gds \
+# revision B's engine: release 1.2's top layout with the ECO hub's GDS. The
+# top's DEF is release 1.2's, copied, so that the frozen check has a start
+# and a final layout to compare.
+$(REVB_TOP)/final.def: $(TOP)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_TOP)/final.gds: $(REVB_TOP)/final.def $(REVB_HUB)/final.gds $(BUILD)/layout/vue_tile/final.gds \
 		$(REVB_VIEWS)/vue_hub/vue_hub.lef flow/common/assemble_gds.py flow/common/gds_merge.py
 	mkdir -p $(@D)
-	python3 flow/common/assemble_gds.py $(TOP)/final.def $@ vue_top $(KIT_LAYOUT)/KLayout/asap7.lyt \
+	python3 flow/common/assemble_gds.py $(REVB_TOP)/final.def $@ vue_top $(KIT_LAYOUT)/KLayout/asap7.lyt \
 		$(KIT_LAYOUT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LAYOUT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(addprefix $(KIT_LAYOUT)/lef/,$(addsuffix .lef,$(notdir $(basename $(macro_models))))) \
 		$(VIEWS)/vue_tile/vue_tile.lef $(REVB_VIEWS)/vue_hub/vue_hub.lef \

@@ -53,7 +53,7 @@ sources.VSS = [["M9", 23.600, 60.000], ["M9", 23.600, 140.000], ["M9", 23.600, 2
 
 [files]
 synth = "build/synth/vue_top/netlist.v"
-def = "build/layout/vue_top/final.def"
+def = "build/revb/layout/vue_top/final.def"
 gds = "build/revb/layout/vue_top/final.gds"
 
 # The top is release 1.2's: only the hub's GDS and views are new.
