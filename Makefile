@@ -372,19 +372,19 @@ floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
 # sign-off
 # Each run has its own out folder, which the run empties first.
 define signoff_rules
-signoff-design-$(1):
+signoff-design-$(1): $(call signoff_sources,$(1))
 	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).design
 
-signoff-mutants-$(1):
+signoff-mutants-$(1): $(call signoff_sources,$(1))
 	signoff run signoff/$(1).toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1).mutants
 
-signoff-coverage-$(1):
+signoff-coverage-$(1): $(call signoff_sources,$(1))
 	signoff run signoff/$(1).toml --only coverage --out $(BUILD)/signoff/$(1).coverage
 
-signoff-early-$(1): $(call early_input,$(1))
+signoff-early-$(1): $(call early_input,$(1)) $(call signoff_sources,$(1))
 	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
-signoff-$(1): $(call signoff_input,$(1))
+signoff-$(1): $(call signoff_input,$(1)) $(call signoff_sources,$(1))
 	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
 endef
 
@@ -394,11 +394,16 @@ SIGNOFF_FLAGS ?=
 
 # A whole run needs the level's finished layout, which for the top is the
 # whole layout target with both partitions.
-signoff_input = $(if $(filter vue_top,$(1)),layout,$(BUILD)/layout/$(1)/final.gds)
+signoff_input = $(or $(SIGNOFF_INPUT_$(1)),$(if $(filter vue_top,$(1)),layout,$(BUILD)/layout/$(1)/final.gds))
 
 # The early check reads the placed tile, and the synthesized netlist of the
 # levels that CI does not place.
-early_input = $(if $(filter vue_tile,$(1)),$(BUILD)/layout/vue_tile/4_place.def,$(BUILD)/synth/$(1)/netlist.v)
+early_input = $(or $(EARLY_INPUT_$(1)),$(if $(filter vue_tile,$(1)),$(BUILD)/layout/vue_tile/4_place.def,$(BUILD)/synth/$(1)/netlist.v))
+
+# A configuration whose design names generated sources (revision B's
+# patched copies) needs the target that SIGNOFF_SOURCES_<level> names
+# before any of its runs.
+signoff_sources = $(SIGNOFF_SOURCES_$(1))
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -408,32 +413,44 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
 # CI draws mutants at the top only. Its draw covers the modules of every
 # level, and the partitions' own draws, which take four more minutes, run
-# in their whole sign-off.
-ci: signoff-design sim signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv signoff-early floorplan-check
+# in their whole sign-off. Revision B gets its lock, design and bench runs
+# and its bench in the simulator, beside release 1.2's.
+ci: signoff-design signoff-design-revb sim sim-revb signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv \
+	signoff-early floorplan-check
 
-# The whole sign-off of every level, partitions first (the top counts
-# their power and judges their verdicts), then the project's own checks on
-# the data those runs leave. Every run and check goes ahead after a failure,
-# and the target fails if any did. The layout is built first in one make,
-# since under -j the top's layout and a partition's own run would each
-# start that partition's synthesis in the same folder.
+# The whole sign-off of every level of release 1.2 and of revision B,
+# partitions first (a top counts their power and judges their verdicts),
+# then the project's own checks on the data those runs leave. Release 1.2's
+# runs and revision B's go side by side in each step under -j. Every run
+# and check goes ahead after a failure, and the target fails if any did.
+# The layouts are built first, each in one make, since under -j the top's
+# layout and a partition's own run would each start that partition's
+# synthesis in the same folder; revision B's partition views need the
+# hub's run, and its top needs them. signoff-revb runs revision B alone.
 signoff:
 	status=0; $(MAKE) layout || status=1; \
-	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) || status=1; \
-	$(MAKE) -k signoff-vue_top || status=1; \
-	$(MAKE) -k checks || status=1; exit $$status
+	$(MAKE) revb-layout || status=1; \
+	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-vue_hub_revb || status=1; \
+	$(MAKE) -k revb-partition-views || status=1; \
+	$(MAKE) -k signoff-vue_top signoff-vue_top_revb || status=1; \
+	$(MAKE) -k checks checks-revb || status=1; exit $$status
 
 clean-stamps:
 	rm -rf $(STAMPS)
 
 # the project's own sign-off checks
 # Each reads the netlists and extracted parasitics that the sign-off runs
-# leave under build/signoff. With CHECK_SOURCE=estimate they read the
-# layout databases named below instead, with parasitics estimated from
-# placement, and every figure is marked as an estimate. make -k checks runs
-# them all.
+# leave under build/signoff, one run a level as CHECK_RUN_<level> names it.
+# With CHECK_SOURCE=estimate they read the layout databases named below
+# instead, with parasitics estimated from placement, and every figure is
+# marked as an estimate. The probes run the RTL and bench of the design
+# description CHECK_DESCRIPTION. make -k checks runs them all.
 CHECKS := $(BUILD)/checks
 CHECK_SOURCE ?= final
+CHECK_RUN_vue_tile ?= $(BUILD)/signoff/vue_tile
+CHECK_RUN_vue_hub ?= $(BUILD)/signoff/vue_hub
+CHECK_RUN_vue_top ?= $(BUILD)/signoff/vue_top
+CHECK_DESCRIPTION ?= design.json
 CHECK_LAYOUT_vue_tile ?= $(BUILD)/layout/vue_tile/5_clock
 CHECK_LAYOUT_vue_hub ?= $(BUILD)/layout/vue_hub/5_clock
 CHECK_LAYOUT_vue_top ?= $(BUILD)/layout/vue_top/5_clock
@@ -451,8 +468,8 @@ check_spef = $(CHECKS)/parasitics/$(1).spef
 CHECK_FLAGS := --estimate
 CHECK_PARASITICS := check-parasitics
 else
-check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-check_spef = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
+check_netlist = $(CHECK_RUN_$(1))/layout/final.v
+check_spef = $(CHECK_RUN_$(1))/parasitics/{corner}.spef
 CHECK_FLAGS :=
 CHECK_PARASITICS :=
 endif
@@ -494,7 +511,8 @@ check-cell-shares:
 		$(foreach level,$(LEVELS),$(level)=$(call check_netlist,$(level))) | tee $(CHECKS)/cell_shares.txt
 
 # The probes run the bench unchanged, with its own checks and assertions.
-PROBE_FILES = $(macro_models) $(call sources,vue_top) $(BENCH_FILES)
+PROBE_FILES = $(macro_models) $(call json_list,$(CHECK_DESCRIPTION),["files"]) \
+	$(call json_list,$(CHECK_DESCRIPTION),["bench"]["files"])
 
 check-idle-power: $(CHECK_PARASITICS)
 	rm -rf $(CHECKS)/power
@@ -508,14 +526,14 @@ check-idle-power: $(CHECK_PARASITICS)
 
 check-ir-share:
 	mkdir -p $(CHECKS)
-	python3 checks/ir_share.py --top $(BUILD)/signoff/vue_top/report.json \
-		$(foreach level,$(PARTITIONS),--partition $(BUILD)/signoff/$(level)/report.json) | tee $(CHECKS)/ir_share.txt
+	python3 checks/ir_share.py --top $(CHECK_RUN_vue_top)/report.json \
+		$(foreach level,$(PARTITIONS),--partition $(CHECK_RUN_$(level))/report.json) | tee $(CHECKS)/ir_share.txt
 
 check-latency:
 	rm -rf $(CHECKS)/latency
 	mkdir -p $(CHECKS)/latency
 	printf '%s\n' $(PROBE_FILES) checks/harness/vue_latency_probe.sv > $(CHECKS)/latency/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(CHECK_DESCRIPTION)"))["bench"]["plusargs"]]' \
 		> $(CHECKS)/latency/runs.txt
 	test -s $(CHECKS)/latency/runs.txt
 	index=0; while IFS= read -r plusargs; do index=$$((index + 1)); \

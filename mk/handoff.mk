@@ -4,6 +4,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff-logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# The README states the views' interface revision, A (release 1.2's) unless
+# this names another.
+HANDOFF_REVISION ?=
 
 .PHONY: handoff handoff-check
 
@@ -11,6 +14,14 @@ HANDOFF_MODES := func shift
 # the run that HANDOFF_SIGNOFF_<level> names (an --only parasitics run, say,
 # while the whole one is still to come).
 handoff_run = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+
+# The level's layout folder, synthesized netlist and GDS, which
+# HANDOFF_LAYOUT_<level>, HANDOFF_NETLIST_<level> and HANDOFF_GDS_<level>
+# can name instead (revision B's hub, and its engine GDS).
+handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(BUILD)/layout/$(1))
+handoff_netlist = $(or $(HANDOFF_NETLIST_$(1)),$(BUILD)/synth/$(1)/netlist.v)
+handoff_gds = $(or $(HANDOFF_GDS_$(1)),$(call handoff_layout,$(1))/final.gds)
+
 handoff_spef = $(call handoff_run,$(1))/parasitics/$(2).spef
 handoff_source = $(HANDOFF_LOGS)/$(1).source
 handoff_partition_libs = $(if $(filter vue_top,$(1)),$(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_$(2).lib))
@@ -26,7 +37,7 @@ handoff: $(HANDOFF)/README.rst
 # Their files are read, never made here: the stamp holds a hash of them, so
 # that a rebuilt database or a new run redoes the views, and no layout stage
 # is started by this fragment.
-handoff_inputs = $(addprefix $(BUILD)/layout/$(1)/,final.odb final.def final.gds) \
+handoff_inputs = $(addprefix $(call handoff_layout,$(1))/,final.odb final.def) $(call handoff_gds,$(1)) \
 	$(addprefix $(call handoff_run,$(1))/,report.json layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef))
 
 define handoff_source_rules
@@ -36,7 +47,7 @@ $(HANDOFF_LOGS)/stamps/$(1).sha: FORCE
 
 $(call handoff_source,$(1)): $(HANDOFF_LOGS)/stamps/$(1).sha flow/handoff/signoff_source.py
 	python3 flow/handoff/signoff_source.py --level $(1) --report $(call handoff_run,$(1))/report.json \
-		$(BUILD)/layout/$(1)/final.def --if-read $(BUILD)/layout/$(1)/final.gds > $$@.new
+		$(call handoff_layout,$(1))/final.def --if-read $(call handoff_gds,$(1)) > $$@.new
 	mv -f $$@.new $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_source_rules,$(level))))
@@ -45,13 +56,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_source_rules,$(level))))
 define handoff_view_rules
 $(HANDOFF)/$(1)/$(1).lef: $(call handoff_source,$(1)) flow/handoff/views.tcl
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,-,$(HANDOFF_LOGS)/$(1).lef.log,FLOW_VIEW=lef FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SUPPLY_PIN_LAYERS="$(if $(filter vue_top,$(1)),M8 M9,none)")
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(call handoff_layout,$(1)),$(call handoff_netlist,$(1)),-,$(HANDOFF_LOGS)/$(1).lef.log,FLOW_VIEW=lef FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SUPPLY_PIN_LAYERS="$(if $(filter vue_top,$(1)),M8 M9,none)")
 	test -s $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$(1)/$(1)_$(corner).lib: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),$(corner)) constraints/$(1).layout.sdc flow/handoff/views.tcl
 	mkdir -p $$(@D)
-	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).layout.sdc,$(HANDOFF_LOGS)/$(1)_$(corner).lib.log,FLOW_VIEW=$(corner) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),$(corner)))
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(call handoff_layout,$(1)),$(call handoff_netlist,$(1)),constraints/$(1).layout.sdc,$(HANDOFF_LOGS)/$(1)_$(corner).lib.log,FLOW_VIEW=$(corner) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),$(corner)))
 	test -s $$@
 
 $(HANDOFF)/$(1)/$(1)_$(corner).spef: $(call handoff_source,$(1))
@@ -62,7 +73,7 @@ $(HANDOFF)/$(1)/$(1)_$(corner).spef: $(call handoff_source,$(1))
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF)/$(1)/$(1).$(mode).sdc: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),SS) $(call handoff_partition_libs,$(1),FF) constraints/$(1).$(mode).sdc flow/handoff/views.tcl
 	mkdir -p $$(@D)
-	$$(call run_stage,$(1),flow/handoff/views.tcl,$(BUILD)/layout/$(1),$(BUILD)/synth/$(1)/netlist.v,constraints/$(1).$(mode).sdc,$(HANDOFF_LOGS)/$(1).$(mode).sdc.log,FLOW_VIEW=$(mode) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),SS))
+	$$(call run_stage,$(1),flow/handoff/views.tcl,$(call handoff_layout,$(1)),$(call handoff_netlist,$(1)),constraints/$(1).$(mode).sdc,$(HANDOFF_LOGS)/$(1).$(mode).sdc.log,FLOW_VIEW=$(mode) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),SS))
 	test -s $$@
 )
 endef
@@ -79,10 +90,10 @@ $(HANDOFF)/vue_top/vue_top.v: $(foreach level,$(LEVELS),$(call handoff_source,$(
 
 $(HANDOFF)/vue_top/vue_top.gds: $(call handoff_source,vue_top)
 	mkdir -p $(@D)
-	cp $(BUILD)/layout/vue_top/final.gds $@
+	cp $(call handoff_gds,vue_top) $@
 
 $(HANDOFF)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
-	python3 flow/handoff/readme.py --handoff $(HANDOFF) $(foreach level,$(LEVELS),--source $(call handoff_source,$(level))) > $@.new
+	python3 flow/handoff/readme.py --handoff $(HANDOFF) $(foreach level,$(LEVELS),--source $(call handoff_source,$(level)))$(if $(HANDOFF_REVISION), --revision $(HANDOFF_REVISION)) > $@.new
 	mv -f $@.new $@
 	@echo "handoff: $$(ls $(HANDOFF)/*/* | wc -l) views in $(HANDOFF)"
 
@@ -111,3 +122,38 @@ handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK
 		$(foreach tile,0 1 2 3,--tile u_tile$(tile)) \
 		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/vue_top.$(mode).sdc) --corner SS --corner FF \
 		| tee $(VIEW_CHECK_OUT)/view_check.txt
+
+# Revision B
+# The tile keeps release 1.2's layout and run, and the top its layout with
+# the ECO hub's GDS assembled in. The hub is the ECO's, and both it and the
+# top have revision B's own runs. Each target is a make of the rules above
+# with these settings, into folders of its own under build/revb.
+REVB_HANDOFF := $(BUILD)/revb/handoff
+REVB_HANDOFF_SETTINGS := HANDOFF=$(REVB_HANDOFF) HANDOFF_LOGS=$(BUILD)/revb/handoff-logs HANDOFF_REVISION=B \
+	VIEW_CHECK_OUT=$(BUILD)/revb/handoff-check \
+	HANDOFF_LAYOUT_vue_hub=$(BUILD)/revb/layout/vue_hub HANDOFF_NETLIST_vue_hub=$(BUILD)/revb/synth/vue_hub/netlist.v \
+	HANDOFF_SIGNOFF_vue_hub=$(BUILD)/signoff/vue_hub_revb \
+	HANDOFF_GDS_vue_top=$(BUILD)/revb/layout/vue_top/final.gds HANDOFF_SIGNOFF_vue_top=$(BUILD)/signoff/vue_top_revb
+
+# The partitions' LEF and timing views are what revision B's top is timed
+# on, so they are made from the partitions' runs alone, ahead of the top's.
+REVB_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),\
+	$(addprefix $(REVB_HANDOFF)/$(level)/$(level),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
+
+.PHONY: handoff-revb revb-partition-views handoff-check-revb
+
+handoff-revb:
+	$(MAKE) handoff $(REVB_HANDOFF_SETTINGS)
+
+revb-partition-views:
+	$(MAKE) $(REVB_PARTITION_VIEWS) $(REVB_HANDOFF_SETTINGS)
+
+handoff-check-revb:
+	$(MAKE) handoff-check $(REVB_HANDOFF_SETTINGS)
+
+# Revision B is what integration takes: make handoff and make handoff-check
+# build and check its views too, beside release 1.2's.
+ifeq ($(HANDOFF_REVISION),)
+handoff: handoff-revb
+handoff-check: handoff-check-revb
+endif

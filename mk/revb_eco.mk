@@ -54,13 +54,14 @@ $(REVB_HUB)/patch.tcl: $(STAMPS)/revb-patch.sha
 
 # the ECO stage on the released final database, then the finish stage
 $(STAMPS)/revb-eco.sha: $(REVB_HUB)/patch.tcl FORCE
-	$(call stamp,$(REVB_HUB)/patch.tcl $(RELEASED_HUB)/final.def flow/eco/hub_eco.tcl \
+	$(call stamp,$(REVB_HUB)/patch.tcl $(RELEASED_HUB)/final.def $(RELEASED_HUB)/final.spef flow/eco/hub_eco.tcl \
 		$(filter-out flow/common/route.tcl flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) \
 		flow/vue_hub/setup.tcl flow/vue_hub/clock.tcl constraints/vue_hub.layout.sdc constraints/vue_hub.func.sdc tools/tools.mk)
 
 $(REVB_HUB)/9_eco.def: $(STAMPS)/revb-eco.sha
 	$(call run_stage,vue_hub,flow/eco/hub_eco.tcl,$(REVB_HUB),$(REVB)/synth/vue_hub/netlist.v,constraints/vue_hub.layout.sdc,\
-		$(REVB_HUB)/9_eco.log,FLOW_ECO_START=$(RELEASED_HUB)/final.odb FLOW_ECO_PATCH=$(REVB_HUB)/patch.tcl)
+		$(REVB_HUB)/9_eco.log,FLOW_ECO_START=$(RELEASED_HUB)/final.odb FLOW_ECO_START_SPEF=$(RELEASED_HUB)/final.spef \
+		FLOW_ECO_PATCH=$(REVB_HUB)/patch.tcl)
 	test -s $@
 
 $(REVB_HUB)/final.def: $(REVB_HUB)/9_eco.def flow/common/finish.tcl
@@ -90,11 +91,13 @@ revb-views: $(REVB_HUB_VIEWS)
 eco-hub: $(REVB_HUB)/final.gds $(REVB_HUB_VIEWS)
 
 # revision B's engine: release 1.2's top layout with the ECO hub's GDS. The
-# top's DEF is release 1.2's, copied, so that the frozen check has a start
-# and a final layout to compare.
-$(REVB_TOP)/final.def: $(TOP)/final.def
+# top's DEF is release 1.2's, read with the ECO hub's abstract and written
+# again by the layout tool (flow/eco/top_revb.tcl).
+$(REVB_TOP)/final.def: $(TOP)/final.def $(REVB_VIEWS)/vue_hub/vue_hub.lef $(VIEWS)/vue_tile/vue_tile.lef flow/eco/top_revb.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	$(call run_stage,vue_top,flow/eco/top_revb.tcl,$(REVB_TOP),$(BUILD)/synth/vue_top/netlist.v,-,$(REVB_TOP)/final.log,\
+		FLOW_TOP_DEF=$(TOP)/final.def FLOW_VIEW_vue_tile=$(VIEWS)/vue_tile/vue_tile.lef FLOW_VIEW_vue_hub=$(REVB_VIEWS)/vue_hub/vue_hub.lef)
+	test -s $@
 
 $(REVB_TOP)/final.gds: $(REVB_TOP)/final.def $(REVB_HUB)/final.gds $(BUILD)/layout/vue_tile/final.gds \
 		$(REVB_VIEWS)/vue_hub/vue_hub.lef flow/common/assemble_gds.py flow/common/gds_merge.py

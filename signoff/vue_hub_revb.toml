@@ -66,12 +66,14 @@ gds = "build/revb/layout/vue_hub/final.gds"
 start = "build/layout/vue_hub/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: the 45 new registers (the 44 count bits and the flag of a delta
-# beat in the beat register), which join the clock tree, and the 138 gates
+# beat in the beat register), which join the clock tree, the leaf buffers
+# that clock them, and the 138 gates
 # of the status fields' old cones that the patch left without loads and
 # swept (build/revb/layout/vue_hub/patch.txt, "removed").
 except = [
   "u_packer.moved_count*",
   "u_packer.delta_packed*",
+  "eco_clkbuf_*",
   "_14968_",
   "_14969_",
   "_14970_",

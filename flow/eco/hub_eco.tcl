@@ -24,6 +24,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set before [cell_places]
+
+# Clock arrivals of the released registers, on the released extraction,
+# for the check at the end, in ps. The new registers hang on leaf buffers of
+# their own, beside the released ones; what still moves the arrivals is a
+# pin more on four parent nets and the new wires routed beside the clock
+# wires. The first revision B run moved 607 released registers by more
+# than 3 ps and none by more than 5.5 ps; with the new registers on the
+# released leaves instead, some moved by 10 to 12 ps.
+set arrival_limit [flow_setting FLOW_ECO_ARRIVAL_LIMIT 6.0]
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner [flow_setting FLOW_ECO_START_SPEF]
+}
+set arrivals_before [register_arrivals]
 set touched_nets [dict create]
 set new_insts {}
 set swept [dict create]
@@ -88,6 +108,10 @@ proc eco_net {name} {
   if {[odb::dbNet_create [ord::get_db_block] $name] eq "NULL"} {
     error "eco: net $name exists"
   }
+}
+
+proc eco_clock_net {name} {
+  [eco_find_net $name] setSigType CLOCK
 }
 
 proc eco_cell {name master_name x y} {
@@ -295,6 +319,12 @@ proc route_touched {label} {
   global_route -start_incremental
   dict for {name _} $touched_nets {
     set net [$block findNet $name]
+    # A released clock net keeps its wire, and the router only adds the
+    # branch to the new leaf buffer: routed anew, it changed the arrivals
+    # below it by up to 11.5 ps.
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![string match eco_* $name]} {
+      continue
+    }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -348,6 +378,43 @@ save_stage 9_eco 1
 set handle [open $results_dir/9_eco_nets.txt w]
 puts $handle [join [lsort [dict keys $touched_nets]] "\n"]
 close $handle
+# Clock arrivals on the final routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/9_eco_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/9_eco_final.spef
+}
+set arrivals_after [register_arrivals]
+set worst 0.0
+set worst_pin ""
+dict for {pin arrival} $arrivals_before {
+  if {![dict exists $arrivals_after $pin]} {
+    continue
+  }
+  set shift [expr {abs([dict get $arrivals_after $pin] - $arrival)}]
+  if {$shift > $worst} {
+    set worst $shift
+    set worst_pin $pin
+  }
+}
+set over [dict create]
+dict for {pin arrival} $arrivals_before {
+  if {[dict exists $arrivals_after $pin]} {
+    set shift [expr {[dict get $arrivals_after $pin] - $arrival}]
+    if {abs($shift) > $arrival_limit} {
+      dict set over $pin $shift
+    }
+  }
+}
+puts [format "eco: released registers' clock arrivals moved by %.2f ps at most (%s); %d moved by more than %.1f ps" \
+        $worst $worst_pin [dict size $over] $arrival_limit]
+foreach pin [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 19] {
+  puts "eco:   $pin"
+}
+if {$worst > $arrival_limit} {
+  error "eco: a released register's clock arrival moved by more than $arrival_limit ps"
+}
+
 collect_new_cells
 set handle [open $results_dir/9_eco_cells.txt w]
 foreach inst $new_insts {

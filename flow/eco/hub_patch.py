@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--exhaustive-leaves", type=int, default=16,
                         help="largest support proved by trying every assignment")
-    parser.add_argument("--leaf-limit", type=int, default=4, help="new registers on one clock leaf net, at most")
+    parser.add_argument("--leaf-limit", type=int, default=12, help="new registers on one new clock leaf, at most")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--report", required=True)
@@ -250,8 +250,6 @@ def main():
                 others.add(load[0])
         for member in members:
             neighbours.setdefault(member, set()).update(others - {member})
-    for name in changed:
-        pass
     new_names = [name for name, _ in new_cells]
     core_center = (sum(p[0] for p in places.values()) / len(places), sum(p[1] for p in places.values()) / len(places))
     estimate = {name: core_center for name in new_names}
@@ -272,16 +270,38 @@ def main():
     def nearest(point, candidates):
         return min(candidates, key=lambda n: abs(places[n][0] - point[0]) + abs(places[n][1] - point[1]))
 
-    # A clock leaf takes a few new registers at most, so that the released
-    # registers on it keep their arrival.
-    leaf_load = {}
+    # Each group of new registers near one clock leaf gets a leaf buffer of
+    # its own, of the same master and on the same parent net as that leaf's
+    # and beside it, so that the released registers on the leaf keep their
+    # load and nearly their arrival; at most --leaf-limit registers a group.
+    groups = {}
     for name in added:
-        free = [n for n in ungated if leaf_load.get(layout.conns[n]["CLK"], 0) < args.leaf_limit]
+        free = [n for n in ungated if len(groups.get(layout.conns[n]["CLK"], [])) < args.leaf_limit]
         source = nearest(estimate[name], free)
-        leaf_load[layout.conns[source]["CLK"]] = leaf_load.get(layout.conns[source]["CLK"], 0) + 1
-        connections.append((name, "CLK", layout.conns[source]["CLK"]))
-        connections.append((name, "SE", layout.conns[source]["SE"]))
-        report.append("register %s clocked like %s (%s)" % (name, source, layout.conns[source]["CLK"]))
+        groups.setdefault(layout.conns[source]["CLK"], []).append(name)
+    clock_nets = []
+    for leaf, members in sorted(groups.items()):
+        driver = layout.driver.get(leaf)
+        if driver is None or driver[0] == "PORT" or not re.match(r"BUF", layout.cells[driver[0]]):
+            raise SystemExit("hub_patch: clock leaf %s has no buffer driving it" % leaf)
+        leaf_buffer = driver[0]
+        parent = layout.inputs(leaf_buffer)[0][1]
+        buffer_name = new_name("clkbuf")
+        net = new_name("clknet")
+        new_nets.append(net)
+        clock_nets.append(net)
+        new_cells.append((buffer_name, layout.cells[leaf_buffer]))
+        # beside the released leaf buffer, so that the parent net gains a
+        # pin and hardly any wire; the new leaf net carries the distance
+        estimate[buffer_name] = places[leaf_buffer]
+        connections.append((buffer_name, layout.inputs(leaf_buffer)[0][0], parent))
+        connections.append((buffer_name, driver[1], net))
+        for name in members:
+            connections.append((name, "CLK", net))
+            report.append("register %s on new leaf %s, beside %s (%s)" % (name, net, leaf_buffer, leaf))
+    for name in added:
+        nearest_register = nearest(estimate[name], ungated)
+        connections.append((name, "SE", layout.conns[nearest_register]["SE"]))
 
     # scan chains
     chains = read_chains(args.chains)
@@ -333,6 +353,8 @@ def main():
             out.write("eco_remove %s\n" % tcl_quote(name))
         for net in new_nets:
             out.write("eco_net %s\n" % tcl_quote(net))
+        for net in clock_nets:
+            out.write("eco_clock_net %s\n" % tcl_quote(net))
         for name, master in new_cells:
             x, y = estimate[name]
             out.write("eco_cell %s %s %d %d\n" % (tcl_quote(name), master, x, y))

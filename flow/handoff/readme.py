@@ -11,6 +11,14 @@ import sys
 
 ENGINE = "vue_top"
 CORNERS = {"SS": "SS, 0.63 V, 100 C", "TT": "TT (for power)", "FF": "FF"}
+REVISIONS = {
+    "A": ["The engine's ports follow revision A of the interface (``doc/interface.rst``), that of",
+          "release 1.2, whose status beat carries no changed-voxel counts."],
+    "B": ["The engine's ports follow revision B of the interface (``doc/interface.rst``), whose status",
+          "beat also carries each tile's count of changed voxels. Revision B changes only the hub, by an",
+          "ECO on release 1.2's routed hub, so the tiles and the top keep release 1.2's layouts and the",
+          "engine's GDS is the top's with the ECO hub's GDS assembled in."],
+}
 
 
 def describe(level, name, folder):
@@ -46,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--source", action="append", required=True, help="a level's record from signoff_source.py")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="A",
+                        help="interface revision of the views (release 1.2 is A)")
     args = parser.parse_args()
 
     sources = {}
@@ -62,6 +72,7 @@ def main():
             "``vue_hub`` (``u_hub``). Every view was written from the final layout database of its level.",
             "Timing models were written one corner a session, from constraints without the driving cell,",
             "with ``scan_en`` free so that the models carry the shift paths too.", ""]
+    out += REVISIONS[args.revision] + [""]
     out += ["Source", "------", ""]
     out += ["Parasitics and netlists are those of the sign-off run named below for each level. Sign-off",
             "extracts the final layout with its own via resistances, times it on those parasitics and",
