@@ -430,3 +430,130 @@ pin pieces.
        analysis includes them.
      - The top's grid and drop checks (the worst node lies in the cross,
        not the channel).
+
+Review of revision B
+--------------------
+
+Revision B's function and ECO plan (``doc/revision_b.rst``, the packer's
+patch, the ECO scripts and the two sign-off configurations) were read by a
+reviewer who had no part in them, with the requirements, the interface
+specification and the design plan, on the ECO build of the first version
+(new registers on the released clock leaves). The reviewer ran the layout
+tool's timing on both routed hubs, the scan test on the ECO netlist with a
+cut-link copy, and a gate-level harness of its own that runs the ECO
+netlist beside the patched RTL over five groups and a reset in mid-group,
+checking every port every cycle and every count against the deltas sent;
+the same harness failed on revision A's packer, as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A group whose deltas are all zero, and one right after a moving
+       group.
+     - none
+     - The counts hold 0 in every tile: ``delta_packed`` adds nothing for
+       a zero delta, and the status beat clears the counts.
+     - Bench case ``zero_deltas`` (expects 0) and the reviewer's gate run.
+   * - B2
+     - A group in which all 1,800 entries of a tile move.
+     - none
+     - 11 bits hold 1,800; the packer packs at most 450 beats of four
+       deltas before a status beat, so no count can pass 1,800.
+     - Bench case ``all_moving`` (the model must give 1,800 before the
+       port is checked against 1,800) and the reviewer's gate run.
+   * - B3
+     - Counting across ``out_ready`` stalls, with a stall on the 450th
+       delta beat and a status beat packed in the cycle right after the
+       group's last delta beat.
+     - minor
+     - Each beat is counted once, in the cycle after it is packed, and the
+       status beat carries the count with that beat added. The bench reaches
+       the tight case only for stall starts that suit release 1.2's egress
+       depth (beats 307 to 314), and does not check that it occurred:
+       listed as a weakness.
+     - Bench case ``count_stall``; the planted packer that drops the last
+       beat's count (``tests/revb/last_beat_lost.patch``) fails it and the
+       hub's ``faults`` check; the reviewer's gate run (489 stalled cycles
+       on the 450th beat).
+   * - B4
+     - Group ``n+1``'s gradients fully received before group ``n``'s
+       status beat is taken.
+     - none
+     - Group ``n+1``'s deltas wait in the delta queues until group ``n``'s
+       status beat is packed, which clears the counts first.
+     - Bench case ``count_outstanding`` (0 / 1,800 / 0) and the
+       reviewer's gate run.
+   * - B5
+     - A reset in mid-group, and the first group after it.
+     - minor
+     - The counts and ``delta_packed`` clear on the hub's reset with the
+       beat counter. The four-state reset test does not name the new
+       registers: listed as a weakness.
+     - Bench case ``count_reset``, sign-off's gate simulations, the
+       reviewer's gate run, and ``make sim-xreset-revb`` on revision B's
+       RTL.
+   * - B6
+     - The new registers on the nearest released clock leaves, four to a
+       leaf, loaded twelve leaves with 2 to 3 times their wire capacitance;
+       their released registers, port registers among them, clocked 6 to
+       12 ps later, and the hub's own final timing read -3.3 ps on
+       ``dlt_ready[2]``.
+     - serious
+     - The new registers have leaf buffers of their own beside the
+       released leaves, on the same parent nets, and released clock nets
+       keep their wires. The ECO stage stops if a released register's
+       arrival moves by more than 6 ps.
+     - The ECO stage's arrival check (5.51 ps at most), the layout tool's
+       final timing (+11.6 / +8.2 ps), the hub's sign-off (+27.4 / +8.0 ps
+       on the final ECO), and flat timing with the ECO hub in
+       ``make checks-revb`` (run record Release 1.3).
+   * - B7
+     - The 6 um clearance took out nearly half of the released fill and
+       decap (10,208 of 22,419 cells on the final ECO), where only the
+       fill overlapping new cells needed to go.
+     - minor
+     - Kept: the hub's static drop is unchanged (0.50%), and a narrower
+       clearance would need another ECO run; listed as a weakness.
+     - The hub's ``ir`` check (run record Release 1.3).
+   * - B8
+     - Scan: 45 new flops, 22 and 23 to a chain; chain 13 of the engine
+       now leaves with the same polarity as it enters, where it was
+       inverted.
+     - minor
+     - The integration notes give the new lengths (3,317 and 3,318) and
+       polarities.
+     - ``make sim-scan-revb-vue_hub`` and ``make sim-scan-revb-vue_top``
+       (0 misses; the cut-link copies fail), the reviewer's scan run.
+   * - B9
+     - The top's frozen table compared release 1.2's DEF with itself,
+       which sign-off refuses ("frozen.start is the final layout itself").
+     - minor
+     - Revision B's top DEF is written again by the layout tool with the
+       ECO hub's abstract (only a group's member order differs), so the
+       frozen check compares two files; the engine GDS outside the hub is
+       checked by the top's own DRC and LVS.
+     - The top's ``frozen`` check on revision B (run record Release 1.3).
+   * - B10
+     - Equal random words alone let the patch reuse a routed net that was
+       not equal: an OR of 16 delta bits for one taken only in a packed
+       beat. The equivalence check failed on all 44 counts.
+     - serious
+     - A net is reused only if it also has the same registers and ports in
+       its fan-in, or is equal on every assignment of them; words are
+       drawn at four densities. The equivalence check proves the whole.
+     - Sign-off's ``equiv`` and ``rtl`` checks on the ECO hub (all 6,635
+       registers and 825 outputs).
+   * - B11
+     - Status latency, reserved bits, the count width and X after reset.
+     - none
+     - The status beat is packed in the same cycle as in revision A; the
+       bits outside the named fields stay 0; the counts clear in reset.
+     - Bench (every run compares every beat with the model) and the
+       latency check of ``make checks-revb``.

@@ -11,8 +11,13 @@ give what the chip must provide at the engine's edge, then the budgets
 that join the two levels inside it, and the check that the partitions'
 views agree with the layout.
 
-The views are built by ``make handoff`` into ``build/handoff``, whose
-generated README lists every file. Each figure below names the run it comes
+These notes describe interface revision B (interface specification,
+revision B), the engine of release 1.3, which integration takes: release
+1.2's engine with the changed-voxel counts in the status beat, made as an
+ECO of the hub (section Revision B below). Revision A, release 1.2's
+engine, stays buildable. ``make handoff`` builds revision B's views into
+``build/revb/handoff`` and release 1.2's into ``build/handoff``; each has a
+generated README that lists every file and names its revision. Each figure below names the run it comes
 from. Unless a figure says otherwise, the runs are those of release 1.2
 (commit ``486cb23``, run record Release 1.2), every level of which is
 signed off; the insertion delays come from the first supply-row build
@@ -200,7 +205,8 @@ arrival in the table meets.
 Scan
 ~~~~
 
-There are 16 chains. Each scan flop shifts ``SI`` to ``QN``, so a bit
+There are 16 chains (revision B's lengths; the hub's ECO added 22 flops to
+chain 12 and 23 to chain 13). Each scan flop shifts ``SI`` to ``QN``, so a bit
 leaves a chain inverted once for every flop it passed. Tile ``t`` holds
 chains ``3t`` to ``3t + 2``, the hub 12 and 13 and the top 14 and 15.
 
@@ -215,10 +221,14 @@ chains ``3t`` to ``3t + 2``, the hub 12 and 13 and the top 14 and 15.
      - tiles, three chains each
      - 4,022 each
      - same polarity
-   * - 12, 13
+   * - 12
      - hub
-     - 3,295 each
+     - 3,317 (3,295 in revision A)
      - inverted
+   * - 13
+     - hub
+     - 3,318 (3,295 in revision A)
+     - same polarity (inverted in revision A)
    * - 14
      - top
      - 658, and a lockup latch

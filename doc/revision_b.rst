@@ -62,22 +62,29 @@ ECO flow
    words alone took a net that ORs 16 delta bits for one that ORs them
    only in a packed beat (random words never drew a zero delta in a packed
    beat), and the equivalence check failed on all 44 counts. Old cones left
-   without loads are swept. New registers become scan flops (``SDFHx1``),
-   each clocked from the ungated clock leaf of the nearest released
-   register, at most four to a leaf, and are threaded into the two
-   existing chains where that adds the least wire. Chain count and scan
-   ports stay.
+   without loads are swept. New registers become scan flops (``SDFHx1``).
+   Each group of up to twelve of them gets a clock leaf buffer of its own,
+   of the same master as the nearest released ungated leaf and on the same
+   parent net, placed beside it, so that the released registers on that
+   leaf keep their load. They are threaded into the two existing chains
+   where that adds the least wire. Chain count and scan ports stay.
 3. ``flow/eco/hub_eco.tcl`` on the released ``final.odb``: the edits; fill
    within 6 um of the new cells is taken out; the new cells are legalised
    with every other cell locked (the stage fails if a released cell moved
    or changed size); repair of slew, load, setup and hold runs with every
-   released cell and untouched net held, so that it works on the patch
-   alone; the touched nets are routed again incrementally, extracted, and
-   repaired once more; fill goes back under the prefix ``ECOFILL_``.
+   released cell locked and held and every untouched net held, so that it
+   works on the patch alone; the touched nets are routed again
+   incrementally, the released clock nets keeping their wires; the routes
+   are extracted and repaired once more; fill goes back under the prefix
+   ``ECOFILL_``. The stage stops if any released register's clock arrival
+   moved by more than 6 ps from release 1.2's on the same extraction.
 4. The partition's finish stage (fill, database, DEF, netlist,
    extraction), the GDS merge, and the hub's layout views.
-5. Revision B's engine GDS: release 1.2's top DEF assembled with the
-   tiles' release GDS and the ECO hub's GDS.
+5. Revision B's top: release 1.2's top DEF read with the ECO hub's LEF
+   abstract and written again by the layout tool
+   (``flow/eco/top_revb.tcl``; only the order of one group's members
+   differs in the file), then assembled with the tiles' release GDS and the
+   ECO hub's GDS.
 
 Sign-off
 --------
@@ -95,11 +102,17 @@ the partitions' sign-off parasitics (``make revb-partition-views``).
 Known risks
 -----------
 
-* The new registers add load to eleven clock leaves of the hub, which
-  moves those leaves' arrivals by a few picoseconds; the hub's port timing
-  counts from the register nearest the mean arrival, which can change.
+* The new registers' leaf buffers add a pin to four parent nets of the
+  hub's tree, and the new wires run beside clock wires: released registers
+  clock up to 5.5 ps later than in release 1.2 (ECO stage, layout tool's
+  extraction). The hub's own sign-off and the engine's flat timing judge
+  what that costs.
 * Reused nets gain loads; the held repair buffers them, never the released
   drivers.
-* Cones are matched by simulation on random words, which can only miss a
-  change, never invent one; the equivalence check of the ECO netlist
-  against the patched synthesis is the proof.
+* Cones are matched by simulation on random words with equal fan-in
+  leaves, which is not a proof: the equivalence check of the ECO netlist
+  against the patched synthesis is.
+* The bench's stall case reaches a status beat packed right behind the
+  last delta beat only for stall starts that suit release 1.2's egress
+  buffer depth (beats 307 to 314); the bench does not check that the case
+  occurred.
