@@ -807,3 +807,32 @@ in every copy, and the shift mode gives the same holds but for
 ``u_tile1``'s inputs (138.32 ps at SS, from ``scan_en``). The feed links
 of ``u_tile3`` and ``u_tile1`` keep only 1.6 and 2.9 ps at SS, so the
 station's 250 ps share is nearly used up on those hops.
+
+Revision B
+----------
+
+Revision B adds each tile's count of changed voxels to the status beat
+(interface specification, Status beat). It is an ECO of the hub on release
+1.2's routed database, so for chip integration:
+
+- The engine's outline, pins, pin order, supply pins and the top's layout
+  are release 1.2's. Revision B's top sign-off checks netlist, placement,
+  base layers, clock tree, pins and outline against release 1.2's final
+  DEF and finds no change; the engine GDS differs only inside the hub.
+- The hub's ports, pins, pin order and outline are unchanged; it has 479
+  cells more and 138 fewer, none of the others moved or resized (the hub's
+  frozen check; run record of the hub ECO).
+- Timing at the engine's pins: revision B's top passes its slack, sdc and
+  clocks checks at +12.3 ps setup and +8.1 ps hold (release 1.3 run). The
+  hub's port registers lie within 13.8 ps (SS) and 5.3 ps (FF) of their
+  mean of 464.5 ps and 270.1 ps, against 14.1 ps and 5.5 ps about 464.0 ps
+  and 269.9 ps in release 1.2 (clock check of ``make checks-revb``): the
+  projector's clock arrival and the hand-off SDC's reference are those of
+  revision B's views.
+- Scan: chains 12 and 13 are longer and chain 13's polarity changed (Scan
+  above). Pattern length stays at 4,022 shift cycles, the tiles' chains.
+- Power on the workload: 267.6 mW for the engine (267.4 mW in release
+  1.2); static drop 1.37 / 1.30% at the top, 1.87 / 1.74% stacked.
+
+The hand-off views of revision B are in ``build/revb/handoff`` (``make
+handoff``), and its README names revision B.

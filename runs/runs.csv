@@ -53,3 +53,10 @@ balance-4,vue_top,sign-off slack,1,5832,,5.9,26.1,0,8.3,,,832.2,top_balance.rst
 release-3,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_2.rst
 release-3,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_2.rst
 release-3,vue_top,sign-off,1,6244,,3.5,13.0,0,8.1,0,0,870.5,release_1_2.rst
+revb-eco-1,vue_hub,ECO sign-off,1,18549,,,28.3,0,6.6,,0,3592.6,revb_eco.rst
+revb-eco-2,vue_hub,ECO sign-off slack,1,,,,27.4,0,8.0,,,,revb_eco.rst
+release-4,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_3.rst
+release-4,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_3.rst
+release-4,vue_hub_revb,sign-off,1,18550,,1.2,27.4,0,8.0,0,0,3592.8,release_1_3.rst
+release-4,vue_top,sign-off,1,6244,,3.5,13.0,0,8.1,0,0,870.5,release_1_3.rst
+release-4,vue_top_revb,sign-off,1,6244,,3.5,12.3,0,8.1,0,0,870.5,release_1_3.rst

@@ -13,6 +13,20 @@ vue_hub,setup_slack_ns,0.030501
 vue_hub,synth_cells,12707
 vue_hub,timed_endpoints,34989
 vue_hub,wire_length_um,115372
+vue_hub_revb,bench_group_cycles,1845
+vue_hub_revb,bench_lanes,1
+vue_hub_revb,cell_area_um2,3592.83
+vue_hub_revb,core_area_um2,7701.04
+vue_hub_revb,die_area_um2,8190.93
+vue_hub_revb,excepted_endpoints,0
+vue_hub_revb,exceptions,1
+vue_hub_revb,hold_slack_ns,0.007979
+vue_hub_revb,period_ns,0.943
+vue_hub_revb,power_mw,16.1115
+vue_hub_revb,setup_slack_ns,0.02739
+vue_hub_revb,synth_cells,13034
+vue_hub_revb,timed_endpoints,35214
+vue_hub_revb,wire_length_um,125205
 vue_tile,bench_group_cycles,1845
 vue_tile,bench_lanes,1
 vue_tile,cell_area_um2,7676.94
@@ -42,3 +56,18 @@ vue_top,setup_slack_ns,0.013044
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
 vue_top,wire_length_um,185200
+vue_top_revb,bench_group_cycles,1845
+vue_top_revb,bench_lanes,1
+vue_top_revb,cell_area_um2,870.513
+vue_top_revb,core_area_um2,130119
+vue_top_revb,die_area_um2,130119
+vue_top_revb,excepted_endpoints,0
+vue_top_revb,exceptions,1
+vue_top_revb,hold_slack_ns,0.008143
+vue_top_revb,lane_cycles_per_group,1845
+vue_top_revb,period_ns,0.943
+vue_top_revb,power_mw,267.546
+vue_top_revb,setup_slack_ns,0.012314
+vue_top_revb,synth_cells,2721
+vue_top_revb,timed_endpoints,9658
+vue_top_revb,wire_length_um,185200
