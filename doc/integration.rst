@@ -17,10 +17,13 @@ revision B), the engine of release 1.3, which integration takes: release
 ECO of the hub (section Revision B below). Revision A, release 1.2's
 engine, stays buildable. ``make handoff`` builds revision B's views into
 ``build/revb/handoff`` and release 1.2's into ``build/handoff``; each has a
-generated README that lists every file and names its revision. Each figure below names the run it comes
-from. Unless a figure says otherwise, the runs are those of release 1.2
-(commit ``486cb23``, run record Release 1.2), every level of which is
-signed off; the insertion delays come from the first supply-row build
+generated README that lists every file and names its revision.
+
+Each figure below names the run it comes from. Unless a figure says
+otherwise, the runs are those of release 1.2 (commit ``486cb23``, run
+record Release 1.2), every level of which is signed off, and release 1.3
+(commit ``bbb9cf3``, run record Release 1.3) repeated them; where revision
+B differs, the section Revision B gives release 1.3's figures; the insertion delays come from the first supply-row build
 (final DEFs with sha256 beginning ``6e4a88d4`` for the top, ``eab1fe95``
 for the tile and ``2f89d8cd`` for the hub), whose partitions' clock trees
 equal the release's.
