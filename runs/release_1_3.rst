@@ -182,4 +182,6 @@ CI
 with an empty home passed in 1,477 s, while the release run used twelve
 of the machine's fifteen cores; revision B's lock, design and bench runs
 and its bench in the simulator added about 2.5 minutes to the 16 minutes
-of release 1.2's CI (measured beside the other runs).
+of release 1.2's CI (measured beside the other runs). In a fresh clone of
+``b24d2e0`` (this record's commit, the same code) on an otherwise idle
+machine it passed in 1,166 s.
