@@ -141,9 +141,39 @@ the release 1.3 run's.
      - +9.4 / +8.2 ps
      - +11.6 / +8.2 ps
 
-Not run here
-------------
+Engine timing before and after
+------------------------------
 
-- The engine's flat timing, skew, taps, shares, drop and idle ratio with
-  the ECO hub (``make checks-revb``), revision B's top sign-off, and the
-  hub's whole run on the final ECO: in the release 1.3 run.
+From the release 1.3 run (run record Release 1.3), which rebuilt this ECO
+byte for byte and ran the hub's whole sign-off on it (SIGNOFF PASS, 30
+checks, setup +27.4 ps, hold +8.0 ps):
+
+.. list-table:: Flat timing of the engine (make checks, make checks-revb)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Revision B
+   * - setup, func, SS
+     - +12.0 ps
+     - +12.0 ps
+   * - hold, func, SS
+     - +21.9 ps
+     - +20.9 ps (a shift path inside the ECO hub)
+   * - hold, func, FF
+     - +8.0 ps
+     - +8.0 ps
+   * - flat skew, SS / FF
+     - 65.6 / 73.5 ps
+     - 66.5 / 73.5 ps
+   * - top's own run, setup / hold
+     - +13.0 / +8.1 ps (layout views)
+     - +12.3 / +8.1 ps (views from sign-off's parasitics)
+
+Not run
+-------
+
+- The ECO's first version (new registers on the released clock leaves)
+  had a whole sign-off run of its own; the final version's whole run is
+  the release 1.3 run's, and this record's partial run above.
+- No timing of the ECO hub at corners or modes beyond sign-off's.
