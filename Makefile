@@ -18,7 +18,7 @@ PARTITIONS := vue_tile vue_hub
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth sim equiv layout signoff-design signoff-mutants signoff-early \
+.PHONY: race-check all synth sim equiv layout signoff-design signoff-mutants signoff-early \
 	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top pictures views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants coverage early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
@@ -26,7 +26,12 @@ STAMPS := $(BUILD)/stamps
 all: synth sim equiv layout
 
 # design descriptions
-design_file = $(if $(filter vue_top,$(1)),design.json,designs/$(1).json)
+# VARIANT names a derivative whose descriptions lie in designs/VARIANT/;
+# its build runs in a make of its own with BUILD under build/VARIANT
+# (mk/dual.mk). Empty, it is the released design.
+VARIANT ?=
+TOP_DESIGN := $(if $(VARIANT),designs/$(VARIANT)/vue_top.json,design.json)
+design_file = $(if $(filter vue_top,$(1)),$(TOP_DESIGN),designs/$(if $(VARIANT),$(VARIANT)/)$(1).json)
 json_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	print(" ".join(eval("d" + sys.argv[2]) or []))' $(1) '$(2)' 2>/dev/null)
 sources = $(call json_list,$(call design_file,$(1)),["files"])
@@ -37,8 +42,8 @@ macro_models := model/sram/fakeram_256x64.sv model/sram/fakeram_256x128.sv
 # touching it only when the hash changes.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # synthesis
@@ -64,21 +69,21 @@ $(BUILD)/synth/%/netlist.v: $(STAMPS)/synth-%.sha
 	cat $(@D)/counts.tsv
 
 # bench in the simulator, on the RTL, one run for each entry of the bench's plusargs
-BENCH_FILES = $(call json_list,design.json,["bench"]["files"])
-BENCH_TOP = $(call json_list,design.json,["bench"]["top"].split())
-BENCH_PERIOD = $(call json_list,design.json,["clocks"][0]["period_ns"].__str__().split())
+BENCH_FILES = $(call json_list,$(TOP_DESIGN),["bench"]["files"])
+BENCH_TOP = $(call json_list,$(TOP_DESIGN),["bench"]["top"].split())
+BENCH_PERIOD = $(call json_list,$(TOP_DESIGN),["clocks"][0]["period_ns"].__str__().split())
 SIM_DIR := $(BUILD)/sim
 
 sim: $(SIM_DIR)/pass
 
 $(STAMPS)/sim.sha: FORCE
-	$(call stamp,design.json $(macro_models) $(call sources,vue_top) $(BENCH_FILES) tools/tools.mk tools/bench.sh Makefile)
+	$(call stamp,$(TOP_DESIGN) $(macro_models) $(call sources,vue_top) $(BENCH_FILES) tools/tools.mk tools/bench.sh Makefile)
 
 $(SIM_DIR)/pass: $(STAMPS)/sim.sha
 	rm -rf $(SIM_DIR)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(macro_models) $(call sources,vue_top) $(BENCH_FILES) > $(SIM_DIR)/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(TOP_DESIGN)"))["bench"]["plusargs"]]' \
 		> $(SIM_DIR)/runs.txt
 	test -s $(SIM_DIR)/runs.txt
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR),$(BENCH_PERIOD))
@@ -415,8 +420,14 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 # level, and the partitions' own draws, which take four more minutes, run
 # in their whole sign-off. Revision B gets its lock, design and bench runs
 # and its bench in the simulator, beside release 1.2's.
-ci: signoff-design signoff-design-revb sim sim-revb signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv \
+ci: race-check signoff-design signoff-design-revb sim sim-revb signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv \
 	signoff-early floorplan-check
+
+# Two makes reaching the always-run rules at once must both succeed, as the
+# side-by-side sign-off runs need; the stamp with one shared scratch name
+# failed this in 20 of 40 rounds.
+race-check:
+	bash tests/race/concurrent_make.sh 40
 
 # The whole sign-off of every level of release 1.2 and of revision B,
 # partitions first (a top counts their power and judges their verdicts),

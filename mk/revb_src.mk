@@ -15,17 +15,16 @@ revb-src: $(REVB_SRC_FILES)
 # One patched copy: $(1) is the locked file, $(2) its patch. The patch is
 # applied with no fuzz in a scratch tree, so that a hunk that does not match
 # exactly, or a patch already applied, fails the step and leaves no copy.
+# The scratch tree is named by the shell's process number, so that two makes
+# that reach the rule at once under -j each patch a tree of their own.
 define revb_patch_rule
 $(STAMPS)/revb-src-$(notdir $(1)).sha: FORCE
 	$$(call stamp,$(1) $(2) mk/revb_src.mk)
 
 $(REVB_SRC)/$(1): $(STAMPS)/revb-src-$(notdir $(1)).sha
-	rm -rf $$@.work
-	mkdir -p $$@.work/$(dir $(1))
-	cp $(1) $$@.work/$(1)
-	cd $$@.work && patch -p1 -F0 -N --no-backup-if-mismatch -i $(CURDIR)/$(2) < /dev/null
-	mv -f $$@.work/$(1) $$@
-	rm -rf $$@.work
+	work=$$@.work.$$$$$$$$ && rm -rf $$$$work && mkdir -p $$$$work/$(dir $(1)) && cp $(1) $$$$work/$(1) && \
+	(cd $$$$work && patch -p1 -F0 -N --no-backup-if-mismatch -i $(CURDIR)/$(2) < /dev/null) && \
+	mv -f $$$$work/$(1) $$@ && rm -rf $$$$work
 endef
 $(foreach pair,$(REVB_PATCHES),$(eval $(call revb_patch_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
