@@ -30,7 +30,7 @@ prove = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 # layout stage, a script of flow/ run by the layout tool from the repository
 # root: $(call run_stage,LEVEL,SCRIPT,RESULTS,NETLIST,SDC,LOG[,MORE_SETTINGS])
 LAYOUT_EXE = laypnr
-run_stage = FLOW_LEVEL=$(1) FLOW_RESULTS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_THREADS=$(TOOL_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl $(7) \
+run_stage = FLOW_LEVEL=$(1) FLOW_VARIANT=$(VARIANT) FLOW_RESULTS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_THREADS=$(TOOL_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl $(7) \
 	$(LAYOUT_EXE) -no_splash -threads $(TOOL_THREADS) -exit $(2) > $(6) 2>&1 \
 	|| { tail -30 $(6); exit 1; }; \
 	if grep -E '^\[?ERROR' $(6); then exit 1; fi
