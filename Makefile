@@ -376,21 +376,24 @@ floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
 
 # sign-off
 # Each run has its own out folder, which the run empties first.
+# a level's configuration; a derivative's carries its name
+signoff_config = signoff/$(1)$(if $(VARIANT),_$(VARIANT)).toml
+
 define signoff_rules
 signoff-design-$(1): $(call signoff_sources,$(1))
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).design
+	signoff run $(call signoff_config,$(1)) --only lock,design,bench --out $(BUILD)/signoff/$(1).design
 
 signoff-mutants-$(1): $(call signoff_sources,$(1))
-	signoff run signoff/$(1).toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1).mutants
+	signoff run $(call signoff_config,$(1)) --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1).mutants
 
 signoff-coverage-$(1): $(call signoff_sources,$(1))
-	signoff run signoff/$(1).toml --only coverage --out $(BUILD)/signoff/$(1).coverage
+	signoff run $(call signoff_config,$(1)) --only coverage --out $(BUILD)/signoff/$(1).coverage
 
 signoff-early-$(1): $(call early_input,$(1)) $(call signoff_sources,$(1))
-	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
+	signoff run $(call signoff_config,$(1)) --early $$< --out $(BUILD)/signoff/$(1).early
 
 signoff-$(1): $(call signoff_input,$(1)) $(call signoff_sources,$(1))
-	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run $(call signoff_config,$(1)) $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(1)
 endef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with the whole runs'

@@ -16,7 +16,7 @@ DUAL_PATCHES := eco/revb_rtl.patch eco/revb_model.patch eco/revb_tb.patch eco/du
 	$(wildcard eco/dual_model.patch eco/dual_tb.patch)
 DUAL_MAKE = $(MAKE) VARIANT=dual BUILD=$(DUAL_BUILD)
 
-.PHONY: dual-src dual-synth dual-sim
+.PHONY: dual dual-src dual-synth dual-sim
 
 dual-src: $(DUAL_SRC)/done
 
@@ -39,5 +39,14 @@ dual-synth: dual-src
 
 dual-sim: dual-src
 	$(DUAL_MAKE) sim
+
+# any other target of the released rules on the derivative: dual-TARGET
+# (dual-place-tile, dual-layout, dual-signoff-early-vue_tile, ...), or
+# make dual DUAL_TARGETS="FILES" for files under build/dual
+dual-%: dual-src
+	$(DUAL_MAKE) $*
+
+dual: dual-src
+	$(DUAL_MAKE) $(DUAL_TARGETS)
 
 endif

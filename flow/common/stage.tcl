@@ -5,6 +5,7 @@ source $flow_dir/common/procs.tcl
 source $flow_dir/common/scan_procs.tcl
 
 set level [flow_setting FLOW_LEVEL]
+set variant [flow_setting FLOW_VARIANT released]
 set results_dir [flow_setting FLOW_RESULTS]
 file mkdir $results_dir
 source $flow_dir/$level/setup.tcl

@@ -15,3 +15,13 @@
 set supply_row_pitch 6.568
 set supply_row_width 1.600
 set supply_row_origin 129.612
+
+# The dual-lane derivative's tiles are 162.024 um high and their rows stand
+# 26 pitches apart with a 10.200 um arm (172.224 um), so the pitch is
+# 6.624 um: the arm is the one in range that puts the upper tiles on the
+# 48 nm grid and every row on the database grid. The lower tiles' middle is
+# 4.320 + 47.520 + 4.320 + 81.012 up.
+if {$variant eq "dual"} {
+  set supply_row_pitch 6.624
+  set supply_row_origin 137.172
+}

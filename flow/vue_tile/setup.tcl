@@ -20,3 +20,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch 0.096
 set strap_pitch 5.376
+
+# dual-lane derivative
+# The core grows to the derivative's 54%, and the height over width keeps
+# the engine square with the released arms and hub (runs/dual_freeze.rst).
+if {$variant eq "dual"} {
+  set aspect_ratio 0.858
+}
