@@ -13,7 +13,9 @@ interface of release 1.2, only in the status beat, which now also carries
 for every tile the number of the group's voxels that changed (see Egress
 packets). Revision A sends 0 in those bits. Revision B's changes to the RTL, the
 reference model and the bench are the patches in ``eco/``, which the build
-applies to copies of release 1.2's files.
+applies to copies of release 1.2's files. The dual-lane grade, with two
+lanes in every tile, keeps every port of revision B and is described in
+Dual-lane grade at the end.
 
 Ports
 -----
@@ -583,3 +585,69 @@ Scan
 and the clock at 10 ns, each ``scan_in`` bit shifts through its chain to
 the matching ``scan_out`` bit. Chain lengths are given in the integration
 notes. ``scan_en`` must be 0 in functional operation.
+
+Dual-lane grade
+---------------
+
+The dual-lane grade is revision B built with two lanes in every tile
+(``LANES = 2``). Its RTL and bench changes are further patches in ``eco/``,
+applied after revision B's. A tile issues entries ``2m`` and ``2m+1`` of a
+group in the same cycle, so it retires the group's 1,800 updates in 900
+cycles. A group can start as soon as the previous one completes, even
+while its own gradient beats are still streaming into the tiles. The limit
+on the time of a group is 980 cycles (see Timing of a group).
+
+At the engine's ports nothing changes. Every packet, field and bit position
+given above holds with two lanes, and so do the beat counts and the order:
+
+* a group is answered with 450 delta beats and then one status beat;
+* delta beat ``j`` carries entries ``4j .. 4j+3`` of every tile, entry
+  ``4j+i`` of tile ``t`` in bits ``64t + 16i + 15 .. 64t + 16i``;
+* the status beat has the same fields, and ``moved`` counts exactly the
+  deltas of the group's own 450 delta beats;
+* the root gate, clock request and reset rules are unchanged.
+
+The differences are on the delta link between a tile and the hub, whose
+width follows the lane count, and in how soon an egress stall stops the
+lanes.
+
+.. list-table:: Differences from revision B with two lanes
+   :header-rows: 1
+
+   * - Item
+     - Revision B, one lane
+     - Dual-lane grade
+   * - ``dlt_data`` of a tile
+     - 16 bits, one delta a beat, 1,800 beats a group
+     - 32 bits, two deltas a beat, 900 beats a group
+   * - ``dlt_data`` of the hub
+     - 64 bits, tile ``t`` in bits ``16t + 15 .. 16t``
+     - 128 bits, tile ``t`` in bits ``32t + 31 .. 32t``
+   * - lanes stopped by an egress stall, from an engine that holds nothing
+     - after about 572 cycles
+     - after about 286 cycles
+
+A delta link beat carries entry ``2m`` in bits 15 .. 0 and entry ``2m+1``
+in bits 31 .. 16. The hub joins two link beats into each 64-bit word of
+four deltas, the earlier beat in the low half, so the egress beat is the
+same as with one lane. For example, in the first group of the bench's
+workload tile 0 sends the link beats ``32'hFF280054`` and
+``32'hFFD90047``, which are the deltas +84, -216, +71 and -39 of entries 0
+to 3. Delta beat 0 of that group is::
+
+   256'h00000062_003000A4_0014FFB1_FFDCFF87_0059FF8E_FECEFE30_FFD90047_FF280054
+
+with tile 0's word ``64'hFFD90047_FF280054`` in bits 63 .. 0. After the
+group's 450 delta beats comes its status beat::
+
+   256'hA500069E_00000000_000006AB_00000000_00000699_00000000_00000690_00000000
+
+which is group number 0 of color 0, in which 1,680 entries of tile 0, 1,689
+of tile 1, 1,707 of tile 2 and 1,694 of tile 3 moved. The all-moving
+example in Egress packets gives the same status beat with two lanes.
+
+The engine still holds 143 beats behind the port in a stall, which are
+572 updates a tile, but two lanes fill them in half the time. A stall of
+1,000 cycles that starts at delta beat 20 of a group stops the lanes after
+about 280 cycles instead of 570. The held beats leave at the same rate
+as with one lane once ``out_ready`` rises.
