@@ -59,3 +59,8 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 synth = "build/dual/synth/vue_hub/netlist.v"
 def = "build/dual/layout/vue_hub/final.def"
 gds = "build/dual/layout/vue_hub/final.gds"
+
+# outline at the derivative's RTL freeze, from 52% utilization (runs/dual_freeze.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 8376

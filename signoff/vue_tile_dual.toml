@@ -57,3 +57,8 @@ reason = "spare bits of the 128-bit feed link: gradient beats use feed_data bits
 synth = "build/dual/synth/vue_tile/netlist.v"
 def = "build/dual/layout/vue_tile/final.def"
 gds = "build/dual/layout/vue_tile/final.gds"
+
+# outline at the derivative's RTL freeze, from 54% utilization (runs/dual_freeze.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 31012

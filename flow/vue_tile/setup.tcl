@@ -22,8 +22,9 @@ set pin_pitch 0.096
 set strap_pitch 5.376
 
 # dual-lane derivative
-# The core grows to the derivative's 54%, and the height over width keeps
-# the engine square with the released arms and hub (runs/dual_freeze.rst).
+# The core grows to the derivative's 54%. Any height over width from 0.835
+# to 0.857 gives a 191.400 x 162.024 um outline, whose engine is square at
+# 393.120 um with both arms in range (runs/dual_freeze.rst).
 if {$variant eq "dual"} {
-  set aspect_ratio 0.858
+  set aspect_ratio 0.846
 }

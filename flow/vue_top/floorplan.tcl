@@ -28,6 +28,15 @@ set side [snap_up [expr {max($across, $up)}] $outline_step_y]
 
 set north_y [snap_down [expr {$side - $tile_height}] $grid]
 set south_y [expr {$hub_strip + $hub_height + $hub_channel_min}]
+# A derivative whose tiles stand a set number of supply rows apart puts the
+# upper pair there, so that both pairs' middles lie on VDD rows.
+if {[info exists tile_rows_apart]} {
+  source $flow_dir/common/supply_rows.tcl
+  set north_y [expr {$south_y + $tile_rows_apart * $supply_row_pitch}]
+  if {$north_y + $tile_height > $side || abs($north_y - [snap_nearest $north_y $grid]) > 1e-6} {
+    error [format "floorplan: upper tiles at %.3f um leave the die or the grid" $north_y]
+  }
+}
 set cross_y [expr {$north_y - $south_y - $tile_height}]
 set hub_channel [expr {$south_y - $hub_strip - $hub_height}]
 

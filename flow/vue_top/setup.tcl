@@ -68,3 +68,12 @@ set clock_pin_width 0.160
 set strap_pitch 5.376
 set mesh_pitch 10.8
 set bump_pitch 40.0
+
+# dual-lane derivative
+# The taller tiles stand 26 supply rows apart (supply_rows.tcl), and the
+# hub links' stations keep to the middle of the longer lower arm.
+if {$variant eq "dual"} {
+  set tile_rows_apart 26
+  set station_bottom 104.0
+  set station_top 171.0
+}
