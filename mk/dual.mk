@@ -49,4 +49,31 @@ dual-%: dual-src
 dual: dual-src
 	$(DUAL_MAKE) $(DUAL_TARGETS)
 
+# The derivative's bench on its planted bugs (tests/dual): each patch goes
+# into a copy of the sources, and some run of the bench must fail.
+DUAL_FAULTS := $(wildcard tests/dual/*.patch)
+DUAL_FAULT_DIR := $(DUAL_BUILD)/faults
+
+.PHONY: dual-sim-faults $(addprefix dual-sim-fault-,$(basename $(notdir $(DUAL_FAULTS))))
+
+dual-sim-faults: $(addprefix dual-sim-fault-,$(basename $(notdir $(DUAL_FAULTS))))
+
+define dual_fault_rule
+dual-sim-fault-$(basename $(notdir $(1))): dual-sim
+	rm -rf $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))
+	mkdir -p $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/tree
+	cp -r --parents $(DUAL_SRC)/rtl $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/tree
+	cd $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/tree && \
+		patch -p1 -F0 -N --no-backup-if-mismatch -i $(CURDIR)/$(1) < /dev/null
+	sed 's#^$(DUAL_SRC)/rtl/#$(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/tree/$(DUAL_SRC)/rtl/#' $(DUAL_BUILD)/sim/files.f \
+		> $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/files.f
+	! cmp -s $(DUAL_BUILD)/sim/files.f $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/files.f
+	cp $(DUAL_BUILD)/sim/runs.txt $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/
+	if $$(call run_bench,$$(BENCH_TOP),$(DUAL_FAULT_DIR)/$(basename $(notdir $(1))),$$(BENCH_PERIOD)) \
+		> $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/bench.log 2>&1; then \
+		echo "$$@: the derivative's bench passed with $(1) planted" >&2; exit 1; fi
+	grep -H '^BENCH FAIL' $(DUAL_FAULT_DIR)/$(basename $(notdir $(1)))/run*.log
+endef
+$(foreach fault,$(DUAL_FAULTS),$(eval $(call dual_fault_rule,$(fault))))
+
 endif

@@ -153,7 +153,7 @@ handoff-check-revb:
 
 # Revision B is what integration takes: make handoff and make handoff-check
 # build and check its views too, beside release 1.2's.
-ifeq ($(HANDOFF_REVISION),)
+ifeq ($(HANDOFF_REVISION)$(VARIANT),)
 handoff: handoff-revb
 handoff-check: handoff-check-revb
 endif

@@ -18,6 +18,11 @@ REVISIONS = {
           "beat also carries each tile's count of changed voxels. Revision B changes only the hub, by an",
           "ECO on release 1.2's routed hub, so the tiles and the top keep release 1.2's layouts and the",
           "engine's GDS is the top's with the ECO hub's GDS assembled in."],
+    "dual": ["These are the views of the dual-lane grade: two lanes a tile, with revision B's status",
+             "beat and changed-voxel counts (``doc/interface.rst``, Dual-lane grade). The engine's ports,",
+             "beat counts and order are revision B's; inside, the delta links carry two deltas a beat.",
+             "Every level has new base layers, with spare-cell groups named ``spare_*`` for a later",
+             "metal-only fix (integration notes)."],
 }
 
 
@@ -55,7 +60,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--source", action="append", required=True, help="a level's record from signoff_source.py")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="A",
-                        help="interface revision of the views (release 1.2 is A)")
+                        help="interface revision or grade of the views (release 1.2 is A)")
     args = parser.parse_args()
 
     sources = {}
