@@ -1,6 +1,6 @@
 --- a/tb/vue_tb.sv
 +++ b/tb/vue_tb.sv
-@@ -38,6 +38,15 @@
+@@ -38,6 +38,19 @@
    localparam int GRADIENT_TYPICAL = 0;
    localparam int GRADIENT_CORNER = 1;
    localparam int GRADIENT_HEADERLIKE = 2;
@@ -8,15 +8,19 @@
 +  localparam int GRADIENT_NONE = 4;
 +  localparam int GRADIENT_STRONG = 5;
 +
-+  // changed-voxel counts: field width, value of the flat volume, stall
-+  // starts in the count_stall case (beats of each group taken before them)
++  // changed-voxel counts: field width, value of the flat volume
 +  localparam int COUNT_W = 11;
 +  localparam int FLAT_VOXEL = 16384;
-+  localparam int COUNT_STALL_BEATS [3] = '{308, 310, 312};
++  // count_stall: stall start of the probe group (beats of it taken before),
++  // place of each later group's last delta beat in the full-rate run that
++  // follows a long stall, cycles allowed for that run to begin
++  localparam int COUNT_PROBE_BEAT = 225;
++  localparam int COUNT_RUN_DEPTHS [3] = '{9, 7, 5};
++  localparam int COUNT_RUN_LIMIT = 1000;
  
    // ports
    logic clk;
-@@ -116,6 +125,16 @@
+@@ -116,6 +129,32 @@
      logic [15:0] beat;
    } egress_t;
  
@@ -30,10 +34,26 @@
 +  counts_t status_recount [$];
 +  logic [15:0] status_group_number [$];
 +
++  // Port timing of each group's end, for the tight case of count_stall.
++  // Once out_ready has stayed high since an edge at which the port was idle,
++  // the hub's output queue holds at most one beat. A beat that the packer
++  // hands on directly is then taken exactly two edges later, and beats read
++  // back from staging are taken at least two edges apart. So the last three
++  // delta beats and the status beat taken on four consecutive edges show
++  // that the packer took the status beat in the cycle right after the last
++  // delta beat.
++  int ready_low_edge = 0;
++  int ready_idle_edge = 0;
++  int tail_edges [3] = '{-8, -8, -8};
++  int tail_moved = 0;
++  bit status_tight [$];
++  int status_tail_gap [$];
++  int status_tail_moved [$];
++
    ingress_t ingress [$];
    int accepted_at [$];
    egress_t expected [$];
-@@ -233,6 +252,10 @@
+@@ -233,6 +272,10 @@
          return $sformatf("status group number expected %0d got %0d", want.data[15:0], got[15:0]);
        if (got[16] !== want.data[16])
          return $sformatf("status color expected %0d got %0d", want.data[16], got[16]);
@@ -44,7 +64,7 @@
        return $sformatf("status reserved bits expected 0 got %h", got);
      end
      for (int t = 0; t < TILES; t++)
-@@ -243,6 +266,13 @@
+@@ -243,6 +286,13 @@
      return "no difference";
    endfunction
  
@@ -58,26 +78,46 @@
    // egress monitor and watchdog
    task automatic egress_edge();
      egress_t want;
-@@ -275,6 +305,18 @@
+@@ -268,6 +318,11 @@
+         fail($sformatf("out_data changed while egress beat %0d waited", egress_taken));
+     end
+ 
++    if (!rst_n || !out_ready)
++      ready_low_edge = cycle;
++    else if (out_valid !== 1'b1)
++      ready_idle_edge = cycle;
++
+     if (rst_n && out_valid === 1'b1 && out_ready) begin
+       want = expected.pop_front();
+       if (out_data !== want.data)
+@@ -275,6 +330,26 @@
                         first_difference(want, out_data)));
        progress = 1'b1;
        egress_taken++;
 +      if (want.beat < DELTA_BEATS) begin
++        tail_moved = 0;
 +        for (int t = 0; t < TILES; t++)
 +          for (int i = 0; i < 4; i++)
-+            if (out_data[64 * t + 16 * i +: 16] != 16'd0)
++            if (out_data[64 * t + 16 * i +: 16] != 16'd0) begin
 +              moved_seen[t] = moved_seen[t] + 1'b1;
++              tail_moved++;
++            end
++        tail_edges = '{tail_edges[1], tail_edges[2], cycle};
 +      end else begin
 +        status_port.push_back(count_fields(out_data));
 +        status_model.push_back(count_fields(want.data));
 +        status_recount.push_back(moved_seen);
 +        status_group_number.push_back(out_data[15:0]);
++        status_tight.push_back(tail_edges[2] == cycle - 1 && tail_edges[1] == cycle - 2 && tail_edges[0] == cycle - 3 &&
++                               ready_idle_edge > ready_low_edge && ready_idle_edge < tail_edges[0]);
++        status_tail_gap.push_back(cycle - tail_edges[2]);
++        status_tail_moved.push_back(tail_moved);
 +        moved_seen = '0;
 +      end
        if (want.beat == DELTA_BEATS - 1) begin
          last_delta_cycle = cycle;
          ready_since_delta = 1'b1;
-@@ -444,6 +486,12 @@
+@@ -444,6 +519,12 @@
      logic [15:0] h;
      logic [31:0] noise;
      noise = next_random(data_random);
@@ -90,7 +130,7 @@
      if (style == GRADIENT_TYPICAL) begin
        g = (noise[3:0] == 0) ? noise[31:16] : 16'(int'(noise[27:16]) - 2048);
        h = (noise[7:4] == 0) ? 16'(noise[13:8]) * 16'd1024 : (noise[8:4] == 1) ? 16'd0 : 16'(noise[14:9]);
-@@ -529,6 +577,7 @@
+@@ -529,6 +610,7 @@
      junk_in_reset = random_traffic;
      ingress.delete();
      expected.delete();
@@ -98,7 +138,7 @@
      head_wait = -1;
      model.reset();
      repeat (RESET_CYCLES - 1)
-@@ -1009,10 +1058,233 @@
+@@ -1009,10 +1091,306 @@
      wait_drained();
    endtask
  
@@ -186,22 +226,71 @@
 +      check_counts(first + n, ENTRIES_PER_GROUP, $sformatf("group %0d", n));
 +  endtask
 +
++  // The beat at which the port runs at full rate again after the stall in
++  // progress: a run of four beats taken on consecutive edges, after an edge
++  // without one. Counted from the first beat taken after the stall.
++  task automatic watch_release(output int run_start);
++    int released;
++    int seen;
++    int run;
++    int first;
++    bit gap_seen;
++    bit run_after_gap;
++    while (stall_left > 0)
++      @(negedge clk);
++    released = egress_taken;
++    seen = egress_taken;
++    run = 0;
++    gap_seen = 1'b0;
++    run_start = -1;
++    for (int wait_cycles = 0; run_start < 0; wait_cycles++) begin
++      if (wait_cycles > COUNT_RUN_LIMIT)
++        fail($sformatf("no full-rate run within %0d cycles after a stall", COUNT_RUN_LIMIT));
++      @(negedge clk);
++      if (egress_taken > seen) begin
++        if (run == 0) begin
++          first = seen;
++          run_after_gap = gap_seen;
++        end
++        run++;
++        seen = egress_taken;
++        if (run >= 4 && run_after_gap)
++          run_start = first - released + 1;
++      end else begin
++        if (egress_taken > released)
++          gap_seen = 1'b1;
++        run = 0;
++      end
++    end
++  endtask
++
 +  // Stalls in the middle of a group, in front of its last delta beat, in
-+  // front of its status beat and right after it. A long stall that starts
-+  // 138 to 142 beats before a group's end fills the egress buffers and
-+  // leaves the group's last words in the delta queues while its tiles
-+  // finish. Once out_ready rises the packer takes them back to back and
-+  // packs the status beat in the cycle after the last one. With release
-+  // 1.2's egress, starts from beat 307 to 314 do that, so three inside that
-+  // range are used.
++  // front of its status beat and right after it, then the tight case: a
++  // stall long enough for the tiles to finish that leaves the group's last
++  // words in the delta queues behind full egress buffers. Once out_ready
++  // rises the staged beats leave at half rate, then the packer takes the
++  // held words back to back and packs the status beat in the very next
++  // cycle. Where such a stall must start depends on the egress depth, so a
++  // probe group first measures at the port where the full-rate run begins
++  // after a long stall. Each later stall then puts the group's last delta
++  // beat at the place in that run that COUNT_RUN_DEPTHS gives. On release
++  // 1.2's egress the run begins at beat 134 and the stalls start at beats
++  // 308, 310 and 312, where starts from 307 to 314 give the case.
 +  task automatic test_count_stall();
 +    int first;
++    int base;
 +    int groups;
++    int run_start;
++    int start;
++    int starts [$];
++    int group;
++    int seen;
 +    begin_reset(1'b0);
 +    send_load(PATTERN_SMOOTH, 42);
 +    end_reset();
 +    first = statuses_taken;
-+    groups = 2 + $size(COUNT_STALL_BEATS);
++    base = egress_taken;
++    groups = 3 + $size(COUNT_RUN_DEPTHS);
 +
 +    stall_at.push_back(egress_taken + 150);
 +    stall_length.push_back(400);
@@ -211,12 +300,24 @@
 +    stall_length.push_back(60);
 +    stall_at.push_back(egress_taken + DELTA_BEATS + 1);
 +    stall_length.push_back(60);
-+    foreach (COUNT_STALL_BEATS[i]) begin
-+      stall_at.push_back(egress_taken + (DELTA_BEATS + 1) * (i + 1) + COUNT_STALL_BEATS[i]);
-+      stall_length.push_back(STAGING_STALL);
-+    end
++    stall_at.push_back(base + DELTA_BEATS + 1 + COUNT_PROBE_BEAT);
++    stall_length.push_back(STAGING_STALL);
 +    for (int n = 0; n < groups - 1; n++)
 +      send_group(1'(n % 2), GRADIENT_TYPICAL);
++
++    // probe group
++    wait_egress(base + DELTA_BEATS + 1 + COUNT_PROBE_BEAT);
++    watch_release(run_start);
++    $display("%s: after a %0d-cycle stall from beat %0d of group 1 the port runs at full rate from beat %0d", test_name,
++             STAGING_STALL, COUNT_PROBE_BEAT, run_start);
++    foreach (COUNT_RUN_DEPTHS[i]) begin
++      start = DELTA_BEATS - run_start - COUNT_RUN_DEPTHS[i] + 1;
++      if (start < 1 || start >= DELTA_BEATS)
++        fail($sformatf("full-rate run from beat %0d after a stall leaves no stall start for the tight case", run_start));
++      stall_at.push_back(base + (DELTA_BEATS + 1) * (i + 2) + start);
++      stall_length.push_back(STAGING_STALL);
++      starts.push_back(start);
++    end
 +    wait_drained();
 +
 +    // a trickle: the packer waits for a free slot at random points
@@ -226,6 +327,18 @@
 +    ready_percent = 100;
 +    for (int n = 0; n < groups; n++)
 +      check_counts(first + n, -1, $sformatf("group %0d", n));
++
++    seen = 0;
++    foreach (COUNT_RUN_DEPTHS[i]) begin
++      group = first + 2 + i;
++      if (status_tight[group] && status_tail_moved[group] > 0)
++        seen++;
++      $display("%s: group %0d, stall from beat %0d: last delta beat moved %0d voxels, status beat at edge +%0d, %s",
++               test_name, 2 + i, starts[i], status_tail_moved[group], status_tail_gap[group],
++               status_tight[group] ? "packed in the cycle after it" : "not the tight case");
++    end
++    if (seen == 0)
++      fail("no status beat was packed in the cycle after a last delta beat that moved voxels");
 +  endtask
 +
 +  // Group n stalls on egress at its beat RING_STALL_BEAT while group n+1's
@@ -332,7 +445,7 @@
  
      // From a random start the design's checks read their own reset
      // registers before the reset has reached them, so they stay off until
-@@ -1023,8 +1295,8 @@
+@@ -1023,8 +1401,8 @@
      in_data = '0;
      out_ready = 1'b0;
      model = new();
@@ -343,7 +456,7 @@
      seed = 1;
      if ($value$plusargs("seed=%d", seed)) begin
        data_random ^= 32'(seed) * 32'h9e37_79b9;
-@@ -1036,18 +1308,35 @@
+@@ -1036,18 +1414,35 @@
      if (problem != 0)
        fail($sformatf("reference model misses worked example %0d", problem));
  
