@@ -53,10 +53,19 @@ $(REVB_SIM_DIR)/pass: $(STAMPS)/revb-sim.sha
 	$(call run_bench,$(REVB_BENCH_TOP),$(REVB_SIM_DIR),$(REVB_BENCH_PERIOD))
 	touch $@
 
-# four-state reset of revision B's RTL from X; the copy whose ingress queue
-# count has lost its reset must fail, as in sim-xreset
+# Four-state reset of revision B's RTL from X, with the packer's count
+# registers among the checks (tests/xreset/revb_counts.svh). The copy whose
+# ingress queue count has lost its reset must fail, as in sim-xreset, and so
+# must the copy whose changed-voxel counts have lost theirs, on those checks.
 REVB_XRESET_DIR := $(BUILD)/revb/xreset
-REVB_XRESET_SOURCES = $(revb_sources) $(macro_models) tests/xreset/xreset_tb.sv
+REVB_XRESET_CHECKS := tests/xreset/revb_counts.svh
+REVB_XRESET_SOURCES = $(revb_sources) $(macro_models) $(REVB_XRESET_CHECKS) tests/xreset/xreset_tb.sv
+
+# A derivative carries revision B's packer and runs the released rule on its
+# own sources, so the count checks join its four-state test too.
+ifneq ($(VARIANT),)
+XRESET_SOURCES = $(call sources,vue_top) $(macro_models) $(REVB_XRESET_CHECKS) tests/xreset/xreset_tb.sv
+endif
 
 sim-xreset-revb: $(REVB_SRC_FILES)
 	rm -rf $(REVB_XRESET_DIR)
@@ -74,6 +83,18 @@ sim-xreset-revb: $(REVB_SRC_FILES)
 		echo "sim-xreset-revb: the copy without the queue count's reset passed" >&2; exit 1; fi
 	grep -q '^XRESET FAIL' $(REVB_XRESET_DIR)/broken/sim.log
 	@echo "sim-xreset-revb: the copy without the queue count's reset failed, as it must"
+	mkdir -p $(REVB_XRESET_DIR)/counts
+	sed 's/if (!rst_n || pack_status) begin/if (pack_status) begin/' $(REVB_PACKER) \
+		> $(REVB_XRESET_DIR)/counts/$(notdir $(REVB_PACKER))
+	! cmp -s $(REVB_PACKER) $(REVB_XRESET_DIR)/counts/$(notdir $(REVB_PACKER))
+	sed 's#^$(REVB_PACKER)$$#$(REVB_XRESET_DIR)/counts/$(notdir $(REVB_PACKER))#' $(REVB_XRESET_DIR)/rtl/files.f \
+		> $(REVB_XRESET_DIR)/counts/files.f
+	! cmp -s $(REVB_XRESET_DIR)/rtl/files.f $(REVB_XRESET_DIR)/counts/files.f
+	cp $(REVB_XRESET_DIR)/rtl/cells.f $(REVB_XRESET_DIR)/counts/
+	if $(call gate_sim,$(REVB_XRESET_DIR)/counts,xreset_tb,XRESET) > /dev/null 2>&1; then \
+		echo "sim-xreset-revb: the copy without the changed-voxel counts' reset passed" >&2; exit 1; fi
+	grep -m4 '^XRESET MISS dut.u_hub.u_packer.moved_count' $(REVB_XRESET_DIR)/counts/sim.log
+	@echo "sim-xreset-revb: the copy without the changed-voxel counts' reset failed, as it must"
 
 # Revision B's bench on bad packers: revision A's, and the patched one with
 # each deliberate bug of tests/revb planted. Each must fail some run.

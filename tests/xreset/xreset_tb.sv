@@ -83,6 +83,9 @@ module xreset_tb;
     `TILE_LINKS(dut.u_tile1)
     `TILE_LINKS(dut.u_tile2)
     `TILE_LINKS(dut.u_tile3)
+`ifdef XRESET_REVISION_CHECKS
+    `XRESET_REVISION_CHECKS
+`endif
   endtask
 
   task automatic run_checked(int cycles);
