@@ -474,14 +474,16 @@ the same harness failed on revision A's packer, as it must.
        group's last delta beat.
      - minor
      - Each beat is counted once, in the cycle after it is packed, and the
-       status beat carries the count with that beat added. The bench reaches
-       the tight case only for stall starts that suit release 1.2's egress
-       depth (beats 307 to 314), and does not check that it occurred:
-       listed as a weakness.
-     - Bench case ``count_stall``; the planted packer that drops the last
-       beat's count (``tests/revb/last_beat_lost.patch``) fails it and the
-       hub's ``faults`` check; the reviewer's gate run (489 stalled cycles
-       on the 450th beat).
+       status beat carries the count with that beat added. The bench
+       measures the egress depth at the port, starts its stalls from it,
+       and fails unless it sees a status beat packed in the cycle after a
+       moving last delta beat (revision B notes, Bench and reset test).
+     - Bench case ``count_stall`` (the case in three groups of three at one
+       and two lanes); the planted packer that drops the last beat's count
+       (``tests/revb/last_beat_lost.patch``) fails it and the hub's
+       ``faults`` check, and a bench without those stalls fails it (run
+       record Revision B bench); the reviewer's gate run (489 stalled
+       cycles on the 450th beat).
    * - B4
      - Group ``n+1``'s gradients fully received before group ``n``'s
        status beat is taken.
@@ -494,11 +496,11 @@ the same harness failed on revision A's packer, as it must.
      - A reset in mid-group, and the first group after it.
      - minor
      - The counts and ``delta_packed`` clear on the hub's reset with the
-       beat counter. The four-state reset test does not name the new
-       registers: listed as a weakness.
+       beat counter. Revision B's four-state reset test checks all five
+       registers.
      - Bench case ``count_reset``, sign-off's gate simulations, the
        reviewer's gate run, and ``make sim-xreset-revb`` on revision B's
-       RTL.
+       RTL, where a copy whose counts lost their reset fails.
    * - B6
      - The new registers on the nearest released clock leaves, four to a
        leaf, loaded twelve leaves with 2 to 3 times their wire capacitance;
@@ -557,3 +559,250 @@ the same harness failed on revision A's packer, as it must.
        bits outside the named fields stay 0; the counts clear in reset.
      - Bench (every run compares every beat with the model) and the
        latency check of ``make checks-revb``.
+
+Review of the dual-lane derivative
+----------------------------------
+
+The plan of the dual-lane derivative (the requirements, the interface
+specification with revision B and the design plan) was read by a reviewer
+who had no part in it, together with the revision B notes, the integration
+notes, the earlier reviews, the locked limits of the released and the dual
+levels, the README, the run record of release 1.3 and the cell counts and
+areas of the derivative's first synthesis. The reviewer ran nothing and
+read no RTL, layout script or build output. A figure marked as an estimate
+is the reviewer's arithmetic on the figures named beside it, which are
+release 1.3's unless stated. Since the review the derivative's bench and
+synthesis have run (run records Dual-lane throughput and RTL freeze and
+outlines of the dual-lane derivative). Its layout, whole sign-off runs,
+own checks and scan simulation have not, and the table claims no result
+from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The workload took 1,089 cycles a group with two lanes against 980.
+       The one-lane build's 1,845 leaves about 45 cycles a group outside
+       the updates, so about 144 cycles a group appeared only with two
+       lanes. The reviewer suspected the brick SRAMs. A plane has 13 usable
+       slots for its 8 prefetch reads before its next issue, and with an
+       issue-to-write delay of 16 to 24 cycles its own eight write-backs
+       fall in the same slots, costing up to 3 cycles a plane and 9 a row
+       step (estimate).
+     - serious
+     - The cycles were lost at the barrier. With two lanes the hub takes
+       the next group's header as soon as the running group's beats are
+       in, and the barrier waited for idle tiles, which are not idle while
+       that next group's own beats stream into their rings. The workload
+       lost 860 cycles this way, once. The barrier now starts a launch that
+       is queued when a group completes in the next cycle
+       (``eco/dual_rtl.patch``). The workload takes 946 cycles a group,
+       943 in steady state (900 issue, fill about 18.5, tail 19 to 20,
+       barrier 4). Issue stalls other than the fill come to 1 cycle a
+       group, so the brick SRAM conflict was not seen in the workload, and
+       the write-back timing is unchanged.
+     - Bench run ``workload``, which fails above 1,960 lane cycles a group
+       (``eco/dual_tb.patch``). The planted barrier
+       ``tests/dual/start_waits_for_idle.patch`` fails it at 1,089 cycles
+       (run record Dual-lane throughput) and is a fault of the dual top's
+       configuration. The in-group stall count per row step that the
+       reviewer proposed is not in the bench.
+   * - D2
+     - Over ``N`` groups the bench measures about
+       ``5 + N(F + 900 + T) + (N - 1)B + 6`` cycles, with ``F`` the window
+       fill, ``T`` the tail and ``B`` the barrier. At 980 a group, ``F``,
+       ``T``, ``B`` and all in-group stalls together may take about 78
+       cycles (estimate, ``N = 4``). Ingress needs 901 beats a group and
+       the lanes about 945 to 958 cycles, so the lanes, not ingress, bound
+       the steady state, and the plan's "ingress without bubbles" put the
+       limit in the wrong place. The ring then holds group ``n+1`` with
+       room to spare (about 1,852 of 2,048 entries). Only the first group
+       after the engine drains is bound by ingress. A super-voxel load
+       (1,542 beats) inside the measured span would add at least 385
+       cycles a group.
+     - moderate
+     - The analysis holds on the measured steps. Fill, tail, barrier and
+       stalls come to 43 cycles a group, the feed never waited for
+       ``feed_ready`` in the workload, and ingress held ``in_valid``
+       against a low ``in_ready`` for 9 cycles in all. The workload's
+       measured span holds no brick load and must not. Filling the next
+       group's window during the tail would save about 19 cycles a group
+       but would read the halo planes before every halo word of the
+       previous group has landed, so it is not done.
+     - Bench run ``workload`` and the other bench runs at two lanes. The
+       two cases the reviewer proposed, an ingress stall in the first and
+       in the fourth group and a configuration write between groups that
+       leaves ``group_cycles`` unchanged, are not in the bench.
+   * - D3
+     - The plan's tile of about 30,000 um2 and engine of about 390 um
+       came from the earlier synthesis (59,128 cells, 16,418 um2). The
+       later one (57,240 cells, 15,998.5 um2) gives a tile of about
+       189.6 x 162.9 um and an engine of about 393.1 um, and the hub,
+       which the plan did not list as changing, needs about 179 x 47.52 um
+       (estimates). The M8 supply rows at 6.568 um, 1/24 of the released
+       157.632 um between tile middles, no longer meet the tile middles.
+     - moderate
+     - Fixed at the derivative's RTL freeze from the floorplan's own
+       figures at 54% and 52%: tile 191.400 x 162.024 um, hub
+       176.256 x 47.520 um, engine 393.120 um square. The supply rows run
+       every 6.624 um, and the upper tiles stand 26 rows above the lower
+       ones. The hub's width is derived from its netlist at every build,
+       so it grows with the hub. The dual configurations hold the outlines
+       as area goals.
+     - Floorplan check in CI on the dual floorplans (utilization, channel
+       widths, macro orientation), the top's grid stage (tile middles on
+       ``VDD`` rows, every partition pin under M8 of its net), and the
+       ``die_area_um2`` goals of the whole sign-off runs.
+   * - D4
+     - With every tile datapath moving twice the data, the tile draws
+       about 81 mW, the hub about 18 to 19 mW and the engine about 349 mW
+       (estimates from 61.8, 15.95 and 267.6 mW). If the tile's worst node
+       lies in the lane band, its drop reaches 0.57 to 0.58% of its 0.6%,
+       and the hub's comes to about 0.56%. The top reaches about 1.47% if
+       its feed points follow the new outline and about 1.79% with the
+       released 41 ``VDD`` points, which cover only 360.72 um. Stacked,
+       that is about 2.37% against 2.5% (estimates).
+     - moderate
+     - The tile's grid adds M5 straps over the lane band, symmetric about
+       the middle row, and the hub's grid is sized again. The top's feed
+       points are generated from its own outline, and the M8 pitch follows
+       the supply rows of D3. The first drop runs aim at about 0.5% in a
+       partition and 1.6% in the top, to leave room for the routed grid.
+     - The ``ir`` check of the whole sign-off runs of ``vue_tile_dual``,
+       ``vue_hub_dual`` and ``vue_top_dual``, the stacked drop check of
+       ``make checks`` on the derivative, and a drop run on each level's
+       first placed grid.
+   * - D5
+     - Halo and status latency over the longer links.
+     - none
+     - None needed. Registers set both latencies (2 cycles to the
+       neighbor's halo SRAM, 6 for the status beat), whatever the tile's
+       size, and the status hop of about 86 um takes about 70 ps of the
+       471.5 ps half cycle (estimate).
+     - The latency probe of the derivative's own checks over every bench
+       run (at most 6 and 8 cycles), and flat timing for hold at SS and
+       FF. Around the twelve bench runs at the freeze the probe read 2 and
+       6 cycles (run record Dual-lane throughput).
+   * - D6
+     - The die center moves up about 16 um, so the hops from the hub to a
+       far tile grow from about 110 to about 118 um a side, about 9 ps
+       with derate. The station share's 48 ps margin covers that, but
+       released flat timing already reads 1.58 ps (``u_tile3``) and
+       2.94 ps (``u_tile1``) of input setup slack at SS on feed and
+       configuration bits, which would become about -8 and -6 ps
+       (estimate).
+     - moderate
+     - Each hub-link and configuration station is placed at the
+       electrical middle of its two hops rather than the middle of the
+       cross, the repeaters on the far-tile side are sized up, and the
+       configuration block's output registers are placed toward the cross.
+       The integration notes give the station share for the new lengths.
+     - Flat timing at SS on every tile copy's ports (``make checks`` on
+       the derivative) with the tile copies' port-path table regenerated,
+       and the slack check of ``vue_top_dual``.
+   * - D7
+     - The trunk grows by about 16 um (208.4 to 224.4 um) and each tile
+       branch from about 129.6 to about 145.6 um, so the taps come about 19
+       to 24 ps later and root to the latest register about 535 to 560 ps
+       against 595 (estimate, released 502.7). The hub's branch already
+       crosses over between corners (2.5 ps early at SS, 8 ps late at FF),
+       and that spread grows to about 11 ps of the 15 ps tap window.
+     - minor
+     - The hub's branch is tuned to the middle of its SS and FF
+       differences rather than to SS, and the planned root-to-flop figure
+       is restated from the new branch lengths in place of 500 ps.
+     - The H-tree report of the dual top, the tap, root-to-flop and flat
+       skew checks at SS and FF on sign-off's extraction, and the
+       port-register window (within 20 ps).
+   * - D8
+     - Egress bandwidth and revision B's counts with two deltas a tile a
+       cycle.
+     - none
+     - None needed. A group is still 450 delta beats and a status beat,
+       which egress carries at under half its rate. The counts are taken
+       from the packer's beat register, at most one beat a cycle, and
+       1,800 fits their 11 bits. The hub's queues hold 16 delta beats,
+       enough for the stop signal's four beats of room.
+     - Every bench run compares every beat, counts included, with the
+       model, and the count cases (``zero_deltas``, ``all_moving``,
+       ``count_outstanding``, ``count_reset``) run at ``LANES = 2``. All
+       twelve runs passed at the freeze (run record RTL freeze and
+       outlines of the dual-lane derivative).
+   * - D9
+     - ``count_stall`` reaches a status beat packed in the cycle after
+       the group's last delta beat only for stall starts that suit release
+       1.2's one-lane egress (beats 307 to 314), and does not check that
+       the case occurred. With two lanes the 143 held beats fill in 286
+       cycles instead of 572, the useful starts move, and the planted
+       packer ``tests/revb/last_beat_lost.patch`` can pass unseen.
+     - moderate
+     - ``count_stall`` now fails unless the case occurred, and takes its
+       stall starts from the port timing it measures after a long stall,
+       so they follow the lane count and the egress depth. The change is
+       in revision B's bench patch, which the derivative applies.
+     - Bench case ``count_stall`` at one and two lanes, which the planted
+       packer must fail, and the ``faults`` check of the dual hub once its
+       configuration carries that patch, which it does not yet.
+   * - D10
+     - At the released ratio of scan flops to registers, the dual tile's
+       15,232 registers give about 14,400 scan flops, about 4,810 a chain
+       in three chains and at most 5,080 (estimate), against 4,022
+       released. Every scan flop shifts ``SI`` to ``QN``, so a chain's
+       polarity follows the parity of its new length.
+     - minor
+     - The tiles keep three chains each, since the engine's 16 scan ports
+       and the tiles' 12 chains set the pattern length. The integration
+       notes give the dual grade's chain lengths and polarities, and spare
+       flops stay out of the chains (D11).
+     - Scan shift simulation of every chain on the stitched dual
+       netlists, with a capture between load and unload, and the chain
+       count of the CI floorplan and scan check.
+   * - D11
+     - Spare groups of about 1.5 um2 at about 1% of standard-cell area
+       (about 74 a tile, 26 in the hub and 6 in the top, estimates) are
+       driven by tie cells, so the structure check sees constant outputs.
+       Spare flops have no counterpart in the synthesized netlist or the
+       RTL for equivalence, are unclocked for timing, and would stay X in
+       a scan chain or the four-state reset test.
+     - moderate
+     - The layout places spare groups with their tie cells under names
+       ``spare_*``, and the scan swap and stitching skip those names. The
+       dual configurations carry an ``[[allow]]`` for constant outputs on
+       ``spare_*`` with its reason. If equivalence counts an unmatched
+       spare flop as undecided on the first placed tile, the spares go
+       into the netlist that the configuration names for synthesis too.
+     - The structure, ``equiv`` and ``rtl`` checks of each dual level's
+       whole sign-off run, and the scan shift simulation.
+   * - D12
+     - The documents carried one-lane figures. An ``out_ready`` stall
+       stops the lanes of an engine that holds nothing after about 286
+       cycles, not 572, and a stall of up to 286 cycles then delays the
+       group by about its length. The hub's ``dlt_data`` is 128 bits, not
+       64, and the scan lengths, the projector's clock arrival, the drop
+       and the power change. The plan quoted the earlier synthesis and
+       950 to 960 cycles against the measured 1,089.
+     - minor
+     - Each document gives the dual grade's differences once, with the run
+       that measured each. The interface specification has them in its
+       section Dual-lane grade, and the design plan in Algorithm and
+       schedule and Dual-lane derivative. The integration notes take
+       theirs from the dual levels' sign-off runs.
+     - Review of the dual grade's documents against its run records.
+   * - D13
+     - The size check, the SLVT and hold-buffer shares and the idle ratio
+       with two lanes.
+     - none
+     - None needed. The tile's 57,240 cells are 1.19 times the 48,000 of
+       the size check, whose bound is 1.5 times. The tile's SLVT share
+       rises to about 15% of its cells against 28% (estimate, 13.4% in
+       synthesis), the hold-buffer share should stay near 2.5%, and the
+       idle ratio falls to about 5% against 15% (estimate), because idle
+       power grows only with leakage.
+     - SLVT, hold-buffer and idle checks of ``make checks`` on the
+       derivative, and the size check of ``vue_tile_dual``.

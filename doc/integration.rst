@@ -836,6 +836,14 @@ Revision B adds each tile's count of changed voxels to the status beat
   above). Pattern length stays at 4,022 shift cycles, the tiles' chains.
 - Power on the workload: 267.6 mW for the engine (267.4 mW in release
   1.2); static drop 1.37 / 1.30% at the top, 1.87 / 1.74% stacked.
+- Verification of the counts: every bench run checks each status beat's
+  counts against the model and against the nonzero deltas taken at the
+  port. Run ``count_stall`` finds from the port where a long stall leaves
+  a group's last words in the delta queues, and fails unless it sees a
+  status beat packed in the cycle right after the last delta beat. The
+  four-state reset test checks the count registers (``make
+  sim-xreset-revb``). The dual-lane derivative's bench carries the same
+  checks.
 
 The hand-off views of revision B are in ``build/revb/handoff`` (``make
 handoff``), and its README names revision B.

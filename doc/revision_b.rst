@@ -43,6 +43,52 @@ Model and bench follow as patches (``eco/revb_model.patch``,
 ``eco/revb_tb.patch``); ``make`` applies all three to copies under
 ``build/revb/src`` (``mk/revb_src.mk``).
 
+Bench and reset test
+--------------------
+
+Every run of revision B's bench compares the counts of each status beat
+with the model's and with the nonzero deltas that the bench itself took at
+the port since the previous status beat. The case that needs care is a
+status beat packed in the cycle right after the group's last delta beat,
+because only there must the status beat carry ``moved_total`` rather than
+``moved_count``. It happens when the group's tiles have finished, and the
+barrier has reported the group done, while the group's last words still
+wait in the delta queues. Run ``count_stall`` makes it with a 1,000-cycle
+``out_ready`` stall that fills the egress buffers (135 beats: the two
+output registers, the four-beat queue, 128 beats of staging and the beat
+register) and leaves up to eight words a tile in the delta queues. Once
+``out_ready`` rises, the staged beats leave on every other edge and then
+the packer takes the held words back to back, followed by the status beat.
+
+Where such a stall must start depends on the egress depth, so the bench
+measures it at the port. A probe group stalls from its beat 225. After the
+stall the port runs at full rate again from the last staged beat, which is
+beat 134 after the stall on this egress. Each of the next three groups then
+stalls where its last delta beat falls 9, 7 and 5 beats into that run, that
+is from beats 308, 310 and 312. Starts from 307 to 314 give the case at one
+lane and from 306 to 314 at two.
+
+The bench sees from the port that the case occurred. Once ``out_ready``
+has been high since an edge at which the port was idle, the egress queue
+holds at most one beat. A beat that goes straight on from the beat register
+is then taken exactly two edges after it left, and beats read back from
+staging are taken at least two edges apart. So when the last three delta
+beats and the status beat are taken on four consecutive edges, the last
+two delta beats and the status beat left the beat register in consecutive
+cycles, and the status beat was packed in the cycle after the last delta
+beat. ``count_stall`` prints what it saw for each of the three groups and
+fails unless at least one shows the case with a last delta beat that moved
+voxels (revision B's run)::
+
+   count_stall: after a 1000-cycle stall from beat 225 of group 1 the port runs at full rate from beat 134
+   count_stall: group 2, stall from beat 308: last delta beat moved 15 voxels, status beat at edge +1, packed in the cycle after it
+
+The four-state reset test of revision B (``make sim-xreset-revb``) checks
+``delta_packed`` and the four ``moved_count`` registers in every checked
+cycle, beside the released control signals
+(``tests/xreset/revb_counts.svh``). The same target runs a copy whose
+counts have lost their reset, which must fail on those registers.
+
 ECO flow
 --------
 
@@ -112,7 +158,8 @@ Known risks
 * Cones are matched by simulation on random words with equal fan-in
   leaves, which is not a proof: the equivalence check of the ECO netlist
   against the patched synthesis is.
-* The bench's stall case reaches a status beat packed right behind the
-  last delta beat only for stall starts that suit release 1.2's egress
-  buffer depth (beats 307 to 314); the bench does not check that the case
-  occurred.
+* The bench reads the packing cycle from the port's timing through the
+  egress's structure: a four-beat queue in front of two output registers,
+  and staging read back in two halves. A change to the egress must revisit
+  that reading. Revision B and the dual-lane derivative keep release 1.2's
+  egress.
