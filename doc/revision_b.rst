@@ -56,9 +56,10 @@ barrier has reported the group done, while the group's last words still
 wait in the delta queues. Run ``count_stall`` makes it with a 1,000-cycle
 ``out_ready`` stall that fills the egress buffers (135 beats: the two
 output registers, the four-beat queue, 128 beats of staging and the beat
-register) and leaves up to eight words a tile in the delta queues. Once
-``out_ready`` rises, the staged beats leave on every other edge and then
-the packer takes the held words back to back, followed by the status beat.
+register) and leaves the rest, about eight words a tile, in the delta
+queues. Once ``out_ready`` rises, the staged beats leave on every other
+edge and then the packer takes the held words back to back, followed by
+the status beat.
 
 Where such a stall must start depends on the egress depth, so the bench
 measures it at the port. A probe group stalls from its beat 225. After the
