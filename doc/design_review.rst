@@ -573,9 +573,10 @@ read no RTL, layout script or build output. A figure marked as an estimate
 is the reviewer's arithmetic on the figures named beside it, which are
 release 1.3's unless stated. Since the review the derivative's bench and
 synthesis have run (run records Dual-lane throughput and RTL freeze and
-outlines of the dual-lane derivative). Its layout, whole sign-off runs,
-own checks and scan simulation have not, and the table claims no result
-from them.
+outlines of the dual-lane derivative), and so has revision B's revised
+bench (run record Revision B bench). The derivative's layout, whole
+sign-off runs, own checks and scan simulation have not, and the table
+claims no result from them.
 
 .. list-table::
    :header-rows: 1
@@ -745,10 +746,16 @@ from them.
      - ``count_stall`` now fails unless the case occurred, and takes its
        stall starts from the port timing it measures after a long stall,
        so they follow the lane count and the egress depth. The change is
-       in revision B's bench patch, which the derivative applies.
-     - Bench case ``count_stall`` at one and two lanes, which the planted
-       packer must fail, and the ``faults`` check of the dual hub once its
-       configuration carries that patch, which it does not yet.
+       in revision B's bench patch, which the derivative applies. The case
+       turned out to fall at starts 307 to 314 with one lane and 306 to
+       314 with two.
+     - Bench case ``count_stall``, which passes with the case in all
+       three steered groups at one lane (``make sim-revb``) and at two,
+       on the derivative's sources. A sweep of
+       starts fails the planted packer at every start that gives the case,
+       and ``make sim-revb-faults`` fails it at one lane (run record
+       Revision B bench). The dual hub's ``faults`` check is not run, and
+       its configuration does not carry the patch yet.
    * - D10
      - At the released ratio of scan flops to registers, the dual tile's
        15,232 registers give about 14,400 scan flops, about 4,810 a chain

@@ -49,32 +49,45 @@ only after every write-back and halo word of the previous one has landed.
 
 With two lanes a tile retires 1,800 updates in 900 cycles. Each group also
 pays for filling the window and draining the lanes, since neither can
-overlap the previous group:
+overlap the previous group. The table gives the plan's first estimate of
+each step beside what the dual-lane derivative measured on tile 0 over the
+bench's workload (run record Dual-lane throughput).
 
 .. list-table:: Cycles of one group, two lanes
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Planned
+     - Measured
    * - first window load (three rows of each plane, 24 reads a brick SRAM,
        plus the read latency)
      - about 26
+     - about 19
    * - updates, 1,800 / 2
      - 900
-   * - lane pipeline tail (about 24 stages), write-back and halo link
+     - 900
+   * - other issue stalls (ring empty, window word not yet loaded)
+     -
+     - 1
+   * - lane pipeline tail, write-back and halo link, to ``sts_done``
      - about 27
-   * - barrier, from the last ``sts_busy`` to the next ``ctl_start``
+     - 19 or 20
+   * - barrier, from ``sts_done`` to the next issue
      - about 5
+     - 4
    * - total
      - about 950 to 960
+     - 943
 
-The limit of the specification is 980 cycles, so the margin is 20 to 30
-cycles. The shipped build has one lane (``LANES = 1``, chosen from the
-first synthesis, see the run record of that synthesis), and the same
-overheads on 1,800 cycles give about 1,860 against 1,960. The workload run
-of the bench measures 1,851. A gradient packet is 901 ingress beats, so at
-one beat a cycle ingress runs about twice as fast as one lane consumes,
-until the ring (2,048 entries) or the ordering rules hold it back.
+A group takes 943 cycles in steady state, with the derivative's barrier
+(section Dual-lane derivative). The bench's figure, from the first
+gradient header to the last status beat over six groups, is 946 against
+the limit of 980 cycles. The released builds have one lane (``LANES = 1``,
+chosen from the first synthesis, see the run record of that synthesis),
+and the same overheads on 1,800 cycles give about 1,860 against 1,960. The workload run of the bench measures 1,845. A gradient
+packet is 901 ingress beats, so at one beat a cycle ingress runs about
+twice as fast as one lane consumes, until the ring (2,048 entries) or the
+ordering rules hold it back.
 
 Levels
 ------
@@ -910,3 +923,134 @@ The chain order of a mixed chain is then:
 #. the station flops, falling edge;
 #. one rising-edge flop;
 #. ``scan_out``.
+
+Dual-lane derivative
+--------------------
+
+The dual-lane derivative is revision B built with two lanes in every tile
+(``LANES = 2``). It keeps the clock, the engine's ports and beats, the
+placement rules, the latencies and the limits of the released engine, and
+a group may take at most 980 cycles. Every level carries spare-cell groups
+(``spare_*``) for later metal-only fixes. The released builds stay
+buildable beside it.
+
+The lock holds the released RTL, model and bench, so make applies
+revision B's patches and then ``eco/dual_rtl.patch`` and
+``eco/dual_tb.patch`` to copies under ``build/dual``. The bench patch only
+adds checks. ``make dual-TARGET`` runs any released rule on the
+derivative, and its sign-off configurations are ``vue_tile_dual``,
+``vue_hub_dual`` and ``vue_top_dual``. What changes on the links between
+the levels is in the interface specification, section Dual-lane grade.
+
+Barrier
+~~~~~~~
+
+With one lane the ring holds the next group's gradient beats back, and the
+last of them is in before the running group completes. With two lanes the
+hub takes the next group's header as soon as the running group's beats are
+in, so the next group's 900 beats are still streaming into the rings when
+the running group completes. A tile is not idle while feed beats arrive,
+and a barrier that waits for idle tiles lost 860 cycles once in the
+workload, which then took 1,089 cycles a group.
+
+The derivative's barrier therefore starts a launch that is already queued
+when a group completes in the next cycle, without waiting for idle tiles.
+Such a launch was taken at ingress while the completing group was
+outstanding, so no brick load can lie between the two groups. A launch
+that arrives later still waits for idle tiles, which keeps the rule that a
+brick load lands before the next group starts. The same patch gives the
+hub's packer a color register of its own. It used ``cfgw_data`` bit 0,
+whose register also drives a pin, and that path was the hub's worst in
+synthesis.
+
+With this barrier a group runs through the steps in the table of section
+Algorithm and schedule, 943 cycles in steady state. The lanes, not
+ingress, set that time. In the workload the feed never waited for
+``feed_ready`` and the lanes never stopped for ``dlt_ready``. Filling the
+next group's window during the lane tail would save about 19 cycles a
+group, but it would read the halo planes before the barrier has seen every
+halo word of the previous group land, so we leave it out.
+
+Synthesis and outlines
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the derivative was frozen with the barrier above. The table
+compares its synthesis (``make dual-synth``, ``build/dual/synth``) with
+release 1.2's one-lane synthesis by the same script (run records First
+synthesis of the dual-lane derivative and RTL freeze and outlines of the
+dual-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, one lane
+     - Cells, two lanes
+     - Registers, two lanes
+     - Area with macros, two lanes (um2)
+   * - tile
+     - 37,023
+     - 57,240
+     - 15,232
+     - 15,998.5
+   * - hub
+     - 12,709
+     - 13,414
+     - 6,700
+     - 4,021.0
+   * - top
+     - 2,726
+     - 2,853
+     - 1,381
+     - 476.7
+
+The tile's standard cells grow from 6,051 to 8,976 um2 beside the same
+7,022 um2 of SRAMs. The hub and the top grow only by the delta links,
+which carry two deltas a beat. Synthesis expects the tile to meet the
+clock with 1 ps to spare, and misses it by 17 ps in the hub and 7 ps in
+the top on the same kinds of path that layout closed in release 1.3.
+
+The floorplan derives each core from the cells it reads, the taps it adds
+and the macros, at 54% for the tile and 52% for the hub, as in the released
+engine. At the freeze the tile read 9,118.8 um2 of cells and 7,022.4 um2 of
+macros, for a core of 30,196.7 um2. Its height over width (0.846) is a
+setting, chosen so that the engine comes out square with both arms of the
+cross between 10 and 12 um and the tile middles on supply rows. The hub
+keeps the strip's height, and its width is derived from its netlist at
+every build, so it follows the hub's growth.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - Region
+     - Dual-lane
+     - Released
+   * - tile
+     - 191.400 x 162.024 um
+     - 173.688 x 146.904 um
+   * - hub
+     - 176.256 x 47.520 um
+     - 172.368 x 47.520 um
+   * - engine
+     - 393.120 um square
+     - 360.720 um square
+   * - vertical arm
+     - 10.296 um
+     - 11.976 um
+   * - horizontal arm
+     - 10.200 um
+     - 10.728 um
+   * - supply row pitch
+     - 6.624 um
+     - 6.568 um
+   * - between the tile middles
+     - 172.224 um, 26 rows
+     - 157.632 um, 24 rows
+
+The lower tiles stand 56.160 um above the south edge as released, over the
+port strip, the hub and the hub channel. The upper tiles stand 26 supply
+rows higher, which leaves 2.712 um of the top's rows above them. The
+sign-off configurations hold the outlines as area goals (tile 31,012, hub
+8,376 and engine 154,544 um2). The power grids, the clock tree and the
+stations toward the far tiles are sized again for these outlines (design
+review, Review of the dual-lane derivative).
