@@ -123,7 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
 # lost its reset must fail
 XRESET_DIR := $(BUILD)/xreset
 XRESET_SOURCES = $(call sources,vue_top) $(macro_models) tests/xreset/xreset_tb.sv
-XRESET_BROKEN := rtl/vue_hub_ingress.sv
+XRESET_BROKEN := $(if $(VARIANT),$(BUILD)/src/rtl,rtl)/vue_hub_ingress.sv
 
 sim-xreset:
 	rm -rf $(XRESET_DIR)
@@ -464,7 +464,8 @@ CHECK_SOURCE ?= final
 CHECK_RUN_vue_tile ?= $(BUILD)/signoff/vue_tile
 CHECK_RUN_vue_hub ?= $(BUILD)/signoff/vue_hub
 CHECK_RUN_vue_top ?= $(BUILD)/signoff/vue_top
-CHECK_DESCRIPTION ?= design.json
+CHECK_DESCRIPTION ?= $(TOP_DESIGN)
+CHECK_RTL ?= $(if $(VARIANT),$(BUILD)/src/rtl,rtl)
 CHECK_LAYOUT_vue_tile ?= $(BUILD)/layout/vue_tile/5_clock
 CHECK_LAYOUT_vue_hub ?= $(BUILD)/layout/vue_hub/5_clock
 CHECK_LAYOUT_vue_top ?= $(BUILD)/layout/vue_top/5_clock
@@ -553,7 +554,7 @@ check-latency:
 	index=0; while IFS= read -r plusargs; do index=$$((index + 1)); \
 		$(call run_probe,vue_latency_probe,$(CHECKS)/latency/files.f,$$plusargs +period_ns=$(BENCH_PERIOD),$(CHECKS)/latency/run$$index.log); \
 		done < $(CHECKS)/latency/runs.txt
-	python3 checks/latency.py --rtl rtl $(CHECKS)/latency/run*.log | tee $(CHECKS)/latency.txt
+	python3 checks/latency.py --rtl $(CHECK_RTL) $(CHECKS)/latency/run*.log | tee $(CHECKS)/latency.txt
 
 # further targets: hand-off views and the checks that read them
 include $(wildcard mk/*.mk)
