@@ -64,3 +64,9 @@ gds = "build/dual/layout/vue_hub/final.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 8376
+
+# the packer that loses the last delta beat's count when the status beat
+# follows it at once, which only the tight stall case shows
+[[fault]]
+patch = "tests/dual/last_beat_lost.patch"
+fails = "bench"
