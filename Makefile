@@ -360,6 +360,7 @@ floorplan-check: $(BUILD)/layout/vue_tile/4_place.def
 	status=0; \
 	python3 checks/floorplan_check.py --level vue_tile --def $< \
 		--floorplan $(BUILD)/layout/vue_tile/1_floorplan.def --settings flow/vue_tile/setup.tcl \
+		--variant $(or $(VARIANT),released) \
 		> $(FLOORPLAN_REPORT) 2>&1 || status=$$?; \
 	cat $(FLOORPLAN_REPORT); \
 	failed=$$(sed -n 's/^FAIL \([^: ]*\):.*/floorplan_check.vue_tile.\1/p' $(FLOORPLAN_REPORT) | sort -u); \

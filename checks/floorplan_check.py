@@ -55,17 +55,30 @@ def layer_index(name):
     return int(match.group(1))
 
 
-def read_settings(path):
+def read_settings(path, variant):
+    # A derivative's settings stand in a block of their own, which counts
+    # only for that variant.
     settings = {}
+    block = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
+            opening = re.fullmatch(r'if\s+\{\$variant eq "(\w+)"\}\s+\{', text)
+            if opening and block is None:
+                block = opening.group(1)
+                continue
+            if text == "}" and block is not None:
+                block = None
+                continue
             match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
             if not match:
                 raise Unreadable(f"{path}:{number}: unparsed line: {text}")
-            settings[match.group(1)] = match.group(2).strip("{}")
+            if block is None or block == variant:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    if block is not None:
+        raise Unreadable(f"{path}: the block of variant {block} is not closed")
     return settings
 
 
@@ -460,6 +473,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="the level's flow setup.tcl")
+    parser.add_argument("--variant", default="released", help="the variant whose settings count")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's")
     arguments = parser.parse_args()
 
@@ -471,7 +485,7 @@ def main():
             lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
             lefs += [os.path.join(platform, f"{m}.lef") for m in ("fakeram_256x64", "fakeram_256x128")]
         masters = read_lef(lefs)
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings, arguments.variant)
         design = read_def(arguments.def_file)
         floorplan = read_def(arguments.floorplan)
         target = TARGETS[arguments.level]
