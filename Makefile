@@ -18,7 +18,7 @@ PARTITIONS := vue_tile vue_hub
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
-.PHONY: race-check all synth sim equiv layout signoff-design signoff-mutants signoff-early \
+.PHONY: race-check ci-released all synth sim equiv layout signoff-design signoff-mutants signoff-early \
 	floorplan-check place-tile place-hub place-top route-tile route-hub final clock-top route-top taps-top gds-top pictures views ci signoff clean-stamps FORCE \
 	$(foreach step,design mutants coverage early,$(addprefix signoff-$(step)-,$(LEVELS))) \
 	$(addprefix signoff-,$(LEVELS))
@@ -307,6 +307,12 @@ $(TOP)/final.def: $(TOP)/8_eco.def
 	$(call TOP_STAGE,flow/common/finish.tcl,final,FLOW_FINISH_SOURCE=8_eco)
 	test -s $@
 
+# bumps of the placed top, a point a bump on the nearest M9 strap of its
+# net, for the [power] sources of a configuration
+$(TOP)/feed_points.txt: $(TOP)/4_place.def
+	$(call TOP_STAGE,flow/vue_top/report.tcl,report)
+	test -s $@
+
 # clock arrivals at the partitions' pins, extracted
 $(TOP)/taps.txt: $(TOP)/final.def
 	$(call TOP_STAGE,flow/vue_top/taps.tcl,taps)
@@ -420,12 +426,18 @@ signoff-design: $(addprefix signoff-design-,$(LEVELS))
 signoff-mutants: $(addprefix signoff-mutants-,$(LEVELS))
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
-# CI draws mutants at the top only. Its draw covers the modules of every
-# level, and the partitions' own draws, which take four more minutes, run
-# in their whole sign-off. Revision B gets its lock, design and bench runs
-# and its bench in the simulator, beside release 1.2's.
-ci: race-check signoff-design signoff-design-revb sim sim-revb signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv \
-	signoff-early floorplan-check
+# CI runs release 1.2's and revision B's lock, design and bench runs and
+# bench, release 1.2's tile through placement with equivalence, the early
+# sign-off and the floorplan check, and the same for the dual-lane
+# derivative (mk/dual.mk: ci-dual) with its mutants and coverage, two makes
+# side by side. Release 1.2's mutants and coverage, whose inputs are all
+# locked, run in its whole sign-off (make signoff) instead. CI draws the
+# derivative's mutants at the top only: that draw covers the modules of
+# every level, and the partitions' own draws run in their whole sign-off.
+ci:
+	$(MAKE) -j2 ci-released ci-dual
+
+ci-released: race-check signoff-design signoff-design-revb sim sim-revb place-tile equiv signoff-early floorplan-check
 
 # Two makes reaching the always-run rules at once must both succeed, as the
 # side-by-side sign-off runs need; the stamp with one shared scratch name

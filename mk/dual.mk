@@ -49,6 +49,12 @@ dual-%: dual-src
 dual: dual-src
 	$(DUAL_MAKE) $(DUAL_TARGETS)
 
+# CI on the derivative, in one make so that no two write its build at once
+.PHONY: ci-dual
+ci-dual: dual-src
+	$(DUAL_MAKE) signoff-design sim sim-xreset signoff-mutants-vue_top signoff-coverage-vue_top place-tile equiv \
+		signoff-early floorplan-check
+
 # The derivative's bench on its planted bugs (tests/dual): each patch goes
 # into a copy of the sources, and some run of the bench must fail.
 DUAL_FAULTS := $(wildcard tests/dual/*.patch)
