@@ -445,22 +445,28 @@ ci-released: race-check signoff-design signoff-design-revb sim sim-revb place-ti
 race-check:
 	bash tests/race/concurrent_make.sh 40
 
-# The whole sign-off of every level of release 1.2 and of revision B,
-# partitions first (a top counts their power and judges their verdicts),
-# then the project's own checks on the data those runs leave. Release 1.2's
-# runs and revision B's go side by side in each step under -j. Every run
-# and check goes ahead after a failure, and the target fails if any did.
-# The layouts are built first, each in one make, since under -j the top's
-# layout and a partition's own run would each start that partition's
-# synthesis in the same folder; revision B's partition views need the
-# hub's run, and its top needs them. signoff-revb runs revision B alone.
+# The whole sign-off of every level of release 1.2, revision B and the
+# dual-lane derivative, partitions first (a top counts their power and
+# judges their verdicts), then the project's own checks on the data those
+# runs leave. The three variants' runs go side by side in each step under
+# -j. Every run and check goes ahead after a failure, and the target fails
+# if any did. Each step starts only once the one before has brought all
+# its inputs up to date: the layouts first, release 1.2's before revision
+# B's, which reads it, and the derivative's beside them in a make of its
+# own; revision B's and the derivative's partition views need their hubs'
+# and tiles' runs, and their tops need the views. signoff-revb and
+# signoff-dual run one variant alone.
 signoff:
-	status=0; $(MAKE) layout || status=1; \
-	$(MAKE) revb-layout || status=1; \
-	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-vue_hub_revb || status=1; \
-	$(MAKE) -k revb-partition-views || status=1; \
-	$(MAKE) -k signoff-vue_top signoff-vue_top_revb || status=1; \
-	$(MAKE) -k checks checks-revb || status=1; exit $$status
+	status=0; $(MAKE) -k layout-released dual-layout || status=1; \
+	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-vue_hub_revb signoff-dual-partitions || status=1; \
+	$(MAKE) -k revb-partition-views dual-partition-views || status=1; \
+	$(MAKE) -k signoff-vue_top signoff-vue_top_revb signoff-dual-top || status=1; \
+	$(MAKE) -k checks checks-revb checks-dual || status=1; exit $$status
+
+.PHONY: layout-released
+layout-released:
+	$(MAKE) layout
+	$(MAKE) revb-layout
 
 clean-stamps:
 	rm -rf $(STAMPS)

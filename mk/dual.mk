@@ -49,6 +49,41 @@ dual-%: dual-src
 dual: dual-src
 	$(DUAL_MAKE) $(DUAL_TARGETS)
 
+# sign-off
+# The partitions' runs, their views written from those runs' parasitics
+# (the hand-off's LEF and timing views), the top's run on them, and the
+# own checks, each a make of the derivative's own. signoff-dual runs them
+# one after the other, as make signoff does beside the other variants.
+DUAL_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),\
+	$(addprefix $(DUAL_BUILD)/handoff/$(level)/$(level),.lef $(foreach corner,SS TT FF,_$(corner).lib)))
+
+.PHONY: signoff-dual signoff-dual-partitions dual-partition-views signoff-dual-top checks-dual handoff-dual handoff-check-dual
+
+signoff-dual-partitions: dual-src
+	$(DUAL_MAKE) -k $(addprefix signoff-,$(PARTITIONS))
+
+dual-partition-views: dual-src
+	$(DUAL_MAKE) HANDOFF_REVISION=dual $(DUAL_PARTITION_VIEWS)
+
+signoff-dual-top: dual-src
+	$(DUAL_MAKE) signoff-vue_top
+
+checks-dual: dual-src
+	$(DUAL_MAKE) -k checks
+
+handoff-dual: dual-src
+	$(DUAL_MAKE) HANDOFF_REVISION=dual handoff
+
+handoff-check-dual: dual-src
+	$(DUAL_MAKE) HANDOFF_REVISION=dual handoff-check
+
+signoff-dual:
+	status=0; $(MAKE) dual-layout || status=1; \
+	$(MAKE) signoff-dual-partitions || status=1; \
+	$(MAKE) dual-partition-views || status=1; \
+	$(MAKE) signoff-dual-top || status=1; \
+	$(MAKE) checks-dual || status=1; exit $$status
+
 # CI on the derivative, in one make so that no two write its build at once
 .PHONY: ci-dual
 ci-dual: dual-src

@@ -151,9 +151,10 @@ revb-partition-views:
 handoff-check-revb:
 	$(MAKE) handoff-check $(REVB_HANDOFF_SETTINGS)
 
-# Revision B is what integration takes: make handoff and make handoff-check
-# build and check its views too, beside release 1.2's.
+# Revision B and the dual-lane grade are what integration takes: make
+# handoff and make handoff-check build and check their views too, beside
+# release 1.2's.
 ifeq ($(HANDOFF_REVISION)$(VARIANT),)
-handoff: handoff-revb
-handoff-check: handoff-check-revb
+handoff: handoff-revb handoff-dual
+handoff-check: handoff-check-revb handoff-check-dual
 endif

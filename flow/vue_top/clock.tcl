@@ -84,7 +84,7 @@ foreach tile $tiles {
   if {![is_register $enable]} {
     error "clock: the enable of [$gate getName] comes from [$enable getName], not a register"
   }
-  place_near $enable [expr {$centre_x + 3.5 * $side_x}] [expr {$centre_y + 4.2 * $side_y}]
+  place_near $enable [expr {$centre_x + 3.5 * $side_x}] [expr {$centre_y + $root_enable_reach * $side_y}]
   dict set root_gates [$tile getName] [list $gate $pin_x $pin_y $side_y]
   puts [format "flow: %s gated by %s, enable from %s" [$tile getName] [$gate getName] [$enable getName]]
 }

@@ -26,6 +26,8 @@ set strip_straps {VDD {0.27 0.312 0.81 0.312 2.97 0.312} VSS {1.62 0.312 2.16 0.
 set strip_strap_reach 21.6
 set strip_tie_pitch 2.16
 set hub_channel_min 4.320
+# height of the root gates' enable registers over the centre node
+set root_enable_reach 4.2
 # span of the lower arm that holds the hub links' stations
 set station_bottom 100.0
 set station_top 160.0
@@ -74,6 +76,8 @@ set bump_pitch 40.0
 # hub links' stations keep to the middle of the longer lower arm.
 if {$variant eq "dual"} {
   set tile_rows_apart 26
+  # The upward arm is 0.528 um shorter, and its rows end 1 um inside it.
+  set root_enable_reach 3.6
   set station_bottom 104.0
   set station_top 171.0
 }
