@@ -3,11 +3,15 @@
 # Plain flops become their scan twins. ASAP7's scan flops have only QN, as
 # the plain DFFHQN/DFFLQN do, so D, CLK and QN keep their nets and polarity.
 # Flops with Q or an asynchronous reset have no twin and stop the flow.
+# Spare cells (spare_*) stay plain and off the chains.
 proc scan_swap_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
       set scan_name SDF${edge}x${drive}_ASAP7_75t_$vt
@@ -155,6 +159,9 @@ proc scan_stitch {chain_count order_file {band_height 8.0}} {
   set falling {}
   set gates {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master]} {
       lappend rising $inst
