@@ -434,11 +434,13 @@ proc sram_clock_offset {inst mean} {
   error "flow: [$inst getName] drives no SRAM"
 }
 
+# Spare flops have their clock tied off and no arrival, so they are left out.
 proc register_clock_mean {} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni $::macro_masters && ![string match spare_* [get_full_name $cell]]} {
       set total [expr {$total + [get_property $pin arrival_max_rise]}]
       incr count
     }
