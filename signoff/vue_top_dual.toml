@@ -48,6 +48,8 @@ reason = "lockup latches of the top's two scan chains, between the last rising-e
 # (feed_points.txt of the placed top, written into this file by
 # flow/dual/power_sources.py).
 [power]
+sources.VDD = [["M9", 18.200, 20.000], ["M9", 18.200, 100.000], ["M9", 18.200, 180.000], ["M9", 18.200, 260.000], ["M9", 18.200, 340.000], ["M9", 61.400, 60.000], ["M9", 61.400, 140.000], ["M9", 61.400, 220.000], ["M9", 61.400, 300.000], ["M9", 61.400, 380.000], ["M9", 104.600, 20.000], ["M9", 104.600, 100.000], ["M9", 104.600, 180.000], ["M9", 104.600, 260.000], ["M9", 104.600, 340.000], ["M9", 137.000, 60.000], ["M9", 137.000, 140.000], ["M9", 137.000, 220.000], ["M9", 137.000, 300.000], ["M9", 137.000, 380.000], ["M9", 180.200, 20.000], ["M9", 180.200, 100.000], ["M9", 180.200, 180.000], ["M9", 180.200, 260.000], ["M9", 180.200, 340.000], ["M9", 223.400, 60.000], ["M9", 223.400, 140.000], ["M9", 223.400, 220.000], ["M9", 223.400, 300.000], ["M9", 223.400, 380.000], ["M9", 255.800, 20.000], ["M9", 255.800, 100.000], ["M9", 255.800, 180.000], ["M9", 255.800, 260.000], ["M9", 255.800, 340.000], ["M9", 299.000, 60.000], ["M9", 299.000, 140.000], ["M9", 299.000, 220.000], ["M9", 299.000, 300.000], ["M9", 299.000, 380.000], ["M9", 342.200, 20.000], ["M9", 342.200, 100.000], ["M9", 342.200, 180.000], ["M9", 342.200, 260.000], ["M9", 342.200, 340.000], ["M9", 374.600, 60.000], ["M9", 374.600, 140.000], ["M9", 374.600, 220.000], ["M9", 374.600, 300.000], ["M9", 374.600, 380.000]]
+sources.VSS = [["M9", 23.600, 60.000], ["M9", 23.600, 140.000], ["M9", 23.600, 220.000], ["M9", 23.600, 300.000], ["M9", 23.600, 380.000], ["M9", 56.000, 20.000], ["M9", 56.000, 100.000], ["M9", 56.000, 180.000], ["M9", 56.000, 260.000], ["M9", 56.000, 340.000], ["M9", 99.200, 60.000], ["M9", 99.200, 140.000], ["M9", 99.200, 220.000], ["M9", 99.200, 300.000], ["M9", 99.200, 380.000], ["M9", 142.400, 20.000], ["M9", 142.400, 100.000], ["M9", 142.400, 180.000], ["M9", 142.400, 260.000], ["M9", 142.400, 340.000], ["M9", 174.800, 60.000], ["M9", 174.800, 140.000], ["M9", 174.800, 220.000], ["M9", 174.800, 300.000], ["M9", 174.800, 380.000], ["M9", 218.000, 20.000], ["M9", 218.000, 100.000], ["M9", 218.000, 180.000], ["M9", 218.000, 260.000], ["M9", 218.000, 340.000], ["M9", 261.200, 60.000], ["M9", 261.200, 140.000], ["M9", 261.200, 220.000], ["M9", 261.200, 300.000], ["M9", 261.200, 380.000], ["M9", 304.400, 20.000], ["M9", 304.400, 100.000], ["M9", 304.400, 180.000], ["M9", 304.400, 260.000], ["M9", 304.400, 340.000], ["M9", 336.800, 60.000], ["M9", 336.800, 140.000], ["M9", 336.800, 220.000], ["M9", 336.800, 300.000], ["M9", 336.800, 380.000], ["M9", 380.000, 20.000], ["M9", 380.000, 100.000], ["M9", 380.000, 180.000], ["M9", 380.000, 260.000], ["M9", 380.000, 340.000]]
 
 [files]
 synth = "build/dual/synth/vue_top/netlist.v"
