@@ -200,10 +200,12 @@ proc read_clock_constraints {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+
+# Spare flops (spare_*) have their clock tied off and no arrival.
 proc top_register_arrivals {corner} {
   set values {}
   foreach pin [get_pins */CLK] {
-    if {[get_property $pin is_register_clock]} {
+    if {[get_property $pin is_register_clock] && ![string match spare_* [get_full_name $pin]]} {
       lappend values [clock_arrival $pin $corner]
     }
   }

@@ -546,7 +546,7 @@ proc hold_hub_ports_at_mean {} {
   }
   set arrivals {}
   foreach pin [get_pins */CLK] {
-    if {[get_property $pin is_register_clock]} {
+    if {[get_property $pin is_register_clock] && ![string match spare_* [get_full_name $pin]]} {
       dict set arrivals [get_full_name $pin] [clock_arrival $pin fast]
     }
   }
