@@ -153,8 +153,6 @@ set_io_pin_constraint -pin_names $across -region [format "right:%.3f-%.3f" $corn
 # The clock tap of the top's H-tree lands on an M5 pin above the middle
 # of the lanes' band.
 set clock_x [expr {($core_left + $core_right) / 2}]
-# on an M5 track, which lies 12 nm into its pitch
-set clock_x [expr {[snap_nearest [expr {$clock_x - $track_pitch_m4m5 / 4}] $track_pitch_m4m5] + $track_pitch_m4m5 / 4}]
 set clock_y [expr {($core_bottom + $macro_bottom) / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x $clock_y] -pin_size {0.048 0.480}
 
