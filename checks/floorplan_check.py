@@ -389,8 +389,11 @@ def check_scan(report, design, target):
     def master(owner):
         return components[owner]["master"] if owner in components else ""
 
-    flops = sorted(n for n, c in components.items() if c["master"].startswith("SDF"))
-    plain = sorted(n for n, c in components.items() if re.match(r"DFF", c["master"]))
+    # Spare cells (spare_*) stay out of scan, with every input tied low.
+    flops = sorted(n for n, c in components.items()
+                   if c["master"].startswith("SDF") and not n.startswith("spare_"))
+    plain = sorted(n for n, c in components.items()
+                   if re.match(r"DFF", c["master"]) and not n.startswith("spare_"))
 
     def next_elements(net, seen):
         found = []
@@ -403,7 +406,7 @@ def check_scan(report, design, target):
                 found.append(("flop", owner))
             elif kind.startswith("DLL") and pin == "D":
                 found.append(("latch", owner))
-            elif re.match(r"(BUF|INV|HB)", kind) and owner not in seen:
+            elif re.match(r"(BUF|(CK)?INV|HB)", kind) and owner not in seen:
                 seen.add(owner)
                 out = pin_nets.get((owner, "Y"))
                 if out:
@@ -457,7 +460,7 @@ def check_scan(report, design, target):
                 continue
             if re.match(r"(BUF|HB)", master(owner)):
                 frontier.append((pin_nets.get((owner, "Y")), inverted))
-            elif re.match(r"INV", master(owner)):
+            elif re.match(r"(CK)?INV", master(owner)):
                 frontier.append((pin_nets.get((owner, "Y")), 1 - inverted))
 
     gates = sorted(n for n, c in components.items() if c["master"].startswith("ICG"))

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/stage.tcl
 
 load_stage 2_grid
+spare_place_groups
 scan_swap_flops
 global_placement -density $place_density -skip_io
 scan_stitch $scan_chains $results_dir/scan_chains.txt

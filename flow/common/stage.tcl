@@ -3,6 +3,7 @@
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/scan_procs.tcl
+source $flow_dir/common/spares.tcl
 
 set level [flow_setting FLOW_LEVEL]
 set variant [flow_setting FLOW_VARIANT released]

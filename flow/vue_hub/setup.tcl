@@ -18,3 +18,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch 0.096
 set strap_pitch 5.376
+
+# dual-lane derivative
+# The outline follows the netlist. Spare groups take 1.25% of the standard
+# cells at the grid stage, about 1% once scan and repair have added theirs.
+if {$variant eq "dual"} {
+  set spare_area_fraction 0.0125
+}

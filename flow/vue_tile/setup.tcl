@@ -25,6 +25,9 @@ set strap_pitch 5.376
 # The core grows to the derivative's 54%. Any height over width from 0.835
 # to 0.857 gives a 191.400 x 162.024 um outline, whose engine is square at
 # 393.120 um with both arms in range (runs/dual_freeze.rst).
+# Spare groups take 1.25% of the standard cells at the grid stage, about
+# 1% once scan and repair have added theirs.
 if {$variant eq "dual"} {
   set aspect_ratio 0.846
+  set spare_area_fraction 0.0125
 }

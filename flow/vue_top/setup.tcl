@@ -80,4 +80,7 @@ if {$variant eq "dual"} {
   set root_enable_reach 3.6
   set station_bottom 104.0
   set station_top 171.0
+  # spare groups, none in the port strip under the hub
+  set spare_area_fraction 0.0125
+  set spare_keep_out {{0 0 393.120 4.320}}
 }
