@@ -153,6 +153,11 @@ set_io_pin_constraint -pin_names $across -region [format "right:%.3f-%.3f" $corn
 # The clock tap of the top's H-tree lands on an M5 pin above the middle
 # of the lanes' band.
 set clock_x [expr {($core_left + $core_right) / 2}]
+# A derivative whose middle falls between M5 tracks moves its clock pin
+# onto the released pin's track phase.
+if {[info exists clock_pin_shift]} {
+  set clock_x [expr {$clock_x + $clock_pin_shift}]
+}
 set clock_y [expr {($core_bottom + $macro_bottom) / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x $clock_y] -pin_size {0.048 0.480}
 

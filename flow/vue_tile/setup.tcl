@@ -20,14 +20,23 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch 0.096
 set strap_pitch 5.376
+set strap_offset 1.0
 
 # dual-lane derivative
-# The core grows to the derivative's 54%. Any height over width from 0.835
-# to 0.857 gives a 191.400 x 162.024 um outline, whose engine is square at
-# 393.120 um with both arms in range (runs/dual_freeze.rst).
-# Spare groups take 1.25% of the standard cells at the grid stage, about
-# 1% once scan and repair have added theirs.
 if {$variant eq "dual"} {
+  # Any height over width from 0.835 to 0.857 gives a 191.400 x 162.024 um
+  # outline at 54%, whose engine is square at 393.120 um with both arms in
+  # range (runs/dual_freeze.rst).
   set aspect_ratio 0.846
+  # 1.25% of the standard cells at the grid stage, about 1% once scan and
+  # repair have added theirs
   set spare_area_fraction 0.0125
+  # The M5 straps move 2.736 um east. With two lanes the SRAMs' hold
+  # buffers in the top pocket of the ring's pin channel drew 0.64% there,
+  # 4.5 um from the pocket's only strap; now every pocket point lies
+  # within 3 um of one (runs/dual_closure.rst).
+  set strap_offset 3.736
+  # The middle (95.700 um) lies half an M5 pitch off the released pin's
+  # phase, and the wide clock wire broke three rules at the pin.
+  set clock_pin_shift -0.030
 }
