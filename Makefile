@@ -341,13 +341,14 @@ gds-top: $(TOP)/final.gds
 # pictures of the routed levels for the run records, drawn from the final
 # DEFs without the supply nets
 PICTURE_RESOLUTION ?= 0.35
+PICTURE_SUFFIX := $(if $(VARIANT),_$(VARIANT))
 pictures: $(BUILD)/layout/vue_tile/final.def $(BUILD)/layout/vue_hub/final.def $(TOP)/final.def
 	$(foreach level,$(PARTITIONS),QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(BUILD)/layout/$(level) \
-		FLOW_PICTURE=runs/$(level)_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+		FLOW_PICTURE=runs/$(level)$(PICTURE_SUFFIX)_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/layout/$(level)/picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/layout/$(level)/picture.log; exit 1; };)
 	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(TOP) FLOW_ABSTRACTS=$(VIEWS) \
-		FLOW_PICTURE=runs/vue_top_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+		FLOW_PICTURE=runs/vue_top$(PICTURE_SUFFIX)_routed.png FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		openroad -no_splash -exit flow/vue_top/picture.tcl > $(TOP)/picture.log 2>&1 \
 		|| { tail -5 $(TOP)/picture.log; exit 1; }
 

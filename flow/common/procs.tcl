@@ -607,11 +607,14 @@ proc unroute_changed_nets {before} {
 # height, VDD on the even ones. A row whose strap width does not fit on the
 # strap is left out.
 proc pin_supply_rows {first_row} {
-  global supply_row_pitch supply_row_width
+  global supply_row_pitch supply_row_width supply_row_least
   set block [ord::get_db_block]
   set half [dbu [expr {$supply_row_pitch / 2.0}]]
   set width [dbu $supply_row_width]
   set base [dbu $first_row]
+  # With supply_row_least set, a row that overhangs the strap's end keeps
+  # the piece on the strap if that is at least this high.
+  set least [expr {[info exists supply_row_least] ? [dbu $supply_row_least] : $width}]
   foreach {net_name parity} {VDD 0 VSS 1} {
     set bterm [$block findBTerm $net_name]
     set straps {}
@@ -624,15 +627,15 @@ proc pin_supply_rows {first_row} {
     set count 0
     foreach strap $straps {
       lassign $strap layer x0 y0 x1 y1
-      set first [expr {int(ceil(double($y0 + $width / 2 - $base) / $half))}]
-      set last [expr {int(floor(double($y1 - $width / 2 - $base) / $half))}]
+      set first [expr {int(ceil(double($y0 + $least - $width / 2 - $base) / $half))}]
+      set last [expr {int(floor(double($y1 - $least + $width / 2 - $base) / $half))}]
       for {set row $first} {$row <= $last} {incr row} {
         if {($row % 2 + 2) % 2 != $parity} {
           continue
         }
         set y [expr {$base + $row * $half}]
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer $x0 [expr {$y - $width / 2}] $x1 [expr {$y + $width / 2}]
+        odb::dbBox_create $bpin $layer $x0 [expr {max($y0, $y - $width / 2)}] $x1 [expr {min($y1, $y + $width / 2)}]
         $bpin setPlacementStatus FIRM
         incr count
       }

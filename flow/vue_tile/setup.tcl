@@ -20,7 +20,6 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch 0.096
 set strap_pitch 5.376
-set strap_offset 1.0
 
 # dual-lane derivative
 if {$variant eq "dual"} {
@@ -31,11 +30,11 @@ if {$variant eq "dual"} {
   # 1.25% of the standard cells at the grid stage, about 1% once scan and
   # repair have added theirs
   set spare_area_fraction 0.0125
-  # The M5 straps move 2.736 um east. With two lanes the SRAMs' hold
-  # buffers in the top pocket of the ring's pin channel drew 0.64% there,
-  # 4.5 um from the pocket's only strap; now every pocket point lies
-  # within 3 um of one (runs/dual_closure.rst).
-  set strap_offset 3.736
+  # The topmost VDD row overhangs the straps' ends by 0.36 um, and without
+  # its pins the ring channel's top pocket fed from 6.6 um lower read 0.64%
+  # of drop. Such a row keeps the 1.24 um of its pieces that lie on the
+  # straps (runs/dual_closure.rst).
+  set supply_row_least 0.8
   # The middle (95.700 um) lies half an M5 pitch off the released pin's
   # phase, and the wide clock wire broke three rules at the pin.
   set clock_pin_shift -0.030
