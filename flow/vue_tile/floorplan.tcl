@@ -52,10 +52,16 @@ set columns [list \
 # obstructions, which one pitch left 48 nm apart.
 set x $core_left
 set macro_bottom $core_top
+# A derivative may hold the columns below the north edge, and the strip
+# above them then stays free of cells for the routes across the columns.
+set sram_ceiling $core_top
+if {[info exists sram_top_gap]} {
+  set sram_ceiling [expr {$core_top - $sram_top_gap}]
+}
 set channels {}
 foreach column $columns {
   set orientation [lindex $column 0]
-  set top $core_top
+  set top $sram_ceiling
   foreach inst [lrange $column 1 end] {
     set height [microns [[$inst getMaster] getHeight]]
     set width [microns [[$inst getMaster] getWidth]]
@@ -88,7 +94,7 @@ lappend channels [list $x $y1 [expr {$x + $pin_channel}] $low_top]
 set upper [lindex $narrow 4]
 set lower [lindex $narrow 5]
 set height [microns [[$upper getMaster] getHeight]]
-place_sram $upper [expr {$x + 2 * $macro_halo}] [expr {$core_top - $height}] MY
+place_sram $upper [expr {$x + 2 * $macro_halo}] [expr {$sram_ceiling - $height}] MY
 place_sram $lower [expr {$x + $pin_channel}] $y1 MY
 set x [microns [[$lower getBBox] xMax]]
 lappend channels [list $x $y1 [expr {$x + $pin_channel}] $core_top]
@@ -133,6 +139,9 @@ foreach channel [lrange $channels 0 end-1] {
   if {$top > $bottom} {
     clear_rows $left $bottom $right $top
   }
+}
+if {$sram_ceiling < $core_top} {
+  clear_rows $core_left $sram_ceiling $macro_right $core_top
 }
 if {$macro_right > $core_right - 30.0 || $macro_bottom < $core_bottom + 30.0} {
   error [format "floorplan: SRAM block reaches %.1f x %.1f um and leaves no room for the lanes" $macro_right $macro_bottom]

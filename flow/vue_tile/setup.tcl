@@ -38,4 +38,9 @@ if {$variant eq "dual"} {
   # The middle (95.700 um) lies half an M5 pitch off the released pin's
   # phase, and the wide clock wire broke three rules at the pin.
   set clock_pin_shift -0.030
+  # The SRAM columns stand 8 rows below the north edge. Flush with it, the
+  # routes across the columns crowded the 1 um above them, and one leaf net
+  # of the SRAMs' clock detoured over 485 um and clocked u_plane1 200 ps
+  # late, which no hold repair can meet.
+  set sram_top_gap 2.160
 }
