@@ -18,6 +18,8 @@ ECO of the hub (section Revision B below). Revision A, release 1.2's
 engine, stays buildable. ``make handoff`` builds revision B's views into
 ``build/revb/handoff`` and release 1.2's into ``build/handoff``; each has a
 generated README that lists every file and names its revision.
+Integration can take revision B or the dual-lane grade (section Dual-lane
+grade), whose views ``make handoff`` also builds into ``build/dual/handoff``.
 
 Each figure below names the run it comes from. Unless a figure says
 otherwise, the runs are those of release 1.2 (commit ``486cb23``, run
@@ -847,3 +849,506 @@ Revision B adds each tile's count of changed voxels to the status beat
 
 The hand-off views of revision B are in ``build/revb/handoff`` (``make
 handoff``), and its README names revision B.
+
+Dual-lane grade
+---------------
+
+The dual-lane grade is revision B built with two lanes in every tile
+(interface specification, Dual-lane grade, and the design plan, Dual-lane
+derivative). Its ports, packets, status beat, clock period, port timing,
+reset and scan shift rate are those of revision B. Every level has new
+base layers, though, so the engine is larger and its pins, supply straps,
+scan chains and clock arrivals change. The grade also carries spare cells.
+This section gives what differs from revision B for chip integration.
+
+Unless a figure names another run, it comes from the grade's layouts at
+commit ``6ae8d9d`` (final DEFs with sha256 beginning ``7bf57f0c`` for the
+top, ``6c34589a`` for the tile and ``d6d3d7f2`` for the hub) and the logs
+of their floorplan, grid and scan stages. The grade's whole sign-off runs
+and its hand-off views were not complete when this section was written, so
+the figures that sign-off gives are left open in the last table.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The outlines were derived again at the grade's RTL freeze from the same
+utilizations as release 1.2, 54% in the tile and 52% in the hub (run
+record RTL freeze and outlines of the dual-lane derivative).
+
+.. list-table:: Outlines (um)
+   :header-rows: 1
+
+   * - Region
+     - Revision B
+     - Dual-lane grade
+   * - engine
+     - 360.720 x 360.720
+     - 393.120 x 393.120
+   * - tile
+     - 173.688 x 146.904
+     - 191.400 x 162.024
+   * - hub
+     - 172.368 x 47.520
+     - 176.256 x 47.520
+   * - vertical arm, between the tile columns
+     - 11.976
+     - 10.296
+   * - horizontal arm, between the tile rows
+     - 10.728
+     - 10.200
+
+The top's floorplan places the partitions as follows. The tiles stand
+flush with the west edge and 0.024 um inside the east edge. The lower pair
+is 56.160 um up, over the port strip (4.320 um), the hub and the hub
+channel (4.320 um), as in revision B. The upper pair is 26 supply rows
+higher, which leaves 2.712 um of the top's rows above it. The hub is
+centred on the south edge.
+
+.. list-table:: Partition placements (the top's floorplan)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_tile0``
+     - R0
+     - 0.000, 228.384
+     - 191.400, 390.408
+   * - ``u_tile1``
+     - MY
+     - 201.696, 228.384
+     - 393.096, 390.408
+   * - ``u_tile2``
+     - R180 (MX plus MY)
+     - 201.696, 56.160
+     - 393.096, 218.184
+   * - ``u_tile3``
+     - MX
+     - 0.000, 56.160
+     - 191.400, 218.184
+   * - ``u_hub``
+     - R0
+     - 108.432, 4.320
+     - 284.688, 51.840
+
+Pins
+~~~~
+
+The engine has revision B's ports on the same layers with the same pin
+shapes, all on the south edge in a band around the clock pin, which now
+lies exactly at the middle of the edge. The M7 pins keep revision B's
+order. Every M5 pin still sits straight below the hub's own pin of the
+same port (each lies 108.432 um east of the hub's pin, by the hub's
+placement). The
+hub's pins were placed afresh with its new layout, though, so the order of
+the ``in_data`` and ``out_data`` bits within their bands differs from
+revision B's, and ``scan_out[13]`` now comes before ``scan_en``. The LEF of
+the grade's hand-off (``vue_top.lef``) is the reference for every position
+and shape.
+
+.. list-table:: Engine pins of the dual-lane grade, south edge, west to east (final DEF)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Notes
+   * - ``in_data[255:0]``, then ``in_ready``, ``in_valid``
+     - M5
+     - 158.748 to 183.420
+     - ingress, a pin every 0.096 um in the order of the hub's pins
+   * - ``scan_out`` 8, 6, 4, 2, 15, 11, 0, then ``scan_in`` 8, 6, 4, 2, 15
+     - M7
+     - 192.976 to 195.792
+     - 0.256 um apart
+   * - ``rst_n``
+     - M5
+     - 195.900
+     -
+   * - ``scan_in[11]``, ``scan_in[12]``, ``scan_in[13]``, ``scan_in[0]``
+     - M7, M5, M5, M7
+     - 196.048 to 196.304
+     - 12 and 13 are the hub's chains
+   * - ``clk``
+     - M7
+     - 196.560
+     - 0.160 um wide
+   * - ``scan_out[12]``, ``scan_in[10]``, ``scan_out[13]``, ``scan_in[14]``, ``scan_en``
+     - M5, M7, M5, M7, M5
+     - 196.764 to 197.148
+     -
+   * - ``scan_in`` 1, 3, 5, 7, 9, then ``scan_out`` 10, 14, 1, 3, 5, 7, 9
+     - M7
+     - 197.328 to 200.144
+     - 0.256 um apart
+   * - ``out_data[255:0]``, with ``out_ready`` and ``out_valid`` among them
+     - M5
+     - 197.244 to 234.300
+     - egress, with ``out_ready`` at 209.532 and ``out_valid`` at 209.628
+
+Supply
+~~~~~~
+
+The top's grid is revision B's on the larger outline. The M9 straps are as
+released, 4.0 um wide with ``VDD`` and ``VSS`` alternating at a 10.8 um
+pitch a net, which now gives 36 ``VDD`` and 37 ``VSS`` straps. They reach
+9 nm past the north and south edges (-0.009 to 393.129 um). The M8 straps,
+1.6 um wide, lie on the grade's supply rows, which repeat every 6.624 um a
+net with ``VDD`` and ``VSS`` alternating every 3.312 um. There are 59
+``VDD`` and 60 ``VSS`` M8 straps, the lowest a ``VSS`` strap at 1.380 um.
+The rows are set by a ``VDD`` row through the middle of the lower tiles at
+137.172 um, and the upper tiles' middle row lies 26 pitches higher at
+309.396 um, so every mirrored copy finds the same net over the same pins.
+As in revision B, the hand-off LEF carries every M8 and M9 strap as a pin
+shape.
+
+.. list-table:: Partition supply pins of the dual-lane grade (final DEFs)
+   :header-rows: 1
+
+   * - Partition
+     - ``VDD`` pieces
+     - ``VSS`` pieces
+     - Layer
+   * - tile
+     - 875 (25 rows on 35 straps)
+     - 840 (24 rows on 35 straps)
+     - M5, 0.12 x 1.6 um, two rows shorter
+   * - hub
+     - 198 (6 rows on 33 straps)
+     - 231 (7 rows on 33 straps)
+     - M5, 0.12 x 1.6 um
+
+The top's grid stage finds all 7,289 partition supply pins under M8 straps
+of their net. The tile's bottom and topmost ``VDD`` rows overhang the ends
+of its M5 straps by about 0.36 um. Revision B's tile leaves such rows
+without pins, but the grade's tile keeps the part of each piece that lies
+on the strap, 1.253 um long in the bottom row and 1.229 um in the top row
+(70 pieces). We keep them so that the pocket at the north end of the
+channel between the ring SRAMs is fed 0.4 um away rather than from the row
+6.6 um lower.
+
+The chip feeds the grade at bumps on M9 at a 40 um pitch, as it does
+revision B. The drop analysis of the grade's top assumes one feed point a
+bump on the nearest M9 strap of its net, in a checkerboard, 50 ``VDD`` and
+50 ``VSS`` points (``[power]`` sources of the grade's top configuration,
+written from the placed top's feed points):
+
+.. list-table:: Feed points of the dual-lane grade's drop analysis (um)
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y
+   * - ``VDD``
+     - 18.2, 104.6, 180.2, 255.8, 342.2
+     - 20, 100, 180, 260, 340
+   * - ``VDD``
+     - 61.4, 137.0, 223.4, 299.0, 374.6
+     - 60, 140, 220, 300, 380
+   * - ``VSS``
+     - 56.0, 142.4, 218.0, 304.4, 380.0
+     - 20, 100, 180, 260, 340
+   * - ``VSS``
+     - 23.6, 99.2, 174.8, 261.2, 336.8
+     - 60, 140, 220, 300, 380
+
+A chip grid that feeds the grade more sparsely, or off these straps, must
+repeat the drop analysis. The drop limits and their split between the
+levels are those of revision B.
+
+Scan
+~~~~
+
+The grade keeps 16 chains on the same ports. Tile ``t`` still holds chains
+``3t`` to ``3t + 2``, the hub 12 and 13 and the top 14 and 15, and the
+tile has the same three chains in every copy. Every chain is longer, and
+since each scan flop shifts ``SI`` to ``QN``, the polarity of a chain
+follows the parity of its new length.
+
+.. list-table:: Scan chains of the dual-lane grade (stitching of each level's scan stage)
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out``
+     - Level
+     - Length (flops)
+     - Out against in
+   * - 0, 1, 3, 4, 6, 7, 9, 10
+     - tiles, first and second chain of each
+     - 5,077 each
+     - inverted (same polarity in revision B)
+   * - 2, 5, 8, 11
+     - tiles, third chain of each
+     - 5,078 each
+     - same polarity
+   * - 12
+     - hub
+     - 3,350
+     - same polarity (inverted in revision B)
+   * - 13
+     - hub
+     - 3,350
+     - same polarity
+   * - 14
+     - top
+     - 690, and a lockup latch
+     - same polarity
+   * - 15
+     - top
+     - 691, and a lockup latch
+     - inverted
+
+The top's chains keep revision B's order of edges, with the lockup latch
+ahead of the falling-edge station flops and one rising-edge flop after
+them. A pattern now takes 5,078 shift cycles, the tiles' longest chain,
+against 4,022. Spare flops are in no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level of the grade carries spare-cell groups for a later metal-only
+fix. The scan stage places them right after it loads the power grid,
+before the scan flops are swapped in and before the first global
+placement, and locks them, so no later stage moves them (the DEF writes
+them as ``FIXED``). Every spare cell is still at its place and master in
+the final DEFs. A group lies in one row and holds these cells, from west
+to east:
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Tile
+     - Hub
+     - Top
+   * - ``spare_G_flop0``, ``spare_G_flop1``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``DFFLQNx1_ASAP7_75t_R``
+   * - ``spare_G_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``TIELOx1_ASAP7_75t_R``
+   * - ``spare_G_flop2``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``DFFLQNx1_ASAP7_75t_R``
+   * - ``spare_G_nand2``, ``spare_G_nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - the same
+     - the same
+   * - ``spare_G_inv0``, ``spare_G_inv1``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+   * - ``spare_G_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - complex gate
+     - ``spare_G_aoi21``, ``AOI21x1_ASAP7_75t_R``
+     - ``spare_G_oai21``, ``OAI21x1_ASAP7_75t_R``
+     - ``spare_G_oai21``, ``OAI21x1_ASAP7_75t_R``
+   * - exclusive or
+     - ``spare_G_xor2``, ``XOR2x1_ASAP7_75t_R``
+     - ``spare_G_xor2``, ``XOR2x2_ASAP7_75t_R``
+     - ``spare_G_xnor2``, ``XNOR2x2_ASAP7_75t_R``
+
+The flops are the level's most common flop, so the top's are falling-edge
+flops like its stations. Every other gate is the first of a short list of
+functions that the level already uses, in the flops' threshold voltage.
+The group's TIELO drives every input of the group on the net
+``spare_G_low``, the flops' clock pins included, so the spares are off the
+clock tree, out of scan and held still. Their outputs have no net. A group
+is 5.724 um long (1.546 um2) in the tile and 5.670 um (1.531 um2) in the
+hub and the top.
+
+The groups stand on a grid of whole rows, from half a pitch inside the
+core's lower left corner. Each grid point takes the nearest legal start in
+a free piece of row within a third of the smaller pitch in x and in y, and
+a point with none gets no group. Free means clear of macros, partitions
+and their 1 um halos, blocked rows such as the tile's SRAM pin channels,
+fences (the top's station fence), cells already placed such as taps, and a
+level's own keep-out (the top's port strip under the hub). The pitch is
+searched for the count that reaches the wanted one most closely, which is
+``spare_area_fraction`` (0.0125) of the standard-cell area at the grid
+stage, taps included, divided by the group's area. Whole rows make the
+count move in steps, so the hub took 24 groups for the 22 wanted.
+
+.. list-table:: Spare groups of the dual-lane grade (scan stage and final DEFs)
+   :header-rows: 1
+
+   * - Level
+     - Groups (wanted)
+     - Cells
+     - Pitch across x up (um)
+     - First grid point (um)
+     - Farthest from its grid point (um)
+     - Area, share at the grid stage
+     - Share of the final standard cells
+   * - ``vue_tile``, each copy
+     - 74 (74)
+     - 814, 222 of them flops
+     - 16.740 x 16.740
+     - 9.666, 9.450
+     - 6.831
+     - 114.4 um2, 1.24% of 9,197.5 um2
+     - 1.00% of 11,408.9 um2
+   * - ``vue_hub``
+     - 24 (22)
+     - 264, 72 of them flops
+     - 18.630 x 18.090
+     - 10.611, 10.125
+     - 5.400
+     - 36.7 um2, 1.38% of 2,667.4 um2
+     - 0.99% of 3,710.6 um2
+   * - ``vue_top``
+     - 5 (5)
+     - 55, 15 of them flops
+     - 157.140 x 117.180
+     - 78.570, 58.590
+     - 38.124
+     - 7.7 um2, 1.18% of 646.6 um2
+     - 0.73% of 1,054.9 um2
+
+The setting asks for 1.25% at the grid stage so that about 1% remains
+once scan and repair have added their cells. The last column counts each
+final DEF's standard cells against the kit's cell sizes, taps included and
+fillers and decaps left out, which is the measure of the grid stage. The
+tile and the hub come to 1.00% and 0.99%. The top comes to 0.73%, because
+repair adds most of the top's cells after the spares are placed. The top's
+five groups lie in its own rows, three in the band between the hub and the
+lower tiles and two in the vertical arm.
+
+``spares.txt`` in each level's layout folder lists every spare cell with
+its master and place. Sign-off's structure check finds nothing to list
+among the spares, since every input is tied through its own group's TIELO
+and every output is open. An ``[[allow]]`` entry that matches no finding
+fails, so the grade's configurations carry no entry for the spares. The
+hub's sign-off run of the grade, on its final DEF above, passed the
+structure check with nothing listed.
+
+Clock
+~~~~~
+
+The clock enters at the M7 pin in the middle of the south edge, and the
+tree has revision B's structure, sized again for the larger outline. The
+tile's clock pin lies at (95.676, 37.860) um of the master tile, and the
+hub's on its south edge at x = 87.564 um, both on M5. The top's H-tree report runs flat over
+the final netlists of the three levels with the layout's own extraction of
+each, not sign-off's. Integration uses the figures on sign-off's
+extraction.
+
+.. list-table:: H-tree report of the dual-lane grade (layout's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - tap of ``u_tile0``
+     - 268.2 ps
+     - 155.7 ps
+     -
+   * - tap of ``u_tile1``
+     - 268.3 ps
+     - 155.2 ps
+     -
+   * - tap of ``u_tile2``
+     - 267.5 ps
+     - 154.9 ps
+     -
+   * - tap of ``u_tile3``
+     - 267.2 ps
+     - 155.1 ps
+     -
+   * - tap of ``u_hub``
+     - 266.5 ps
+     - 163.4 ps
+     -
+   * - spread of the five taps
+     - 1.8 ps
+     - 8.4 ps
+     - 15 ps
+   * - root to the latest register
+     - 540.8 ps
+     - 330.1 ps
+     - 595 ps
+   * - flat skew
+     - 83.7 ps (457.1 to 540.8)
+     - 68.5 ps (261.6 to 330.1)
+     - 100 ps
+   * - hub port registers, mean arrival
+     - 474.8 ps
+     - 275.8 ps
+     -
+   * - hub port registers, spread about the mean
+     - 15.7 ps
+     - 7.9 ps
+     - 20 ps
+
+All 775 registers on port paths are in the hub. The report finds 1,121
+registers without a clock, and 975 of them are the spare flops, whose clock
+pins are tied low. The projector's clock arrival and the reference of the
+hand-off SDC come from sign-off's extraction, in the table below.
+
+.. list-table:: Sign-off figures, from the derivative's whole sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Dual-lane grade
+   * - top, worst setup slack, functional mode, SS
+     - 0 ps
+     - not yet measured
+   * - top, worst hold slack, SS and FF
+     - 0 ps
+     - not yet measured
+   * - hub port registers from ``clk``, mean arrival and spread, SS
+     - spread 20 ps
+     - not yet measured
+   * - hub port registers from ``clk``, mean arrival and spread, FF
+     - spread 20 ps
+     - not yet measured
+   * - engine power at TT, sustained workload
+     -
+     - not yet measured
+   * - idle standard-cell power against the workload's
+     - 15%
+     - not yet measured
+   * - static drop, top grid
+     - 1.9%
+     - not yet measured
+   * - static drop, tile
+     - 0.6%
+     - not yet measured
+   * - static drop, hub
+     - 0.6%
+     - not yet measured
+   * - own checks: flat timing, taps, latency and skew, scan shift, four-state reset
+     -
+     - not yet measured
+
+Delta links
+~~~~~~~~~~~
+
+With two lanes a tile sends two deltas a beat to the hub, so the delta
+link doubles in width (interface specification, Dual-lane grade). The
+tile's ``dlt_data`` is 32 bits, entry ``2m`` in bits 15 to 0 and ``2m+1``
+in bits 31 to 16, 900 beats a group. The hub's is 128 bits, tile ``t`` in
+bits ``32t + 31`` to ``32t``. Every other partition pin is revision B's,
+and the links keep the station share of 250 ps and the rules of the
+section Budgets. The times at the pin in the budget tables rest on release
+1.2's register latencies. For the grade they follow the mean latencies of
+its own partition runs, and the hand-off's budget SDCs name the reference
+register as before.
+
+Views
+~~~~~
+
+``make handoff-dual`` writes the grade's views into ``build/dual/handoff``,
+and ``make handoff`` builds them beside revision B's and release 1.2's.
+The folder's README names the dual-lane grade. The partitions' LEF and
+timing views are written from the partitions' sign-off runs ahead of the
+top's run, which times on them, and ``make handoff-check-dual`` checks the
+views against flat timing.
