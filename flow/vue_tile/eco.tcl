@@ -14,6 +14,12 @@ set eco_clock_slew_slow 60.0
 # extracted wires and with the ports' reference arrival read on them too
 set eco_setup_margin 10.0
 set eco_hold_margin 8.0
+# The dual-lane tile's first whole run read lky_in_valid to its clock
+# gates 15.4 ps worse than this stage (-5.3 against +10.1 ps), more than
+# the margin, so its repair aims higher.
+if {$variant eq "dual"} {
+  set eco_setup_margin 22.0
+}
 set before [cell_places]
 
 # Clock pins over the slew limit
