@@ -60,3 +60,14 @@ release-4,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_3.rst
 release-4,vue_hub_revb,sign-off,1,18550,,1.2,27.4,0,8.0,0,0,3592.8,release_1_3.rst
 release-4,vue_top,sign-off,1,6244,,3.5,13.0,0,8.1,0,0,870.5,release_1_3.rst
 release-4,vue_top_revb,sign-off,1,6244,,3.5,12.3,0,8.1,0,0,870.5,release_1_3.rst
+dual-synth-1,vue_tile,synthesis,2,57240,15232,13.4,,,,,,15998.5,dual_first_synthesis.rst
+dual-synth-1,vue_hub,synthesis,2,13436,6699,0.0,,,,,,4020.4,dual_first_synthesis.rst
+dual-synth-1,vue_top,synthesis,2,2854,1381,0.0,,,,,,476.8,dual_first_synthesis.rst
+dual-freeze,vue_hub,synthesis,2,13414,6700,0.0,,,,,,4021.0,dual_freeze.rst
+dual-freeze,vue_top,synthesis,2,2853,1381,0.0,,,,,,476.7,dual_freeze.rst
+dual-route-1,vue_tile,global route,2,,,,-4.3,-18.7,10.0,848,,31011.4,dual_closure.rst
+dual-strap-4032,vue_tile,global route,2,,,,-732.8,-9255.8,1.2,3422,,31011.4,dual_closure.rst
+dual-strap-shift,vue_tile,global route,2,,,,-945.6,-33951.1,-702.8,1420,,31011.4,dual_closure.rst
+dual-route-2,vue_tile,eco,2,,,,-1.2,,-164.6,,,31011.4,dual_closure.rst
+dual-route-3,vue_tile,eco,2,,,,10.1,,10.1,,0,31011.4,dual_closure.rst
+dual-route-4,vue_tile,eco,2,,,,3.7,,10.1,,0,31011.4,dual_closure.rst

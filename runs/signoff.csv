@@ -13,6 +13,20 @@ vue_hub,setup_slack_ns,0.030501
 vue_hub,synth_cells,12707
 vue_hub,timed_endpoints,34989
 vue_hub,wire_length_um,115372
+vue_hub_dual,bench_group_cycles,946
+vue_hub_dual,bench_lanes,2
+vue_hub_dual,cell_area_um2,3688.22
+vue_hub_dual,core_area_um2,7877.4
+vue_hub_dual,die_area_um2,8375.69
+vue_hub_dual,excepted_endpoints,0
+vue_hub_dual,exceptions,1
+vue_hub_dual,hold_slack_ns,0.007985
+vue_hub_dual,period_ns,0.943
+vue_hub_dual,power_mw,18.6924
+vue_hub_dual,setup_slack_ns,0.046027
+vue_hub_dual,synth_cells,13412
+vue_hub_dual,timed_endpoints,35539
+vue_hub_dual,wire_length_um,121942
 vue_hub_revb,bench_group_cycles,1845
 vue_hub_revb,bench_lanes,1
 vue_hub_revb,cell_area_um2,3592.83
@@ -41,6 +55,20 @@ vue_tile,setup_slack_ns,0.013752
 vue_tile,synth_cells,37015
 vue_tile,timed_endpoints,66592
 vue_tile,wire_length_um,462618
+vue_tile_dual,bench_group_cycles,946
+vue_tile_dual,bench_lanes,2
+vue_tile_dual,cell_area_um2,11359
+vue_tile_dual,core_area_um2,30175.2
+vue_tile_dual,die_area_um2,31011.4
+vue_tile_dual,excepted_endpoints,0
+vue_tile_dual,exceptions,1
+vue_tile_dual,hold_slack_ns,0.00993
+vue_tile_dual,period_ns,0.943
+vue_tile_dual,power_mw,76.329
+vue_tile_dual,setup_slack_ns,0.005789
+vue_tile_dual,synth_cells,57232
+vue_tile_dual,timed_endpoints,83628
+vue_tile_dual,wire_length_um,654468
 vue_top,bench_group_cycles,1845
 vue_top,bench_lanes,1
 vue_top,cell_area_um2,870.513
