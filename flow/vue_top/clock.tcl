@@ -17,7 +17,7 @@ foreach obstruction [$block getObstructions] {
 }
 set hub_box [[lindex [instances_of vue_hub] 0] getBBox]
 feed_port_strip [expr {[microns [$hub_box xMin]] - $partition_halo}] [expr {[microns [$hub_box xMax]] + $partition_halo}] \
-  $hub_strip $strip_straps $strip_strap_reach $strip_tie_pitch
+  $hub_strip $strip_straps $strip_strap_reach $strip_tie_pitch [expr {[info exists strip_inner_straps] ? $strip_inner_straps : {}}]
 
 # cells and rules
 set trunk_master BUFx16f_ASAP7_75t_R

@@ -145,6 +145,46 @@ foreach entry [lsort -integer -index 0 $hub_ports] {
 }
 puts [format "flow: %d ports on M5 below the hub's pins, %d of them with a buffer in the strip" $placed [llength $hub_ports]]
 
+# A derivative keeps the strip's M5 obstruction only over the spans of its
+# M5 pins, so that the grid's M5 straps reach the strip's rows wherever no
+# port wire runs: fed only from the corners, 88 um away, the buffers at the
+# strip's middle read 2.09% of drop on the dual-lane grade's workload.
+if {[info exists strip_m5_spans]} {
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set pin_xs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] <= [dbu $hub_strip]} {
+          lappend pin_xs [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set margin [dbu $strip_m5_spans]
+  set span_start ""
+  set spans 0
+  foreach x $pin_xs {
+    if {$span_start eq ""} {
+      set span_start $x
+    } elseif {$x - $span_end > 2 * $margin} {
+      odb::dbObstruction_create [ord::get_db_block] $m5 [expr {$span_start - $margin}] 0 [expr {$span_end + $margin}] [dbu $hub_strip]
+      incr spans
+      set span_start $x
+    }
+    set span_end $x
+  }
+  odb::dbObstruction_create [ord::get_db_block] $m5 [expr {$span_start - $margin}] 0 [expr {$span_end + $margin}] [dbu $hub_strip]
+  incr spans
+  puts [format "flow: the strip's M5 obstruction kept over %d spans of M5 pins" $spans]
+}
+
 # The clock and the tiles' and the top's scan ports go on M7 above the hub,
 # around the middle of the edge with the clock first, four tracks apart so
 # that the clock's wide wire and its spacing fit beside its neighbours. The

@@ -33,6 +33,17 @@ proc is_register {inst} {
   return [regexp {^(S?DFF|SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# A load that a clock gate may move to or split off: a register, and with
+# gate_loads_latches set also a scan lockup latch, which the derivative's
+# scan stage hung on a u_config gate 85 um from it.
+proc is_gate_load {inst} {
+  global gate_loads_latches
+  if {[is_register $inst]} {
+    return 1
+  }
+  return [expr {[info exists gate_loads_latches] && [string match DLL* [[$inst getMaster] getName]]}]
+}
+
 # Puts the rows back over a box that the floorplan cleared, by joining
 # each row's west and east pieces again, and drops the box's blockage.
 proc restore_rows {x0 y0 x1 y1} {
@@ -361,7 +372,7 @@ proc centre_gates_on_registers {reach} {
     set sum_y 0.0
     set registers 0
     foreach iterm $loads {
-      if {![is_register [$iterm getInst]]} {
+      if {![is_gate_load [$iterm getInst]]} {
         continue
       }
       lassign [pin_centre $iterm] x y
@@ -407,7 +418,7 @@ proc split_far_gate_loads {reach master} {
     set loads [net_loads $net]
     set registers 0
     foreach iterm $loads {
-      if {[is_register [$iterm getInst]]} {
+      if {[is_gate_load [$iterm getInst]]} {
         incr registers
       }
     }
@@ -447,7 +458,7 @@ proc split_far_gate_loads {reach master} {
 # reach inside the east one, and M3 ties at pitch that join every rail of
 # the net in the strip to those straps. In the corners the straps meet the
 # grid's M5 straps, which get two more cuts beside the grid's own stack.
-proc feed_port_strip {x0 x1 y_top straps reach pitch} {
+proc feed_port_strip {x0 x1 y_top straps reach pitch {inner {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set m3 [$tech findLayer M3]
@@ -458,6 +469,19 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
   set strap_x0 [dbu [expr {$x0 - $reach}]]
   set strap_x1 [dbu [expr {$x1 + $reach}]]
   set nets [dict keys $straps]
+  # M5 straps of either net that reach into the strip between the corners;
+  # a tie stays clear of their via stacks
+  set strip_m5 {}
+  foreach net_name $nets {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMin] <= [dbu $y_top] \
+              && [$box xMin] > [dbu $x0] && [$box xMax] < [dbu $x1]} {
+          lappend strip_m5 [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
   foreach net_name $nets {
     set net [$block findNet $net_name]
     set strap_ys {}
@@ -467,6 +491,7 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
     # rails of the net that cross the strip, and the corner straps on M5
     set rail_ys {}
     set m5_xs {}
+    set inner_ys {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
@@ -480,6 +505,14 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
         }
       }
     }
+    # straps that run only between the corners, over the hub's halo
+    if {[dict exists $inner $net_name]} {
+      foreach {y width} [dict get $inner $net_name] {
+        set y [dbu $y]
+        lappend strap_ys $y [dbu $width]
+        lappend inner_ys $y
+      }
+    }
     set rail_ys [lsort -integer -unique $rail_ys]
     set m5_xs [lsort -unique $m5_xs]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -487,11 +520,20 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
     foreach {y width} $strap_ys {
       lappend ends $y
       set half [expr {$width / 2}]
-      odb::dbSBox_create $swire $m4 $strap_x0 [expr {$y - $half}] $strap_x1 [expr {$y + $half}] STRIPE
+      set from $strap_x0
+      set to $strap_x1
+      if {[lsearch -exact $inner_ys $y] >= 0} {
+        set from [dbu [expr {$x0 + 1.0}]]
+        set to [dbu [expr {$x1 - 1.0}]]
+      }
+      odb::dbSBox_create $swire $m4 $from [expr {$y - $half}] $to [expr {$y + $half}] STRIPE
       # The grid trims its M5 straps to their last via, so a cut goes only
       # where the strap covers its pad.
       foreach m5 $m5_xs {
         lassign $m5 x m5_low m5_high
+        if {[lsearch -exact $inner_ys $y] >= 0 && ($x < $from || $x > $to)} {
+          continue
+        }
         foreach dy {-117 117} {
           set cut_y [expr {$y + $dy * [dbu 0.001]}]
           if {$cut_y - [dbu 0.023] >= $m5_low && $cut_y + [dbu 0.023] <= $m5_high} {
@@ -507,12 +549,24 @@ proc feed_port_strip {x0 x1 y_top straps reach pitch} {
     set ties 0
     for {set x [expr {[dbu 0.009] + int(ceil(([dbu $x0] - [dbu 0.009]) / double([dbu 0.036]))) * [dbu 0.036] + $offset}]} \
         {$x <= [dbu $x1]} {incr x [dbu $pitch]} {
+      set clear 1
+      foreach m5_x $strip_m5 {
+        if {abs($x - $m5_x) < [dbu 0.3]} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
       odb::dbSBox_create $swire $m3 [expr {$x - [dbu 0.009]}] [expr {$low - [dbu 0.017]}] \
         [expr {$x + [dbu 0.009]}] [expr {$high + [dbu 0.017]}] STRIPE
       foreach y $rail_ys {
         odb::dbSBox_create $swire $via23 $x $y STRIPE
       }
       foreach {y width} $strap_ys {
+        if {[lsearch -exact $inner_ys $y] >= 0 && ($x < [dbu [expr {$x0 + 1.0}]] || $x > [dbu [expr {$x1 - 1.0}]])} {
+          continue
+        }
         odb::dbSBox_create $swire $via34 $x $y STRIPE
       }
       incr ties

@@ -80,6 +80,13 @@ if {$variant eq "dual"} {
   set root_enable_reach 3.6
   set station_bottom 104.0
   set station_top 171.0
+  # the strip's M5 kept free of straps only within 2 um of its M5 pins
+  set strip_m5_spans 2.0
+  # two more VDD straps in the hub's halo above the strip's rows, which end
+  # at the corners' rows
+  set strip_inner_straps {VDD {3.43 0.12 4.13 0.12}}
+  # clock gates move to, and split off, scan lockup latches too
+  set gate_loads_latches 1
   # spare groups, none in the port strip under the hub
   set spare_area_fraction 0.0125
   set spare_keep_out {{0 0 393.120 4.320}}
