@@ -212,3 +212,151 @@ survivors. The first two match the released ``vue_top.92`` and
 ``vue_top.96``, and 102 (``vue_weight_divider.sv:79``, the divider's
 ``advance`` stuck at 1 in tile 2's lane 1) is new. They are outside this
 record and have no pending rows yet.
+
+Three more survivors: top 92, 96 and 102
+========================================
+
+The whole sign-off run of ``signoff/vue_top_dual.toml`` drew three more
+survivors, whose mutants check still passed (2 of 2 items). Two of them
+are released ones, and 102 is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+   * - ``vue_top_dual`` 92
+     - ``vue_tile.sv:89``, tile 1's ``lkx_valid_q`` set to 1 in reset
+   * - ``vue_top_dual`` 96
+     - ``vue_root_gate.sv:17``, ``hold[1]`` of root gate 0 read inverted
+   * - ``vue_top_dual`` 102
+     - ``vue_weight_divider.sv:79``, ``inexact`` of weight 4 in tile 2's
+       lane 1 taken in every cycle instead of only when ``advance`` is high
+
+We worked them as above, in copies under ``/var/cache/h8-build`` that
+match ``build/dual/src`` file for file. Each change acts only in the drawn
+instance, which the copy finds by comparing its own path with the drawn
+one at time zero. A module bound into the bench wrote every port's value
+in every cycle and every tile clock edge, and we compared those files with
+the unmutated copy's. 92 was also run with the RTL's assertions left out,
+as mutant runs leave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Bench runs
+     - Ports against the unmutated copy
+     - Clock-pin checks
+   * - 92
+     - 12 of 12 pass without assertions, 12 of 12 fail with them
+     - identical in every cycle
+     - ``wake`` fails, 11 pass
+   * - 96
+     - 12 of 12 pass
+     - identical in every cycle
+     - ``wake`` fails, 11 pass
+   * - 102, bench before this change
+     - 12 of 12 pass
+     - identical in every cycle
+     - 12 of 12 pass
+   * - 102, with the new rounding part
+     - ``stalls`` fails, 11 pass
+     - differ in ``stalls``
+     - not run
+
+Halo valid of tile 1 (92)
+-------------------------
+
+Through the reset, and in the first cycle after it, tile 1 writes
+``lkx_data_q`` into the halo plane that ``lkx_plane_q`` names. That is the
+last word the tile received, or an unknown word after power-up, and it
+lands in memory that the interface leaves undefined after a reset. The
+bench loads every memory after each reset, and the first brick word
+reached tile 1 at least 7 cycles after the tile left reset in the
+``workload``, ``reset``, ``wake`` and ``count_stall`` runs, so no load
+word meets that write. The tile also reports ``sts_idle`` one edge late.
+This shows only after a reset that nothing follows, once in the ``wake``
+run, where tile 1 got edge ``q+10``. The clock-pin checks catch that
+edge::
+
+   BENCH FAIL wake: tile 1 got an edge 1 cycles after its last edge, before probe 35 (cycle 68226)
+
+With the assertions in, every run fails at ``vue_tile.sv:527``, the
+halo-port assertion, in the first cycle after its first reset, because
+``lkx_plane_q`` is still unknown there.
+
+Hold counter of root gate 0 (96)
+--------------------------------
+
+The released row says that this counter never reaches zero. It does,
+two edges late. Read through the inverted bit, the counter runs 6, 7, 4,
+1, 2, 3, 0 after a wake or a reset, instead of 4, 3, 2, 1, 0. So branch 0
+gets two more edges after every hold, 2 to 166 in each bench run, while
+the other three stop on time. The hub's clock request and the barrier wait
+for all four branches, so the ports cannot tell. The clock-pin checks fail
+in the ``wake`` run::
+
+   BENCH FAIL wake: tile 0 got an edge 1 cycles after its last edge, before probe 2 (cycle 2530)
+
+We left the released rows of ``vue_top.96`` and ``vue_top_revb.96`` as
+they are, since their conclusion holds.
+
+Round-up flag in a stall (102)
+------------------------------
+
+While the lanes are stopped, the mutated divider keeps loading
+``inexact`` from the item in its last stage, so the item in its output
+stage leaves with the next item's round-up. The weight of that voxel's
+neighbor below is then one off, ``D`` moves by ``beta_z``, and the delta
+changes wherever that moves ``floor(256 |N| / D)``. The specification
+fixes every delta, so this is a fault at the ports, and the old bench
+missed it only for want of stimulus. A probe on the mutated copy counted
+the wrong round-ups that the lane took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stopped edges in tile 2, lane 1 holding an item
+     - Wrong round-ups taken
+   * - ``stalls``
+     - 26,094
+     - 1
+   * - ``count_stall,count_outstanding``
+     - 6,671
+     - 1
+   * - every other run
+     - 0 to 1,401
+     - 0
+
+With ``T`` at 256 and the smooth load, nearly every weight that is
+rounded up has ``inexact`` set, so the flag seldom differs between
+neighbors, and the two wrong ones moved ``D`` by 8 without changing a delta.
+
+The stall run now ends with a rounding part. After a reset it loads the
+corner pattern, sets ``T = 1``, ``beta_xy = 0`` and ``beta_z = 255``, and
+sends two groups of the strong gradient with ``out_ready`` high on 10%
+of the edges. In the corner load's last rows the weights are 86, 128 and
+256, and a weight one off moves ``256 |N| / D`` by about 0.4. The run
+grew from 51,810 to 62,452 cycles. On the mutated copy it fails in the
+first group of the part::
+
+   BENCH FAIL stalls: egress beat 5227 (group 11 beat 266): tile 2 entry 1067 delta expected -253 got -251 (cycle 55992)
+
+A copy of the bench that counts mismatches instead of stopping found 6 in
+that group and 15 in the next. Four other pairs of load and stream seeds
+gave 22 to 30, so the part does not rest on a single beat.
+
+``make dual-sim`` passes 12 of 12 with the new patch, and both planted
+faults of ``make dual-sim-faults`` still fail (``count_stall`` and the
+workload's group time). Both ran in a clone of the repository at
+``/var/cache/h8-build/clone``, since a sign-off run of the top was reading
+``build/dual`` at the time. 102 leaves no row in ``signoff/pending``.
+
+Not covered
+-----------
+
+The sign-off mutants check was not repeated with the new bench, and the
+sign-off's mutated netlist of 102 was not run against it. The rounding
+part was only checked against the hand-made copy.
