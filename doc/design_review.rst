@@ -779,13 +779,16 @@ claims no result from them.
        a scan chain or the four-state reset test.
      - moderate
      - The layout places spare groups with their tie cells under names
-       ``spare_*``, and the scan swap and stitching skip those names. The
-       dual configurations carry an ``[[allow]]`` for constant outputs on
-       ``spare_*`` with its reason. If equivalence counts an unmatched
-       spare flop as undecided on the first placed tile, the spares go
-       into the netlist that the configuration names for synthesis too.
-     - The structure, ``equiv`` and ``rtl`` checks of each dual level's
-       whole sign-off run, and the scan shift simulation.
+       ``spare_*``, and the scan swap, the stitching, the clock stages'
+       register means and the floorplan check's scan coverage skip those
+       names. The structure check found nothing to list among them (each
+       group's own tie cell drives its inputs, and an ``[[allow]]`` that
+       matches no finding fails), so the configurations carry none.
+       Equivalence proved the placed tile with its spare flops unmatched
+       on the netlist's side only.
+     - The structure, ``equiv`` and ``rtl`` checks of the whole runs of
+       ``vue_tile_dual`` and ``vue_hub_dual`` (both SIGNOFF PASS), CI's
+       equivalence of the placed dual tile, and the floorplan check.
    * - D12
      - The documents carried one-lane figures. An ``out_ready`` stall
        stops the lanes of an engine that holds nothing after about 286
