@@ -96,9 +96,75 @@ it) does not reach: the clock stage stopped (``no row at 193.048
 227.484``). They stand 3.6 um away (``root_enable_reach``). The hub links'
 stations keep to the middle of the longer lower arm (104 to 171 um).
 
+The top's first whole run on the partitions' sign-off views failed two
+checks::
+
+    fail slew/func/TT: 78.294 ps (at most 60), u_config.shadow_beta_z[5]$_DFFE_PP_/CLK; 9 of 1383 pins over
+    fail drop/VDD: 2.0923 % (at most 1.9), 14.6 mV at hold3698 (177.795, 1.89)
+    fail drop/VSS: 2.0157 % (at most 1.9), 14.1 mV at port_buffer180 (175.851, 0.54)
+
+Clock slew. ``clockgate$_5`` stood 85 um below its nine registers and
+drove them over 109 um of wire. The clock stage moves a gate to its
+registers, or splits its far loads, only when every load is a register, and
+the derivative's scan stitching had hung ``scan_lockup_0`` on that gate.
+The lockup latch now counts as a load that may move with the registers
+(``gate_loads_latches``), and the gate moved to its registers' centre.
+
+Drop in the port strip. The strip under the hub had no M5 straps, so its
+rows were fed only from the corners beside the hub, 88 um from the
+middle. With two lanes the ingress runs a beat a cycle and the egress twice
+as often, and the strip's port and hold buffers draw twice the current of
+the one-lane engine (1.37% there in release 1.3). The strip's M5
+obstruction now covers only the spans of its M5 pins with 2 um beside them
+(``strip_m5_spans``), so the grid's straps run down into the gaps, where
+the VSS ones take stacks to the M8 row at 1.380 um, and two more VDD M4
+straps (0.12 um) run along the strip in the hub's halo
+(``strip_inner_straps``); the strip's ties keep 0.3 um from the new
+stacks. A VDD M8 strap between the rows was tried first and cannot exist:
+M8 wants 1 um beside a 1.6 um strap over a long run, and the rows leave
+1.712 um. The first layout of the change left 161 router markers, from
+the new straps' ends in the corners' rows and cuts where the inner straps
+do not reach; with the inner straps 1 um inside the hub's span, and cuts
+and ties only under them, the routing is clean.
+
 Results
 -------
 
-The sign-off figures of the final runs are in runs/signoff.csv under
-``vue_tile_dual``, ``vue_hub_dual`` and ``vue_top_dual`` and in the
-README.
+Whole runs of the final layouts (``make signoff-dual
+SIGNOFF_FLAGS=--record``; the partitions at ``610eb57``, the top at
+``2fb6fa1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold SS / FF (ps)
+     - Drop VDD / VSS
+     - Power (mW)
+   * - ``vue_tile_dual``
+     - SIGNOFF PASS, 28 checks
+     - +5.8
+     - +26.8 / +9.9
+     - 0.48 / 0.46%
+     - 76.3
+   * - ``vue_hub_dual``
+     - SIGNOFF PASS, 29 checks
+     - +46.0
+     - +13.7 / +8.0
+     - 0.52 / 0.34%
+     - 18.7
+   * - ``vue_top_dual``
+     - SIGNOFF PASS, 30 checks
+     - +20.4
+     - +20.4 / +7.1
+     - 1.71 / 1.46%
+     - 329.4 (engine)
+
+Stacked drop (``make check-ir-share`` on these runs): 2.23% VDD, 1.92%
+VSS against 2.5%. The figures are in runs/signoff.csv under
+``vue_tile_dual``, ``vue_hub_dual`` and ``vue_top_dual``.
+
+The bench's rounding part of the stall run (``3c874b9``, runs/dual_mutants.rst)
+came after the partitions' runs; the top's run read the bench with it.

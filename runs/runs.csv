@@ -71,3 +71,6 @@ dual-strap-shift,vue_tile,global route,2,,,,-945.6,-33951.1,-702.8,1420,,31011.4
 dual-route-2,vue_tile,eco,2,,,,-1.2,,-164.6,,,31011.4,dual_closure.rst
 dual-route-3,vue_tile,eco,2,,,,10.1,,10.1,,0,31011.4,dual_closure.rst
 dual-route-4,vue_tile,eco,2,,,,3.7,,10.1,,0,31011.4,dual_closure.rst
+dual-signoff-1,vue_tile_dual,sign-off,2,57232,,15.9,5.8,0,9.9,0,0,31011.4,dual_closure.rst
+dual-signoff-1,vue_hub_dual,sign-off,2,13412,,6.1,46.0,0,8.0,0,0,8375.7,dual_closure.rst
+dual-signoff-1,vue_top_dual,sign-off,2,2848,,7.6,20.4,0,7.1,0,0,154543.3,dual_closure.rst

@@ -84,6 +84,20 @@ vue_top,setup_slack_ns,0.013044
 vue_top,synth_cells,2721
 vue_top,timed_endpoints,9658
 vue_top,wire_length_um,185200
+vue_top_dual,bench_group_cycles,946
+vue_top_dual,bench_lanes,2
+vue_top_dual,cell_area_um2,890.721
+vue_top_dual,core_area_um2,154543
+vue_top_dual,die_area_um2,154543
+vue_top_dual,excepted_endpoints,0
+vue_top_dual,exceptions,1
+vue_top_dual,hold_slack_ns,0.007141
+vue_top_dual,period_ns,0.943
+vue_top_dual,power_mw,329.427
+vue_top_dual,setup_slack_ns,0.020417
+vue_top_dual,synth_cells,2848
+vue_top_dual,timed_endpoints,10106
+vue_top_dual,wire_length_um,222856
 vue_top_revb,bench_group_cycles,1845
 vue_top_revb,bench_lanes,1
 vue_top_revb,cell_area_um2,870.513
