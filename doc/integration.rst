@@ -1247,40 +1247,40 @@ extraction.
      - FF
      - Limit
    * - tap of ``u_tile0``
-     - 268.2 ps
-     - 155.7 ps
+     - 269.5 ps
+     - 156.5 ps
      -
    * - tap of ``u_tile1``
-     - 268.3 ps
-     - 155.2 ps
+     - 268.7 ps
+     - 155.4 ps
      -
    * - tap of ``u_tile2``
-     - 267.5 ps
-     - 154.9 ps
+     - 268.5 ps
+     - 155.7 ps
      -
    * - tap of ``u_tile3``
-     - 267.2 ps
-     - 155.1 ps
+     - 269.0 ps
+     - 156.1 ps
      -
    * - tap of ``u_hub``
-     - 266.5 ps
-     - 163.4 ps
+     - 261.3 ps
+     - 159.2 ps
      -
    * - spread of the five taps
-     - 1.8 ps
-     - 8.4 ps
+     - 8.1 ps
+     - 3.8 ps
      - 15 ps
    * - root to the latest register
-     - 540.8 ps
-     - 330.1 ps
+     - 525.3 ps
+     - 330.7 ps
      - 595 ps
    * - flat skew
-     - 83.7 ps (457.1 to 540.8)
-     - 68.5 ps (261.6 to 330.1)
+     - 73.5 ps (451.8 to 525.3)
+     - 69.2 ps (261.6 to 330.7)
      - 100 ps
    * - hub port registers, mean arrival
-     - 474.8 ps
-     - 275.8 ps
+     - 469.4 ps
+     - 271.6 ps
      -
    * - hub port registers, spread about the mean
      - 15.7 ps
@@ -1300,34 +1300,47 @@ hand-off SDC come from sign-off's extraction, in the table below.
      - Dual-lane grade
    * - top, worst setup slack, functional mode, SS
      - 0 ps
-     - not yet measured
+     - +20.4 ps
    * - top, worst hold slack, SS and FF
      - 0 ps
-     - not yet measured
+     - +20.4 ps, +7.1 ps
    * - hub port registers from ``clk``, mean arrival and spread, SS
      - spread 20 ps
-     - not yet measured
+     - 476.1 ps, 15.1 ps
    * - hub port registers from ``clk``, mean arrival and spread, FF
      - spread 20 ps
-     - not yet measured
+     - 277.5 ps, 7.5 ps
    * - engine power at TT, sustained workload
      -
-     - not yet measured
+     - 329.4 mW
    * - idle standard-cell power against the workload's
      - 15%
-     - not yet measured
-   * - static drop, top grid
+     - 3.1% with the RTL's activity (7.5 of 243.1 mW, an estimate); the gate-level run not yet finished
+   * - static drop, top grid, VDD and VSS
      - 1.9%
-     - not yet measured
-   * - static drop, tile
+     - 1.71%, 1.46%
+   * - static drop, tile, VDD and VSS
      - 0.6%
-     - not yet measured
-   * - static drop, hub
+     - 0.48%, 0.46%
+   * - static drop, hub, VDD and VSS
      - 0.6%
-     - not yet measured
-   * - own checks: flat timing, taps, latency and skew, scan shift, four-state reset
-     -
-     - not yet measured
+     - 0.52%, 0.34%
+   * - stacked drop, VDD and VSS
+     - 2.5%
+     - 2.23%, 1.92%
+   * - flat timing over both levels: setup SS, hold SS and FF
+     - 0 ps
+     - +20.1 ps, +13.7 ps, +7.1 ps
+   * - taps at SS and FF, root to the latest register at SS
+     - 15 ps, 595 ps
+     - 3.8 ps, 8.7 ps, 530.6 ps
+
+The runs are ``make signoff-dual SIGNOFF_FLAGS=--record`` in the working
+build (the partitions at ``610eb57``, the top at ``2fb6fa1``) and ``make
+checks-dual`` on them; runs/dual_closure.rst has the record. Each of them
+passed: ``vue_tile_dual``, ``vue_hub_dual`` and ``vue_top_dual`` gave
+SIGNOFF PASS. The scan shift simulation passes on all 16 chains of the
+engine (5,175 shift cycles), and the four-state reset test passes.
 
 Delta links
 ~~~~~~~~~~~

@@ -15,7 +15,7 @@ IDLE_FINAL_SPEF_vue_hub ?= $(BUILD)/signoff/vue_hub/parasitics/$(IDLE_FINAL_CORN
 # on a bad input
 IDLE_FINAL_HOLD_ON ?=
 
-IDLE_FINAL_SOURCES = $(macro_models) rtl/vue_pkg.sv $(BENCH_FILES) checks/harness/vue_power_probe.sv
+IDLE_FINAL_SOURCES = $(macro_models) $(CHECK_RTL)/vue_pkg.sv $(BENCH_FILES) checks/harness/vue_power_probe.sv
 IDLE_FINAL_PROBE := vue_power_probe
 IDLE_FINAL_SCOPE := vue_power_probe.bench.dut
 

@@ -10,106 +10,131 @@ holds the configuration registers, the group barrier, the root clock gates
 and the link stations. It is built in ASAP7 for 943 ps (1.06 GHz) at SS,
 0.63 V, 100 C, with 34 SRAM macros.
 
-Integration takes **revision B** of the interface (`doc/interface.rst`):
-release 1.2's engine whose status beat also carries, for every tile, the
-number of the group's entries whose delta is not zero. Revision B was made
-as an ECO on release 1.2's routed hub (`doc/revision_b.rst`,
-`runs/revb_eco.rst`); the tiles and the top keep release 1.2's layouts, and
-release 1.2 (revision A) stays buildable. Both are signed off in release
-1.3.
+Integration takes one of two grades of the interface's revision B
+(`doc/interface.rst`), whose status beat carries, for every tile, the
+number of the group's entries whose delta is not zero:
 
-![The routed top level](runs/vue_top_routed.png)
+- **Revision B, one lane a tile** (release 1.3, commit `bbb9cf3`, tag
+  `v1.3`): release 1.2's engine with its hub changed by an ECO
+  (`doc/revision_b.rst`, `runs/revb_eco.rst`). A group takes 1,845 cycles
+  on the workload. Signed off from a clean checkout.
+- **Dual-lane grade, two lanes a tile** (`doc/plan.rst`, Dual-lane
+  derivative): revision B's function with `LANES = 2` and new base layers
+  at every level, 393.120 um square. A group takes 946 cycles. Its three
+  levels are signed off in the working build at the commits named below;
+  the clean-checkout release of all three variants (release 1.4) has not
+  run yet.
+
+Release 1.2 (revision A) stays buildable and signed off beside both.
+
+![The routed top level of release 1.2 and revision B](runs/vue_top_routed.png)
+![The routed top level of the dual-lane grade](runs/vue_top_dual_routed.png)
 
 ## Targets and results
 
-Revision B's figures, from the release 1.3 run (commit `bbb9cf3`, tag
-`v1.3`, run record Release 1.3, `runs/release_1_3.rst`); release 1.2's
-where revision B leaves a level as it was. Release 1.2's own figures repeat
-in that run and are in the same record.
+Revision B's figures are from the release 1.3 run (commit `bbb9cf3`, run
+record Release 1.3, `runs/release_1_3.rst`). The dual-lane grade's are
+from its whole sign-off runs in the working build (`make signoff-dual`
+with `SIGNOFF_FLAGS=--record`, tile and hub at commit `610eb57`, top at
+`2fb6fa1`; `runs/dual_closure.rst`) and its own checks on those runs
+(`make checks-dual`, same build).
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Revision B, one lane | Dual-lane grade |
 |---|---|---|---|
-| Sustained throughput, group cycles x lanes | at most 1,960 | 1,845 x 1 | bench `workload`, `runs/verification.rst` |
-| Changed-voxel count of each tile in the status beat (revision B) | exact, 0 to 1,800, over the group's 450 delta beats | every bench run checks every status beat against the model; all-zero, all-moving (1,800), stalls, two outstanding groups and reset in mid-group pass | bench of revision B, hub and top sign-off |
-| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps uncertainty | no negative slack | tile +13.8 / +9.1 ps; hub +27.4 / +8.0 ps; top +12.3 / +8.1 ps | release 1.3 whole runs `vue_tile`, `vue_hub_revb`, `vue_top_revb` |
-| Flat timing across both levels, extracted | no negative slack | setup +12.0 ps at SS, hold +20.9 / +8.0 ps at SS / FF | release 1.3 `make checks-revb` |
-| Ingress input and egress output delay | 425 ps each | met: the top's slack and sdc checks pass | release 1.3 `vue_top_revb` |
-| Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | `runs/rtl_freeze.rst`, floorplan check |
-| Outline, tile / hub / top | 25,516 / 8,191 / 130,120 um2 | 25,515.5 / 8,190.9 / 130,118.9 um2 | release 1.3 whole runs (goals pass) |
-| Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | floorplan check |
-| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.2% / 3.5% | release 1.3 `make checks-revb` |
-| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.1% / 6.6% | release 1.3 `make checks-revb` |
-| Tap arrivals, one per partition | within 15 ps | 3.5 ps at SS, 8.8 ps at FF on sign-off's extraction | release 1.3 `make checks-revb` |
-| Root to any flop | at most 595 ps | 502.7 ps at SS | release 1.3 `make checks-revb` |
-| Flat skew, every clock pin | within 100 ps | 66.5 ps at SS, 73.5 ps at FF | release 1.3 `make checks-revb` |
-| Idle standard-cell power over the workload's | at most 15% | 7.2% on the routed netlists with sign-off's extraction (6.56 of 91.0 mW; release 1.2 7.1%) | release 1.3 `make checks-revb` |
-| Static IR drop, 0.6% a partition and 1.9% the top | 2.5% a rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.37 / 1.30%, stacked 1.87 / 1.74% | release 1.3 whole runs and `make checks-revb` |
-| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | release 1.3 `make checks-revb` |
-| Group status on egress after the last halo write | within 8 cycles | 6 cycles | release 1.3 `make checks-revb` |
+| Sustained throughput | group cycles x lanes at most 1,960; the grade's goal at most 980 cycles with 2 lanes | 1,845 x 1 | 946 x 2 (`FIGURE group_cycles 946`, `lanes 2`) |
+| Changed-voxel counts in the status beat | exact, 0 to 1,800 | every status beat checked against the model in every bench run | the same, at two lanes |
+| Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps | no negative slack | tile +13.8 / +9.1 ps; hub +27.4 / +8.0 ps; top +12.3 / +8.1 ps | tile +5.8 / +9.9 ps; hub +46.0 / +8.0 ps; top +20.4 / +20.4 / +7.1 ps (setup, hold at SS and FF) |
+| Flat timing across both levels, extracted | no negative slack | setup +12.0 ps at SS, hold +20.9 / +8.0 ps | setup +20.1 ps at SS, hold +13.7 / +7.1 ps |
+| Outline, tile / hub / top | the freeze's outline (release 25,516 / 8,191 / 130,120 um2; grade 31,012 / 8,376 / 154,544 um2) | 25,515.5 / 8,190.9 / 130,118.9 um2 | 31,011.4 / 8,375.7 / 154,543.3 um2 |
+| Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | 53.7% / 51.7% (`runs/dual_freeze.rst`) |
+| Plain channels | at most 12 um | widest empty channel 1.96 um (tile) | the same in the tile; arms 10.296 / 10.200 um |
+| SLVT share per level, tile / hub / top | at most 28% | 11.4% / 1.2% / 3.5% | 15.9% / 6.1% / 7.6% |
+| Hold buffers per level, tile / hub / top | under 10% of cell area | 2.5% / 7.1% / 6.6% | 3.5% / 7.5% / 6.5% |
+| Tap arrivals, one per partition | within 15 ps | 3.5 / 8.8 ps at SS / FF | 3.8 / 8.7 ps at SS / FF on sign-off's extraction |
+| Root to any flop | at most 595 ps | 502.7 ps at SS | 530.6 ps at SS |
+| Flat skew, every clock pin | within 100 ps | 66.5 / 73.5 ps at SS / FF | 71.5 / 73.4 ps at SS / FF |
+| Idle standard-cell power over the workload's | at most 15% | 7.2% (gate level on the routed netlists) | 3.1% with the RTL's activity on the routed netlists (7.5 of 243.1 mW; the check marks it an estimate); the gate-level run on the final netlists had not finished at this commit |
+| Static IR drop, 0.6% a partition, 1.9% the top, 2.5% stacked | per rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.37 / 1.30%, stacked 1.87 / 1.74% | tile 0.48 / 0.46%, hub 0.52 / 0.34%, top 1.71 / 1.46%, stacked 2.23 / 1.92% |
+| Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | 2 cycles |
+| Group status on egress after the last halo write | within 8 cycles | 6 cycles | 6 cycles |
+| Spare-cell groups | about 1% of standard-cell area a level | none (released without) | tile 74, hub 24, top 5 groups; 1.00% / 0.99% / 0.73% of the final standard cells (integration notes, Dual-lane grade) |
 
 ## Status
 
-Every level of both revisions is **signed off** and every own check passes:
-release 1.3 is commit `bbb9cf3` (tag `v1.3`). One `make -j3 signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of it, with an empty build
-folder, gave SIGNOFF PASS for `vue_tile`, `vue_hub`, `vue_top`,
-`vue_hub_revb` and `vue_top_revb`, and passed `make checks` and `make
-checks-revb`; `make handoff` and `make handoff-check` followed (run record
-Release 1.3). The figures above come from that run. Later commits hold
-records only.
+**Release 1.3** (commit `bbb9cf3`, tag `v1.3`) is signed off: one `make -j3
+signoff SIGNOFF_FLAGS=--record` from a clean checkout gave SIGNOFF PASS for
+`vue_tile`, `vue_hub`, `vue_top`, `vue_hub_revb` and `vue_top_revb`, and
+passed `make checks`, `make checks-revb`, `make handoff` and `make
+handoff-check` (run record Release 1.3). The same recipe, re-run later from
+commit `c24e66b` at `-j3`, lost `vue_top_revb` to two makes renaming one
+scratch file; the fix and that failed run are in
+`runs/release_1_3_recipe.rst`. Release 1.2's tile, hub and top final DEFs
+still rebuild byte for byte at commit `610eb57` and again at `2fb6fa1`
+(sha256 `00847a84`, `a5d7a41c`, `07d3bb8a`, `TOOL_THREADS=4`).
 
-- **Tile** (`vue_tile`, both revisions): SIGNOFF PASS, 28 checks: setup
-  +13.8 ps, hold +9.1 ps, drop 0.42% / 0.43%.
-- **Hub, revision B** (`vue_hub_revb`, the ECO): SIGNOFF PASS, 30 checks,
-  frozen, goals and a planted fault among them: setup +27.4 ps, hold
-  +8.0 ps, drop 0.50% / 0.26%; 479 cells added, 138 removed, none resized
-  or moved; ports, pins, pin order, outline, placement and clock tree as
-  release 1.2's but for the named new registers, leaf buffers and swept
-  gates (`runs/revb_eco.rst`).
-- **Top, revision B** (`vue_top_revb`): SIGNOFF PASS, 30 checks, levels
-  and frozen among them: setup +12.3 ps, hold +8.1 ps, drop 1.37% / 1.30%
-  against 1.9%, drc with no marker beyond a stock block's classes, mutants
-  96.7% and 85%, engine power 267.6 mW on the workload. It is timed on the
-  partitions' views written from their sign-off parasitics.
-- **Release 1.2** (revision A): `vue_hub` and `vue_top` SIGNOFF PASS again
-  in the same run, with release 1.2's figures (hub +30.5 / +8.0 ps, top
-  +13.0 / +8.1 ps), and `make checks` passes.
-- **Own checks**: all pass on both revisions.
-- **Hand-off**: `make handoff` wrote 31 views for each revision, and
-  `make handoff-check` passed on both: on revision B's views the judged
-  paths agree with flat timing within 0.60 ps, and the worst slacks within
-  0.3 ps for setup at SS and 0.2 ps for hold at FF.
-- Open items are in `signoff/pending`: the mutants that survive at the
-  top, the same four in both revisions and one in the tile, each with the
-  argument why no test within the specification shows it.
-- Release 1.2 (commit `486cb23`, tag `v1.2`, `runs/release_1_2.rst`) was
-  the first release with every own check passing; release 1.1 (commit
-  `53edf47`, tag `v1.1`) had two own checks just over their limits, and
-  release 1.0 (commit `d8fa86d`, tag `v1.0`) was not signed off.
+**Dual-lane grade**, working build (not a release):
+
+- Sources: the locked RTL, model and bench with revision B's patches and
+  `eco/dual_rtl.patch` (two lanes; the barrier starts a launch queued at a
+  group's completion in the next cycle, `runs/dual_throughput.rst`), RTL
+  frozen at `46ee1a7` (`runs/dual_first_synthesis.rst`,
+  `runs/dual_freeze.rst`). The bench gains only checks
+  (`eco/dual_tb.patch`).
+- `vue_tile_dual`: SIGNOFF PASS, 28 checks: setup +5.8 ps, hold +26.8 /
+  +9.9 ps, drop 0.48 / 0.46%, 76.3 mW, mutants 100% and 90%.
+- `vue_hub_dual`: SIGNOFF PASS, 29 checks, a planted fault among them:
+  setup +46.0 ps, hold +8.0 ps, drop 0.52 / 0.34%, 18.7 mW.
+- `vue_top_dual`: SIGNOFF PASS, 30 checks, levels and the goals (two
+  lanes, 946 cycles a group, the freeze's outline) among them: setup
+  +20.4 ps, hold +20.4 / +7.1 ps at SS / FF, drop 1.71 / 1.46% against
+  1.9%, drc passes, mutants 93.3% and 85%, engine 329.4 mW on the
+  workload. It is timed on the partitions' views written from their
+  sign-off parasitics.
+- Own checks on those runs (`make checks-dual`'s checks): flat timing
+  +20.1 ps setup, +13.7 / +7.1 ps hold; taps 3.8 / 8.7 ps; root to flop
+  530.6 ps; flat skew 71.5 / 73.4 ps; SLVT and hold-buffer shares,
+  stacked drop, halo 2 and status 6 cycles, and the idle ratio with the
+  RTL's activity (3.1%): all pass. The gate-level idle run on the final
+  netlists (`check-idle-power-final`) had not finished at this commit.
+- Scan shift simulation passes on every chain of the dual tile (3 x 5,077
+  to 5,078 flops), hub (2 x 3,350) and engine (16 chains, 5,175 shift
+  cycles, 0 misses); a copy with a cut link fails for the tile and the hub
+  (the engine's had not finished at this commit).
+- CI (`make ci`, release 1.2, revision B and the grade side by side)
+  passed in a fresh clone with an empty home on `0965941` in 1,208 s,
+  while the grade's own checks shared the machine.
+- The bench's rounding part of the stall run (`3c874b9`), which catches top
+  mutant 102, came after the partitions' whole runs; the top's run and
+  `make dual-sim` read it, and release 1.4 repeats every run with it.
+
+Open items are in `signoff/pending`: the surviving mutants of every
+variant, each with the argument why no test within the specification
+shows it. Release 1.4 (a clean-checkout `make signoff` of all three
+variants, `make handoff` and `make handoff-check` on the grade) has not
+run, and the grade's hand-off views have not been written.
 
 ### Known weaknesses
 
 - Release 1.2's top and its sign-off time the partitions on the layout
   views, whose boundary arcs stand up to about 2.1 ps off flat timing.
-  Revision B's top is timed on views written from sign-off's parasitics
-  instead, and its judged boundary paths agree with flat timing within
-  0.60 ps (`make handoff-check`). Release 1.2's top keeps the layout views
-  as released; the flat timing check covers both.
-- The ECO moved the clock arrival of released hub registers by up to
-  5.5 ps (a pin more on four parent nets of the tree, new wires beside
-  clock wires); the hub's sign-off and the engine's flat timing pass with
-  it.
-- The ECO took out the fill and decap within 6 um of the new cells, 10,208
-  of 22,419 cells, where only the overlapping ones had to go; the hub's
-  drop did not move.
-- The bench's stall case reaches a status beat packed right behind the
-  group's last delta beat only for stall starts that suit the egress
-  buffer depth of release 1.2, and does not check that it occurred; the
-  four-state reset test does not name the new count registers.
-- Five mutants survive (`signoff/pending`, and the same four at revision
-  B's top). Three of them change only a tile's clock pin, which the
-  sign-off bench may not probe; the clock-pin checks in
-  `tb/vue_tb_clocks.sv` catch them but run in no sign-off check.
+  Revision B's and the dual-lane grade's tops are timed on views written
+  from sign-off's parasitics instead. The flat timing check covers all.
+- The ECO of revision B moved the clock arrival of released hub registers
+  by up to 5.5 ps, and took out 10,208 of 22,419 fill and decap cells
+  within 6 um of the new cells; the hub's sign-off and drop did not move.
+- Mutants that show only at a tile's clock pin survive at the tops
+  (`signoff/pending`); the clock-pin checks in `tb/vue_tb_clocks.sv` catch
+  them but run in no sign-off check.
+- The dual tile's setup slack (+5.8 ps) rests on its ECO aiming 22 ps above
+  the flow's own extraction, since that extraction read the tile's
+  port-to-clock-gate paths 15.4 ps better than sign-off's.
+- Sign-off's structure check finds nothing to list among the spare cells
+  (their inputs are tied, their outputs open), so the configurations do
+  not list them with a reason; the integration notes give their masters,
+  count and places.
+- The bench's tight stall case relies on the egress's present structure to
+  recognise a status beat packed right behind the last delta beat
+  (`runs/revb_bench.rst`).
 
 ## Building
 
@@ -119,17 +144,20 @@ redone when the content of its inputs changes. Build outputs go to
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of design and bench at every level of both revisions, the bench in the simulator on both revisions, mutants, the tile's flow through placement, equivalence of that netlist with the RTL, the early sign-off of every level and the floorplan check |
+| `make ci` | the test command, two makes side by side: sign-off of design and bench at every level of release 1.2, revision B and the dual-lane grade, the bench in the simulator on each, the tile's flow through placement with equivalence of that netlist with its RTL, the early sign-off of every level and the floorplan check for release 1.2 and the dual-lane grade, the dual-lane grade's four-state reset test, mutants and coverage, and a check that two makes can reach the always-run rules at once. Release 1.2's mutants and coverage, whose inputs are all locked, run in its whole sign-off (`make signoff`) |
 | `make synth` | synthesis of the three levels at SS |
 | `make sim` | every bench run in the simulator |
 | `make place-tile`, `place-hub`, `route-tile`, `route-hub`, `final` | the partitions' layout, stage by stage, to GDS |
 | `make views` | each partition's LEF and timing views for the top |
 | `make layout` | both partitions and the top to the assembled GDS |
-| `make signoff` | the whole sign-off of every level of release 1.2 and of revision B, then the own checks of both; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of every level of release 1.2, revision B and the dual-lane grade, then the own checks of each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks of the targets that sign-off does not measure, the measured idle ratio among them, on release 1.2; `make checks-revb` on revision B |
 | `make revb-src`, `sim-revb`, `sim-xreset-revb` | revision B's RTL, model and bench: the patches of `eco/` applied to copies under `build/revb/src`, every bench run on them, the four-state reset test |
 | `make revb-synth`, `eco-hub`, `revb-layout`, `revb-picture` | synthesis of the patched hub, the scripted ECO on release 1.2's routed hub to GDS and views, revision B's engine GDS, the ECO picture |
 | `make signoff-vue_hub_revb`, `signoff-vue_top_revb`, `signoff-revb` | revision B's whole sign-off runs; `signoff-revb` runs revision B alone, from its layout to its own checks |
+| `make dual-src`, `dual-sim`, `dual-synth`, `dual-sim-faults` | the dual-lane grade's RTL, model and bench (revision B's patches and `eco/dual_*.patch` applied to copies under `build/dual/src`), every bench run on them, synthesis, and the bench on each planted bug of `tests/dual` |
+| `make dual-TARGET`, `make dual DUAL_TARGETS=...` | any target above on the dual-lane grade, in a make of its own under `build/dual` (`dual-layout`, `dual-checks`, `dual-pictures`, ...) |
+| `make signoff-dual`, `checks-dual`, `handoff-dual`, `handoff-check-dual` | the dual-lane grade alone: its layouts, whole sign-off runs, views from the partitions' runs, its own checks and hand-off |
 | `make htree-report` | the H-tree report of every top rebuild: taps, root to the latest register, flat skew and hub port registers on the flow's extraction |
 | `make handoff` | every hand-off view of the engine and the partitions from the final databases and the sign-off runs: revision B's into `build/revb/handoff/` (`make handoff-revb` alone), release 1.2's into `build/handoff/`, each with a README of its files and its revision |
 | `make handoff-check` | the top timed on the partitions' views against flat timing, path for path, for both revisions (`make handoff-check-revb` alone) |
@@ -152,6 +180,9 @@ which step each runs; nothing outside `tools/` names them.
   reset, as of revision B, with what differs from revision A. The bench and
   the reference model are written from it.
 - `doc/revision_b.rst`: revision B's function and how its ECO is made.
+- The dual-lane grade: `doc/interface.rst` (Dual-lane grade), `doc/plan.rst`
+  (Dual-lane derivative), `doc/integration.rst` (Dual-lane grade) and the
+  review's findings D1 to D13 in `doc/design_review.rst`.
 - `doc/plan.rst`: the design plan, with its schedule, clocking, floorplan,
   power and scan.
 - `doc/integration.rst`: how to place the engine, the hand-off views and
