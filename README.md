@@ -98,8 +98,7 @@ still rebuild byte for byte at commit `610eb57` and again at `2fb6fa1`
   netlists (`check-idle-power-final`) had not finished at this commit.
 - Scan shift simulation passes on every chain of the dual tile (3 x 5,077
   to 5,078 flops), hub (2 x 3,350) and engine (16 chains, 5,175 shift
-  cycles, 0 misses); a copy with a cut link fails for the tile and the hub
-  (the engine's had not finished at this commit).
+  cycles, 0 misses), and a copy with a cut link fails at every level.
 - CI (`make ci`, release 1.2, revision B and the grade side by side)
   passed in a fresh clone with an empty home on `0965941` in 1,208 s,
   while the grade's own checks shared the machine.
