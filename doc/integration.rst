@@ -1315,7 +1315,7 @@ hand-off SDC come from sign-off's extraction, in the table below.
      - 329.4 mW
    * - idle standard-cell power against the workload's
      - 15%
-     - 3.1% with the RTL's activity (7.5 of 243.1 mW, an estimate); the gate-level run not yet finished
+     - 4.2% at gate level on the final netlists (7.13 of 168.64 mW); 3.1% with the RTL's activity (an estimate)
    * - static drop, top grid, VDD and VSS
      - 1.9%
      - 1.71%, 1.46%
@@ -1335,11 +1335,13 @@ hand-off SDC come from sign-off's extraction, in the table below.
      - 15 ps, 595 ps
      - 3.8 ps, 8.7 ps, 530.6 ps
 
-The runs are ``make signoff-dual SIGNOFF_FLAGS=--record`` in the working
-build (the partitions at ``610eb57``, the top at ``2fb6fa1``) and ``make
-checks-dual`` on them; runs/dual_closure.rst has the record. Each of them
-passed: ``vue_tile_dual``, ``vue_hub_dual`` and ``vue_top_dual`` gave
-SIGNOFF PASS. The scan shift simulation passes on all 16 chains of the
+The runs are those of release 1.4 (commit ``f5a1e00``, run record Release
+1.4): a clean checkout's ``make -j3 signoff SIGNOFF_FLAGS=--record``, whose
+whole runs of the grade and ``make checks-dual`` on them all passed:
+``vue_tile_dual``, ``vue_hub_dual`` and ``vue_top_dual`` gave SIGNOFF PASS,
+with the figures of the working build's runs that runs/dual_closure.rst
+records (partitions at ``610eb57``, top at ``2fb6fa1``). The gate-level
+idle ratio is release 1.4's own. The scan shift simulation passes on all 16 chains of the
 engine (5,175 shift cycles), and the four-state reset test passes.
 
 Delta links

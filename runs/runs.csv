@@ -74,3 +74,11 @@ dual-route-4,vue_tile,eco,2,,,,3.7,,10.1,,0,31011.4,dual_closure.rst
 dual-signoff-1,vue_tile_dual,sign-off,2,57232,,15.9,5.8,0,9.9,0,0,31011.4,dual_closure.rst
 dual-signoff-1,vue_hub_dual,sign-off,2,13412,,6.1,46.0,0,8.0,0,0,8375.7,dual_closure.rst
 dual-signoff-1,vue_top_dual,sign-off,2,2848,,7.6,20.4,0,7.1,0,0,154543.3,dual_closure.rst
+release-5,vue_tile,sign-off,1,42866,,11.4,13.8,0,9.1,0,0,7676.9,release_1_4.rst
+release-5,vue_hub,sign-off,1,18209,,1.1,30.5,0,8.0,0,0,3548.4,release_1_4.rst
+release-5,vue_hub_revb,sign-off,1,18550,,1.2,27.4,0,8.0,0,0,3592.8,release_1_4.rst
+release-5,vue_top,sign-off,1,6244,,3.5,13.0,0,8.1,0,0,870.5,release_1_4.rst
+release-5,vue_top_revb,sign-off,1,6244,,3.5,12.3,0,8.1,0,0,870.5,release_1_4.rst
+release-5,vue_tile_dual,sign-off,2,68071,,15.9,5.8,0,9.9,0,0,11359.0,release_1_4.rst
+release-5,vue_hub_dual,sign-off,2,19519,,6.1,46.0,0,8.0,0,0,3688.2,release_1_4.rst
+release-5,vue_top_dual,sign-off,2,6410,,7.6,20.4,0,7.1,0,0,890.7,release_1_4.rst

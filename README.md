@@ -17,14 +17,17 @@ number of the group's entries whose delta is not zero:
 - **Revision B, one lane a tile** (release 1.3, commit `bbb9cf3`, tag
   `v1.3`): release 1.2's engine with its hub changed by an ECO
   (`doc/revision_b.rst`, `runs/revb_eco.rst`). A group takes 1,845 cycles
-  on the workload. Signed off from a clean checkout.
-- **Dual-lane grade, two lanes a tile** (`doc/plan.rst`, Dual-lane
-  derivative): revision B's function with `LANES = 2` and new base layers
-  at every level, 393.120 um square. A group takes 946 cycles. Its three
-  levels are signed off in the working build at the commits named below;
-  the clean-checkout release of all three variants (release 1.4) has not
-  run yet.
+  on the workload.
+- **Dual-lane grade, two lanes a tile** (release 1.4, commit `f5a1e00`,
+  tag `v1.4`; `doc/plan.rst`, Dual-lane derivative): revision B's
+  function with `LANES = 2` and new base layers at every level, 393.120 um
+  square, with spare-cell groups for a later metal-only fix. A group takes
+  946 cycles.
 
+Both grades are signed off from a clean checkout: release 1.4's one `make
+-j3 signoff` gave SIGNOFF PASS for all eight configurations of release
+1.2, revision B and the dual-lane grade (run record Release 1.4,
+`runs/release_1_4.rst`).
 Release 1.2 (revision A) stays buildable and signed off beside both.
 
 ![The routed top level of release 1.2 and revision B](runs/vue_top_routed.png)
@@ -32,12 +35,11 @@ Release 1.2 (revision A) stays buildable and signed off beside both.
 
 ## Targets and results
 
-Revision B's figures are from the release 1.3 run (commit `bbb9cf3`, run
-record Release 1.3, `runs/release_1_3.rst`). The dual-lane grade's are
-from its whole sign-off runs in the working build (`make signoff-dual`
-with `SIGNOFF_FLAGS=--record`, tile and hub at commit `610eb57`, top at
-`2fb6fa1`; `runs/dual_closure.rst`) and its own checks on those runs
-(`make checks-dual`, same build).
+Both columns are from the release 1.4 run: a clean checkout of commit
+`f5a1e00` ran `make -j3 signoff SIGNOFF_FLAGS=--record`, the whole
+sign-off of every level and the own checks of every variant (run record
+Release 1.4, `runs/release_1_4.rst`). Revision B's figures equal release
+1.3's.
 
 | Target (specification) | Limit | Revision B, one lane | Dual-lane grade |
 |---|---|---|---|
@@ -53,7 +55,7 @@ with `SIGNOFF_FLAGS=--record`, tile and hub at commit `610eb57`, top at
 | Tap arrivals, one per partition | within 15 ps | 3.5 / 8.8 ps at SS / FF | 3.8 / 8.7 ps at SS / FF on sign-off's extraction |
 | Root to any flop | at most 595 ps | 502.7 ps at SS | 530.6 ps at SS |
 | Flat skew, every clock pin | within 100 ps | 66.5 / 73.5 ps at SS / FF | 71.5 / 73.4 ps at SS / FF |
-| Idle standard-cell power over the workload's | at most 15% | 7.2% (gate level on the routed netlists) | 3.1% with the RTL's activity on the routed netlists (7.5 of 243.1 mW; the check marks it an estimate); the gate-level run on the final netlists had not finished at this commit |
+| Idle standard-cell power over the workload's | at most 15% | 7.2% (gate level on the final netlists) | 4.2% (gate level on the final netlists: 7.13 of 168.64 mW); 3.1% with the RTL's activity (an estimate) |
 | Static IR drop, 0.6% a partition, 1.9% the top, 2.5% stacked | per rail | tile 0.42 / 0.43%, hub 0.50 / 0.26%, top 1.37 / 1.30%, stacked 1.87 / 1.74% | tile 0.48 / 0.46%, hub 0.52 / 0.34%, top 1.71 / 1.46%, stacked 2.23 / 1.92% |
 | Boundary voxel to the neighbor's halo SRAM | within 6 cycles | 2 cycles | 2 cycles |
 | Group status on egress after the last halo write | within 8 cycles | 6 cycles | 6 cycles |
@@ -61,56 +63,61 @@ with `SIGNOFF_FLAGS=--record`, tile and hub at commit `610eb57`, top at
 
 ## Status
 
-**Release 1.3** (commit `bbb9cf3`, tag `v1.3`) is signed off: one `make -j3
-signoff SIGNOFF_FLAGS=--record` from a clean checkout gave SIGNOFF PASS for
-`vue_tile`, `vue_hub`, `vue_top`, `vue_hub_revb` and `vue_top_revb`, and
-passed `make checks`, `make checks-revb`, `make handoff` and `make
-handoff-check` (run record Release 1.3). The same recipe, re-run later from
-commit `c24e66b` at `-j3`, lost `vue_top_revb` to two makes renaming one
-scratch file; the fix and that failed run are in
-`runs/release_1_3_recipe.rst`. Release 1.2's tile, hub and top final DEFs
-still rebuild byte for byte at commit `610eb57` and again at `2fb6fa1`
-(sha256 `00847a84`, `a5d7a41c`, `07d3bb8a`, `TOOL_THREADS=4`).
+**Release 1.4** (commit `f5a1e00`, tag `v1.4`) is signed off: one `make -j3
+signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty
+ended with exit status 0 in 3 hours 17 minutes (11,813 s, `TOOL_THREADS=4`)
+and gave SIGNOFF PASS for release 1.2's `vue_tile`, `vue_hub` and
+`vue_top`, revision B's `vue_hub_revb` and `vue_top_revb`, and the
+dual-lane grade's `vue_tile_dual`, `vue_hub_dual` and `vue_top_dual`; `make
+checks`, `make checks-revb` and `make checks-dual` passed, and every figure
+that the runs record in `runs/signoff.csv` came out as committed. The same
+clone's `make handoff` (31 views for each of release 1.2, revision B and
+the grade, each README naming its revision or grade) and `make
+handoff-check` on all three passed (run record Release 1.4). Release 1.2's tile, hub and top final DEFs rebuilt byte for
+byte in that run (sha256 `00847a84`, `a5d7a41c`, `07d3bb8a`), as did
+revision B's ECO hub (`8b2a8cb9`).
 
-**Dual-lane grade**, working build (not a release):
+The dual-lane grade, in that run:
 
 - Sources: the locked RTL, model and bench with revision B's patches and
   `eco/dual_rtl.patch` (two lanes; the barrier starts a launch queued at a
   group's completion in the next cycle, `runs/dual_throughput.rst`), RTL
   frozen at `46ee1a7` (`runs/dual_first_synthesis.rst`,
   `runs/dual_freeze.rst`). The bench gains only checks
-  (`eco/dual_tb.patch`).
+  (`eco/dual_tb.patch`). Its closure is recorded by class in
+  `runs/dual_closure.rst`.
 - `vue_tile_dual`: SIGNOFF PASS, 28 checks: setup +5.8 ps, hold +26.8 /
   +9.9 ps, drop 0.48 / 0.46%, 76.3 mW, mutants 100% and 90%.
 - `vue_hub_dual`: SIGNOFF PASS, 29 checks, a planted fault among them:
-  setup +46.0 ps, hold +8.0 ps, drop 0.52 / 0.34%, 18.7 mW.
+  setup +46.0 ps, hold +13.7 / +8.0 ps, drop 0.52 / 0.34%, 18.7 mW.
 - `vue_top_dual`: SIGNOFF PASS, 30 checks, levels and the goals (two
   lanes, 946 cycles a group, the freeze's outline) among them: setup
   +20.4 ps, hold +20.4 / +7.1 ps at SS / FF, drop 1.71 / 1.46% against
   1.9%, drc passes, mutants 93.3% and 85%, engine 329.4 mW on the
   workload. It is timed on the partitions' views written from their
   sign-off parasitics.
-- Own checks on those runs (`make checks-dual`'s checks): flat timing
-  +20.1 ps setup, +13.7 / +7.1 ps hold; taps 3.8 / 8.7 ps; root to flop
-  530.6 ps; flat skew 71.5 / 73.4 ps; SLVT and hold-buffer shares,
-  stacked drop, halo 2 and status 6 cycles, and the idle ratio with the
-  RTL's activity (3.1%): all pass. The gate-level idle run on the final
-  netlists (`check-idle-power-final`) had not finished at this commit.
-- Scan shift simulation passes on every chain of the dual tile (3 x 5,077
-  to 5,078 flops), hub (2 x 3,350) and engine (16 chains, 5,175 shift
-  cycles, 0 misses), and a copy with a cut link fails at every level.
+- Own checks (`make checks-dual`): flat timing +20.1 ps setup, +13.7 /
+  +7.1 ps hold; taps 3.8 / 8.7 ps; root to flop 530.6 ps; flat skew 71.5 /
+  73.4 ps; SLVT and hold-buffer shares, stacked drop 2.23 / 1.92%, halo 2
+  and status 6 cycles, and the idle ratio at gate level on the final
+  netlists, 4.2%: all pass.
+- Scan shift simulation (`make dual-sim-scan`, not part of `make
+  signoff`) passes on every chain of the dual tile (3 x 5,077 to 5,078
+  flops) and hub (2 x 3,350) in the release clone, and a copy with a cut
+  link fails; the engine's 16 chains (5,175 shift cycles) passed in the
+  working build and were running in the release clone at this commit.
 - CI (`make ci`, release 1.2, revision B and the grade side by side)
-  passed in a fresh clone with an empty home on `0965941` in 1,208 s,
-  while the grade's own checks shared the machine.
-- The bench's rounding part of the stall run (`3c874b9`), which catches top
-  mutant 102, came after the partitions' whole runs; the top's run and
-  `make dual-sim` read it, and release 1.4 repeats every run with it.
+  passed in a fresh clone of `f5a1e00` with an empty home in 1,112 s, the
+  first seven minutes beside the release run's last check (one thread).
 
 Open items are in `signoff/pending`: the surviving mutants of every
 variant, each with the argument why no test within the specification
-shows it. Release 1.4 (a clean-checkout `make signoff` of all three
-variants, `make handoff` and `make handoff-check` on the grade) has not
-run, and the grade's hand-off views have not been written.
+shows it.
+
+Release 1.3 (commit `bbb9cf3`, tag `v1.3`) signed off revision B from a
+clean checkout (run record Release 1.3); a later re-run of its recipe at
+`-j3` lost `vue_top_revb` to two makes renaming one scratch file, fixed
+since (`runs/release_1_3_recipe.rst`, `make race-check` in CI).
 
 ### Known weaknesses
 
@@ -158,8 +165,8 @@ redone when the content of its inputs changes. Build outputs go to
 | `make dual-TARGET`, `make dual DUAL_TARGETS=...` | any target above on the dual-lane grade, in a make of its own under `build/dual` (`dual-layout`, `dual-checks`, `dual-pictures`, ...) |
 | `make signoff-dual`, `checks-dual`, `handoff-dual`, `handoff-check-dual` | the dual-lane grade alone: its layouts, whole sign-off runs, views from the partitions' runs, its own checks and hand-off |
 | `make htree-report` | the H-tree report of every top rebuild: taps, root to the latest register, flat skew and hub port registers on the flow's extraction |
-| `make handoff` | every hand-off view of the engine and the partitions from the final databases and the sign-off runs: revision B's into `build/revb/handoff/` (`make handoff-revb` alone), release 1.2's into `build/handoff/`, each with a README of its files and its revision |
-| `make handoff-check` | the top timed on the partitions' views against flat timing, path for path, for both revisions (`make handoff-check-revb` alone) |
+| `make handoff` | every hand-off view of the engine and the partitions from the final databases and the sign-off runs: revision B's into `build/revb/handoff/` (`make handoff-revb` alone), the dual-lane grade's into `build/dual/handoff/` (`make handoff-dual` alone), release 1.2's into `build/handoff/`, each with a README of its files and its revision or grade |
+| `make handoff-check` | the top timed on the partitions' views against flat timing, path for path, for both revisions and the dual-lane grade (`make handoff-check-revb`, `handoff-check-dual` alone) |
 | `make sim-scan`, `sim-xreset`, `sim-scan-revb` | the scan shift simulation of every chain and the four-state reset test; the scan simulation of the ECO hub and of revision B's engine |
 
 CI runs `.ci/run`, which installs what the build uses and calls `make ci`.
