@@ -326,8 +326,8 @@ copy with one cut link must fail.
      - SCAN PASS (2 chains of 3,350); cut copy fails
    * - engine
      - SCAN PASS (16 chains); cut copy fails
-     - SCAN PASS (16 chains); the cut copy was running when this record was written
-     - running when this record was written (working build: SCAN PASS on 16 chains, 5,175 shift cycles; cut copy fails)
+     - SCAN PASS (16 chains); cut copy fails
+     - SCAN PASS (16 chains); the cut copy was still running when this record was written (in the working build it fails)
 
 The first make was stopped during revision B's engine cut copy, to let
 the grade's three levels run beside it (``make -k -j4

@@ -103,9 +103,9 @@ The dual-lane grade, in that run:
   netlists, 4.2%: all pass.
 - Scan shift simulation (`make dual-sim-scan`, not part of `make
   signoff`) passes on every chain of the dual tile (3 x 5,077 to 5,078
-  flops) and hub (2 x 3,350) in the release clone, and a copy with a cut
-  link fails; the engine's 16 chains (5,175 shift cycles) passed in the
-  working build and were running in the release clone at this commit.
+  flops), hub (2 x 3,350) and engine (16 chains) in the release clone, and
+  the tile's and hub's copies with a cut link fail; the engine's cut copy
+  was still running at this commit (it fails in the working build).
 - CI (`make ci`, release 1.2, revision B and the grade side by side)
   passed in a fresh clone of `f5a1e00` with an empty home in 1,112 s, the
   first seven minutes beside the release run's last check (one thread).
