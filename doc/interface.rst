@@ -118,7 +118,8 @@ loaded. Every memory of a tile holds one plane, 256 words of 64 bits:
 The outer ring (``x`` or ``y`` equal to 0 or 31) is loaded and never
 written by the engine. The halos of tiles 1 to 3 (below) and 0 to 2 (above)
 are written by the engine during groups, as copies of the neighbor's
-boundary plane. The halo below tile 0 and the halo above tile 3 change only
+boundary plane. Loads must keep them equal to that plane whenever a group
+starts; otherwise the results are undefined. The halo below tile 0 and the halo above tile 3 change only
 by brick loads.
 
 Memories are not reset. A group run before every memory has been loaded
@@ -335,12 +336,14 @@ Ordering
 --------
 
 The engine takes packets in the order in which they arrive, with these
-rules where they meet on one resource:
+rules where they meet on one resource. A held packet waits at the head of a
+four-beat input queue, so its header and at most three beats behind it are
+taken before ``in_ready`` falls.
 
-* A configuration write is held at ingress (``in_ready`` low) until the
-  group of every gradient packet received before it has started. It then
-  updates a shadow register, and the shadow registers are committed when the
-  next group starts. A group therefore uses the last values written before
+* A configuration write is held at ingress until the group of every
+  gradient packet received before it has started. It then updates a shadow
+  register, and the shadow registers are committed when the next group
+  starts. A group therefore uses the last values written before
   its gradient header, and never a mixture.
 * A brick load is held at ingress until the group of every gradient packet
   received before it has completed, and its last word is written before the
@@ -348,6 +351,9 @@ rules where they meet on one resource:
 * A gradient header is held at ingress while two gradient packets are
   outstanding (received and not completed).
 * The status beat of a group follows its 450 delta beats.
+* The projector must take egress beats without waiting for ``in_ready``,
+  since a held packet waits for earlier groups, whose deltas must leave
+  first.
 * Within a tile, a halo word that arrives from a neighbor takes its halo
   memory in the cycle it arrives, ahead of any read. Since a group reads
   only voxels of the other color, the order of the two is free and does not
@@ -521,7 +527,8 @@ Seen at the ports
 A packet whose header is taken at edge ``P`` finds the tiles running when
 they get edge ``P+1`` through an earlier wake term, and has to restart them
 otherwise. A restart costs two cycles: the first feed beat leaves at edge
-``P+5`` instead of ``P+3``. With the input queue empty and the beats offered
+``P+5`` instead of ``P+3`` (``P+4`` when a beat taken at ``P-1`` began the
+restart, which still shows the running row). With the input queue empty and the beats offered
 back to back, a brick load of six or more data beats shows the difference on
 ``in_ready``.
 
@@ -569,9 +576,11 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must stay low for at least
-16 cycles of ``clk``. While it is low, and until the reset has reached every
-partition after it rises, ``in_ready`` and ``out_valid`` are low. The first
-beat can be accepted at most 8 cycles after ``rst_n`` rises.
+16 cycles of ``clk``. With ``r`` the first edge that sees ``rst_n`` low,
+``in_ready`` and ``out_valid`` are 0 after edge ``r``, and an ingress beat
+taken at ``r`` is dropped. With ``q`` the first edge that sees it high
+again, ``in_ready`` rises after edge ``q+5``, so the first beat can be
+taken at edge ``q+6``.
 
 A reset empties every packet in flight, clears the configuration registers
 to their reset values, clears the group number, the outstanding groups and

@@ -325,7 +325,7 @@ gates its own datapath through ``vue_clock_gate``.
 Parser
 ~~~~~~
 
-The ingress register is followed by a two-beat buffer, so ``in_ready`` can
+The ingress register is followed by a four-beat queue, so ``in_ready`` can
 come straight from a register and still catch the beat that arrives in the
 cycle after it falls.
 
