@@ -180,6 +180,38 @@ hold, each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded
 with 5 fF. The projector should therefore clock its own port registers at
 that arrival.
 
+.. list-table:: Projector clock arrival, from ``clk``
+   :header-rows: 1
+
+   * - Grade
+     - Corner
+     - Reference register
+     - Arrival
+   * - revision A
+     - SS
+     - hub port registers, mean
+     - 464.0 ps
+   * - revision A
+     - FF
+     - hub port registers, mean
+     - 269.9 ps
+   * - revision B
+     - SS
+     - hub port registers, mean
+     - 464.5 ps
+   * - revision B
+     - FF
+     - hub port registers, mean
+     - 270.1 ps
+   * - dual-lane grade
+     - SS
+     - hub port registers, mean
+     - 476.1 ps
+   * - dual-lane grade
+     - FF
+     - hub port registers, mean
+     - 277.5 ps
+
 .. list-table:: Hub port registers from ``clk`` (sign-off's extraction)
    :header-rows: 1
 

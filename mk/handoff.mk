@@ -111,6 +111,9 @@ VIEW_CHECK_OUT ?= $(BUILD)/handoff-check
 # and views from an extraction without via resistance 3 ps off, so 2 ps
 # passes the first and catches the second.
 VIEW_CHECK_TOLERANCE ?= 2
+# The projector's clock arrival is the grade's, and the hand-off SDC's
+# reference register must meet it as the sign-off run's does.
+HANDOFF_GRADE = $(if $(filter dual,$(HANDOFF_REVISION)),dual-lane grade,revision $(or $(HANDOFF_REVISION),A))
 
 handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK_VIEWS)/$(level)/$(level)_$(corner).lib))
 	mkdir -p $(VIEW_CHECK_OUT)
@@ -122,6 +125,9 @@ handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK
 		$(foreach tile,0 1 2 3,--tile u_tile$(tile)) \
 		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/vue_top.$(mode).sdc) --corner SS --corner FF \
 		| tee $(VIEW_CHECK_OUT)/view_check.txt
+	$(call port_reference,$(call handoff_run,vue_top),$(VIEW_CHECK_VIEWS)) --grade "$(HANDOFF_GRADE)" \
+		$(foreach mode,$(HANDOFF_MODES),--named $(HANDOFF)/vue_top/vue_top.$(mode).sdc) \
+		--out $(VIEW_CHECK_OUT)/port_reference | tee $(VIEW_CHECK_OUT)/port_reference.txt
 
 # Revision B
 # The tile keeps release 1.2's layout and run, and the top its layout with

@@ -50,6 +50,7 @@ signoff-revb:
 # is set for the idle ratio's gate-level run (mk/idle_power.mk), which
 # takes the bench from it.
 REVB_CHECK_SETTINGS = CHECKS=$(BUILD)/revb/checks CHECK_DESCRIPTION=$(REVB_DESCRIPTION) \
+	CHECK_GRADE="revision B" CHECK_TOP_VIEWS=$(BUILD)/revb/handoff \
 	$(foreach level,vue_hub vue_top,CHECK_RUN_$(level)=$(BUILD)/signoff/$(level)_revb \
 		IDLE_FINAL_NETLIST_$(level)=$(BUILD)/signoff/$(level)_revb/layout/final.v \
 		IDLE_FINAL_SPEF_$(level)=$(BUILD)/signoff/$(level)_revb/parasitics/$(IDLE_FINAL_CORNER).spef) \
