@@ -6,13 +6,49 @@ import os
 import re
 import sys
 
-from flat_session import Unreadable, add_design_arguments, need, run_sessions, session_settings
+from flat_session import Unreadable, add_design_arguments, run_sessions, session_settings
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "port_reference.tcl")
 CORNERS = ("SS", "FF")
 TABLE = "Projector clock arrival"
-GROUPS = (("ingress_in", "from in_valid, in_data"), ("ingress_out", "to in_ready"),
-          ("egress_in", "from out_ready"), ("egress_out", "to out_valid, out_data"), ("reset_in", "from rst_n"))
+# A session of this check reads what sign-off's session read, so the two
+# measure one register alike to well under a picosecond.
+SESSION_AGREEMENT = 0.5
+
+
+def port_group(start, end):
+    if re.match(r"(in_valid|in_data)\b", start) or end == "in_ready":
+        return "ingress"
+    if start == "out_ready" or re.match(r"(out_valid|out_data)\b", end):
+        return "egress"
+    if start == "rst_n":
+        return "reset"
+    return None
+
+
+def signoff_timing(run, mode, corner):
+    """Sign-off's reference register and its arrival in ps, and the worst port slacks in ps by (group, check)."""
+    path = os.path.join(run, "timing", mode, corner, "sta.tsv")
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing {path}")
+    references = []
+    slacks = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "reference" and fields[1] == "clk":
+            if len(fields) != 4:
+                raise Unreadable(f"{path}: unreadable reference line {line!r}")
+            references.append((fields[2], float(fields[3]) * 1000.0))
+        elif fields[0] == "slack":
+            if len(fields) != 7 or fields[2].split()[-1] not in ("setup", "hold"):
+                raise Unreadable(f"{path}: unreadable slack line {line!r}")
+            group = port_group(fields[6], fields[5])
+            if group:
+                key = (group, fields[2].split()[-1])
+                slacks[key] = min(slacks.get(key, float("inf")), float(fields[4]) * 1000.0)
+    if len(references) != 1:
+        raise Unreadable(f"{path} gives {len(references)} references for clk, expected one")
+    return references[0], slacks
 
 
 def list_table(path, caption):
@@ -75,18 +111,19 @@ def named_references(paths):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_design_arguments(parser)
+    parser.add_argument("--signoff", required=True, help="the top's sign-off run")
     parser.add_argument("--view", action="append", required=True,
                         help="a partition's timing view; {corner} is replaced")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=SDC")
     parser.add_argument("--notes", required=True, help="the integration notes")
     parser.add_argument("--grade", required=True, help="the grade's name in the notes' table")
-    parser.add_argument("--signoff", required=True,
-                        help="the top's sign-off run, whose constraints as read name its reference at each corner")
     parser.add_argument("--named", action="append", default=[],
-                        help="a written constraint file whose reference pin must also match")
+                        help="a written constraint file whose reference register must also meet the notes")
     parser.add_argument("--bound", type=float, default=1.0, help="ps")
+    parser.add_argument("--named-bound", type=float, help="ps, for the registers of --named; default --bound")
     args = parser.parse_args()
 
+    named_bound = args.bound if args.named_bound is None else args.named_bound
     failed = False
 
     def item(text, passed):
@@ -97,49 +134,51 @@ def main():
     try:
         given = documented(args.notes, args.grade)
         named = named_references(args.named)
-        sessions = {}
-        signoff_pins = {}
+        modes = {}
         for entry in args.sdc:
             mode, _, sdc = entry.partition("=")
             if not sdc:
                 raise Unreadable(f"--sdc {entry} is not MODE=SDC")
-            for corner in CORNERS:
+            modes[mode] = sdc
+        timing = {(mode, corner): signoff_timing(args.signoff, mode, corner) for mode in modes for corner in CORNERS}
+
+        # arrivals of the written files' registers, in sessions of this check
+        measured = {}
+        if named:
+            sessions = {}
+            for (mode, corner), ((pin, _), _) in timing.items():
                 views = [view.replace("{corner}", corner) for view in args.view]
                 for view in views:
                     if not os.path.isfile(view):
                         raise Unreadable(f"missing {view}")
-                signoff_pins[f"{mode}_{corner}"] = named_references(
-                    [os.path.join(args.signoff, "timing", mode, corner, "effective.sdc")])[0]
-                pins = [signoff_pins[f"{mode}_{corner}"]] + named
-                sessions[f"{mode}_{corner}"] = (session_settings(args, corner, mode, sdc)
+                sessions[f"{mode}_{corner}"] = (session_settings(args, corner, mode, modes[mode])
                                                 + "set views [list " + " ".join("{" + v + "}" for v in views) + "]\n"
-                                                + "set named [list " + " ".join("{" + n + "}" for n in pins) + "]\n")
-        results = run_sessions(args, SCRIPT, sessions)
+                                                + "set named [list " + " ".join("{" + n + "}" for n in [pin] + named) + "]\n")
+            for name, (figures, lines) in run_sessions(args, SCRIPT, sessions).items():
+                arrivals = [float(line.split()[2]) for line in lines if line.startswith("figure named_arrival ")]
+                if len(arrivals) != 1 + len(named):
+                    raise Unreadable(f"session {name} gave {len(arrivals)} arrivals for {1 + len(named)} registers")
+                measured[tuple(name.rsplit("_", 1))] = arrivals
 
-        for name, (figures, lines) in results.items():
-            mode, corner = name.rsplit("_", 1)
-            register, arrival = given[corner]
-            chosen = [line.split(None, 1)[1] for line in lines if line.startswith("reference ")]
-            if len(chosen) != 1:
-                raise Unreadable(f"session {name} named {len(chosen)} reference registers")
-            signoff_pin = signoff_pins[name]
-            print(f"{mode} {corner}: the notes give {arrival:.1f} ps ({register}); "
-                  f"registers' mean {need(figures, name, 'register_mean'):.1f} ps")
-            arrivals = [float(line.split()[2]) for line in lines if line.startswith("figure named_arrival ")]
-            if len(arrivals) != 1 + len(named):
-                raise Unreadable(f"session {name} gave {len(arrivals)} arrivals for {1 + len(named)} named registers")
-            own = need(figures, name, "reference_arrival")
-            item(f"  this session picks {chosen[0]} at {own:.1f} ps, {own - arrivals[0]:+.1f} ps from sign-off's pick, "
-                 f"limit {args.bound:g}", abs(own - arrivals[0]) <= args.bound)
-            sources = ["sign-off's constraints"] + [os.path.basename(path) for path in args.named]
-            for source, pin, time in zip(sources, [signoff_pin] + named, arrivals):
-                item(f"  {source} count from {pin} at {time:.1f} ps, {time - arrival:+.1f} ps from the notes, "
-                     f"limit {args.bound:g}", abs(time - arrival) <= args.bound)
-            for group, label in GROUPS:
-                checks = ("max", "min") if corner == "SS" else ("min",)
-                text = ", ".join(f"{'setup' if check == 'max' else 'hold'} "
-                                 f"{need(figures, name, f'{group}_{check}'):+.1f} ps" for check in checks)
-                print(f"  paths {label}: {text}")
+        for (mode, corner), ((pin, arrival), slacks) in timing.items():
+            register, notes = given[corner]
+            print(f"{mode} {corner}: the notes give {notes:.1f} ps ({register})")
+            item(f"  sign-off counted from {pin} at {arrival:.1f} ps, {arrival - notes:+.1f} ps from the notes, "
+                 f"limit {args.bound:g}", abs(arrival - notes) <= args.bound)
+            if named:
+                again, *others = measured[(mode, corner)]
+                item(f"  this check's session puts it at {again:.1f} ps, limit {SESSION_AGREEMENT:g} from sign-off's",
+                     abs(again - arrival) <= SESSION_AGREEMENT)
+                for path, other, time in zip(args.named, named, others):
+                    item(f"  {os.path.basename(path)} counts from {other} at {time:.1f} ps, "
+                         f"{time - notes:+.1f} ps from the notes, limit {named_bound:g}", abs(time - notes) <= named_bound)
+            for group in ("ingress", "egress", "reset"):
+                checks = ("setup", "hold") if corner == "SS" else ("hold",)
+                missing = [check for check in checks if (group, check) not in slacks]
+                if missing:
+                    raise Unreadable(f"sign-off's {mode} {corner} timing has no {group} {' '.join(missing)} path")
+                text = ", ".join(f"{check} {slacks[(group, check)]:+.1f} ps" for check in checks)
+                print(f"  worst {group} paths in sign-off's run: {text}")
     except Unreadable as error:
         print(f"error: {error}")
         failed = True

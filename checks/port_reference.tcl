@@ -1,4 +1,4 @@
-# The port budgets' reference register at one corner in one mode, with the
+# Clock arrival of named registers at one corner in one mode, with the
 # partitions as their timing views, as the top's sign-off times it
 
 source $::env(CHECK_SETTINGS)
@@ -14,14 +14,6 @@ proc arrival_of {pin} {
     error "[llength $times] corners loaded, expected one"
   }
   return [sta::time_sta_ui [lindex $times 0]]
-}
-
-proc worst {check args} {
-  set path_end [find_timing_paths -path_delay $check {*}$args]
-  if {$path_end eq ""} {
-    error "no $check path $args"
-  }
-  return [get_property $path_end slack]
 }
 
 if {[catch {
@@ -44,37 +36,14 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-
-  # the constraints' own choice
-  set chosen [array names ::clock_arrival::chosen clk,*]
-  if {[llength $chosen] != 1} {
-    error "the constraints chose [llength $chosen] reference registers"
-  }
   figure register_mean [mean_clock_arrival clk]
-  set reference $::clock_arrival::chosen([lindex $chosen 0])
-  puts "reference [get_full_name $reference]"
-  figure reference_arrival [arrival_of $reference]
 
-  # registers named by constraint files as read or written
   foreach name $named {
     set pin [get_pins $name]
     if {[llength $pin] != 1} {
       error "$name matches [llength $pin] pins"
     }
     figure named_arrival [arrival_of $pin]
-  }
-
-  # ingress and egress paths
-  set groups [dict create \
-    ingress_in [get_ports {in_valid in_data*}] ingress_out [get_ports in_ready] \
-    egress_in [get_ports out_ready] egress_out [get_ports {out_valid out_data*}] \
-    reset_in [get_ports rst_n]]
-  set checks [expr {$corner eq "SS" ? {max min} : {min}}]
-  dict for {group ports} $groups {
-    set side [expr {[string match *_in $group] ? "-from" : "-to"}]
-    foreach check $checks {
-      figure ${group}_$check [worst $check $side $ports]
-    }
   }
 } message]} {
   puts "error: $message"

@@ -20,8 +20,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ingress and egress budgets
-# Both count from the mean clock arrival of the registers, which the clock
-# tree balances to the hub's port registers.
+# Both count from the clock arrival at the register nearest the registers'
+# mean, which is the arrival the projector's own port registers must see.
+# With the partitions as timing views these are the top's registers alone.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 425 [all_inputs -no_clocks]

@@ -249,15 +249,15 @@ the project's own scripts is given in the README and the run records.
        clean, but a projector clocked in phase with the pin fails in
        silicon.
      - serious
-     - The ports are timed against the mean clock arrival of the hub's
-       port registers, and the projector must clock its port registers at
-       that arrival (interface specification, Ports, and design plan,
-       Clocks, modes and resets). The constraints of each level already
-       count the port delays from that mean. The integration notes, section
-       Projector clock, gives the arrival from the top's clock tree (about
-       493 ps at SS, an estimate until the final top is measured).
-     - Sign-off run in ``func`` at the top at SS and FF, and the
-       tap-arrival script's report of the port-register mean.
+     - The ports are timed against the clock at the top register nearest
+       the mean arrival of the top's registers, and the projector must
+       clock its port registers at that register's arrival (interface
+       specification, Ports, and design plan, Port timing). The
+       integration notes, section Clock and ports, give it for each grade
+       at SS and FF from the top's sign-off runs.
+     - Sign-off run in ``func`` at the top at SS and FF, and the port
+       reference check, which fails when the register that sign-off
+       counted from lies more than 1 ps from the notes' arrival.
    * - S5
      - The last rising-edge flop ``P`` of a chain fed the first
        falling-edge flop ``N`` directly. After a capture, ``P`` holds

@@ -173,14 +173,17 @@ chip's clock wire should arrive on M7 at the pin's width of 0.160 um with
 64 nm spacing, the trunk's spacing, and may not step down to a narrower
 wire on the pin.
 
-Every port is timed against the mean clock arrival of the hub's port
-registers rather than the ``clk`` pin. Inputs may arrive up to 425 ps after
-that edge and outputs are valid 425 ps before the next, with 0 ps for
-hold, each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded
-with 5 fF. The projector should therefore clock its own port registers at
-that arrival.
+Every port is timed against the clock at one register of the top rather
+than the ``clk`` pin: the top register whose arrival lies nearest the mean
+arrival of the top's registers at the corner, the partitions being timing
+views. Sign-off's helper picks it as the constraints are read, and both
+modes pick the same one. Inputs may arrive up to 425 ps after that edge and
+outputs are valid 425 ps before the next, with 0 ps for hold, each input
+driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF. The
+projector must therefore clock its own port registers at that register's
+arrival, which the table gives for each grade.
 
-.. list-table:: Projector clock arrival, from ``clk``
+.. list-table:: Projector clock arrival, from ``clk`` (top sign-off runs, sign-off's extraction)
    :header-rows: 1
 
    * - Grade
@@ -189,28 +192,65 @@ that arrival.
      - Arrival
    * - revision A
      - SS
-     - hub port registers, mean
-     - 464.0 ps
+     - ``u_config.shadow_huber_t[8]$_DFFE_PP_/CLK``
+     - 460.4 ps
    * - revision A
      - FF
-     - hub port registers, mean
-     - 269.9 ps
+     - ``g_link[2].u_st_cfg.q[12]$_DFF_N_/CLK``
+     - 254.1 ps
    * - revision B
      - SS
-     - hub port registers, mean
-     - 464.5 ps
+     - ``u_config.shadow_huber_t[8]$_DFFE_PP_/CLK``
+     - 460.4 ps
    * - revision B
      - FF
-     - hub port registers, mean
-     - 270.1 ps
+     - ``g_link[2].u_st_cfg.q[12]$_DFF_N_/CLK``
+     - 254.1 ps
    * - dual-lane grade
      - SS
-     - hub port registers, mean
-     - 476.1 ps
+     - ``gck_ack$_DFF_P_/CLK``
+     - 485.9 ps
    * - dual-lane grade
      - FF
-     - hub port registers, mean
-     - 277.5 ps
+     - ``g_link[2].u_st_feed.q[38]$_DFF_N_/CLK``
+     - 272.7 ps
+
+The port reference check in ``make checks``, ``make checks-revb`` and
+``make checks-dual`` fails if the register that the top's sign-off run
+counted from lies more than 1 ps from this table in either mode. The
+engine's hand-off SDC files name one register for both corners, the top
+register nearest to the table at each: ``u_config.shadow_huber_t[14]``
+for revisions A and B (460.2 and 254.6 ps) and
+``g_link[3].u_st_feed.q[44]`` for the dual-lane grade (484.6 and
+274.1 ps). No register of the dual-lane top lies within 1 ps of the table
+at both corners, so ``make handoff-check`` holds this one to 2 ps.
+Against the table's arrivals the port paths have the following
+worst slack in the same runs (functional mode; ingress covers the paths
+from ``in_valid`` and ``in_data`` and to ``in_ready``, egress those from
+``out_ready`` and to ``out_valid`` and ``out_data``).
+
+.. list-table:: Port paths, worst slack (top sign-off runs)
+   :header-rows: 1
+
+   * - Grade
+     - Ingress setup SS, hold SS, hold FF
+     - Egress setup SS, hold SS, hold FF
+   * - revision A
+     - +146.3, +97.9, +28.4 ps
+     - +128.6, +100.9, +29.3 ps
+   * - revision B
+     - +146.8, +98.6, +27.8 ps
+     - +132.9, +95.1, +26.9 ps
+   * - dual-lane grade
+     - +129.4, +112.0, +31.8 ps
+     - +106.2, +110.4, +33.8 ps
+
+The top's tree aims the mean of its registers at the hub's port registers,
+which capture the inputs and launch the outputs. Those lie about their own
+mean as the table below gives (the project's clock check of release 1.2 on
+sign-off's extraction, over the 775 registers on port paths, all inside the
+hub), 3.6 ps after the reference at SS and 15.8 ps after it at FF. The
+port paths' slack above already includes that offset.
 
 .. list-table:: Hub port registers from ``clk`` (sign-off's extraction)
    :header-rows: 1
@@ -224,14 +264,6 @@ that arrival.
    * - FF
      - 269.9 ps
      - 5.5 ps
-
-These come from the project's clock check of release 1.2 on sign-off's
-extraction, over the 775 registers on port paths, all inside the hub. The hand-off SDC names
-one of the top's registers as the reference pin, the one nearest the mean
-at SS and FF together. The top's tree is balanced to the hub's port
-registers (its registers' mean arrival is 480.6 ps at SS and 260.1 ps at
-FF on the same extraction), so the reference stands for them within
-about 17 ps.
 
 The engine's timing models count from the ``clk`` pin, as Liberty must.
 At SS ``in_data[0]`` then needs about -162 ps of setup and 269 ps of
@@ -863,9 +895,9 @@ Revision B adds each tile's count of changed voxels to the status beat
   clocks checks at +12.3 ps setup and +8.1 ps hold (release 1.3 run). The
   hub's port registers lie within 13.8 ps (SS) and 5.3 ps (FF) of their
   mean of 464.5 ps and 270.1 ps, against 14.1 ps and 5.5 ps about 464.0 ps
-  and 269.9 ps in release 1.2 (clock check of ``make checks-revb``): the
-  projector's clock arrival and the hand-off SDC's reference are those of
-  revision B's views.
+  and 269.9 ps in release 1.2 (clock check of ``make checks-revb``). The
+  top's registers and so the port reference are release 1.2's, at the
+  arrivals of the table in Clock and ports.
 - Scan: chains 12 and 13 are longer and chain 13's polarity changed (Scan
   above). Pattern length stays at 4,022 shift cycles, the tiles' chains.
 - Power on the workload: 267.6 mW for the engine (267.4 mW in release
@@ -1321,8 +1353,8 @@ extraction.
 
 All 775 registers on port paths are in the hub. The report finds 1,121
 registers without a clock, and 975 of them are the spare flops, whose clock
-pins are tied low. The projector's clock arrival and the reference of the
-hand-off SDC come from sign-off's extraction, in the table below.
+pins are tied low. The projector's clock arrival is the grade's row of the
+table in Clock and ports, from the top's sign-off run below.
 
 .. list-table:: Sign-off figures, from the derivative's whole sign-off runs
    :header-rows: 1

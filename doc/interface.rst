@@ -83,8 +83,8 @@ The projector may raise and lower ``in_valid`` freely, and ``in_ready`` may
 fall in any cycle.
 
 The clock that the projector uses for these ports must reach its registers
-at the same time as the engine's port registers receive theirs. The timing
-section of the integration notes gives that arrival for each corner.
+at the arrival that the engine's port budgets count from, which the
+integration notes (Clock and ports) give for each grade at SS and FF.
 
 Voxels and memories
 -------------------

@@ -479,7 +479,7 @@ the trunk's last stage but one and gains that stage's delay. The trunk and
 the branches use double spacing at the least width, since sign-off's
 extraction counts any wider wire at the least width.
 The top's own registers hang on a tree from the center node that is
-balanced to the hub's port registers, the reference of the port budgets.
+balanced to the hub's port registers.
 Those are among the first of the hub's registers to see the clock, so the
 clock stage aims the top's mean arrival at SS at the hub's tap plus the
 early latency of its timing view, with buffers of about 13 ps ahead of the
@@ -580,15 +580,18 @@ of the group, against the limit of 8, with ``out_ready`` high.
 Port timing
 ~~~~~~~~~~~
 
-The 425 ps ingress and egress budgets are measured from the clock at the
-hub's port registers, not from the ``clk`` pin. From the pin they cannot
+The 425 ps ingress and egress budgets are measured from the clock as the
+engine's registers see it, not from the ``clk`` pin. From the pin they cannot
 close: the egress registers see their clock about 500 ps after the pin,
 while the budget leaves 943 - 30 - 425 = 488 ps for that latency and the
 whole path. Ingress, with a minimum input delay of 0, would need about
-500 ps of hold delay on each input. The constraints therefore time the
-ports against a clock whose latency is the mean arrival of the hub's port
-registers, and the projector must clock its own port registers at that
-arrival. The integration notes give the figure for SS and FF.
+500 ps of hold delay on each input. The constraints therefore count the
+port delays from the clock at the top register nearest the mean arrival of
+the top's registers, the partitions being timing views, and the projector
+must clock its own port registers at that register's arrival. The top's
+tree aims this mean at the hub's port registers but lands up to about
+16 ps from their mean, so the figure given to the projector is the
+reference register's own. The integration notes give it for SS and FF.
 
 Root gate enables
 ~~~~~~~~~~~~~~~~~

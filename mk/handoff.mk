@@ -52,6 +52,15 @@ $(call handoff_source,$(1)): $(HANDOFF_LOGS)/stamps/$(1).sha flow/handoff/signof
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_source_rules,$(level))))
 
+# The engine's port delays, written as read at SS and FF together, count
+# from one register for both corners. It is renamed to the top register
+# nearest, at each corner, to the one that the top's sign-off run counted
+# from there, on that run's netlist and extraction with the partitions'
+# hand-off views.
+handoff_reference = python3 flow/handoff/reference_register.py --signoff $(call handoff_run,vue_top) \
+	$(foreach level,$(PARTITIONS),--view $(HANDOFF)/$(level)/$(level)_{corner}.lib) \
+	--sdc constraints/vue_top.func.sdc --out $(2) $(1) | tee $(2).txt
+
 # views written by the layout tool from the final database, one session each
 define handoff_view_rules
 $(HANDOFF)/$(1)/$(1).lef: $(call handoff_source,$(1)) flow/handoff/views.tcl
@@ -71,10 +80,12 @@ $(HANDOFF)/$(1)/$(1)_$(corner).spef: $(call handoff_source,$(1))
 )
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),SS) $(call handoff_partition_libs,$(1),FF) constraints/$(1).$(mode).sdc flow/handoff/views.tcl
+$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(call handoff_source,$(1)) $(call handoff_partition_libs,$(1),SS) $(call handoff_partition_libs,$(1),FF) constraints/$(1).$(mode).sdc flow/handoff/views.tcl \
+		$(if $(filter vue_top,$(1)),flow/handoff/reference_register.py flow/handoff/reference_register.tcl)
 	mkdir -p $$(@D)
 	$$(call run_stage,$(1),flow/handoff/views.tcl,$(call handoff_layout,$(1)),$(call handoff_netlist,$(1)),constraints/$(1).$(mode).sdc,$(HANDOFF_LOGS)/$(1).$(mode).sdc.log,FLOW_VIEW=$(mode) FLOW_HANDOFF=$$(@D) FLOW_ABSTRACTS=$(HANDOFF) FLOW_SPEF=$(call handoff_spef,$(1),SS))
 	test -s $$@
+	$(if $(filter vue_top,$(1)),$$(call handoff_reference,$$@,$(HANDOFF_LOGS)/$(1).$(mode).reference))
 )
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_view_rules,$(level))))
@@ -111,9 +122,12 @@ VIEW_CHECK_OUT ?= $(BUILD)/handoff-check
 # and views from an extraction without via resistance 3 ps off, so 2 ps
 # passes the first and catches the second.
 VIEW_CHECK_TOLERANCE ?= 2
-# The projector's clock arrival is the grade's, and the hand-off SDC's
-# reference register must meet it as the sign-off run's does.
+# The projector's clock arrival is the grade's. One register serves both
+# corners in the hand-off SDC, and the nearest lay 0.5 ps (revisions A
+# and B) and 1.4 ps (dual-lane grade) from the sign-off run's at a corner,
+# so it is held to 2 ps where the sign-off run's own is held to 1.
 HANDOFF_GRADE = $(if $(filter dual,$(HANDOFF_REVISION)),dual-lane grade,revision $(or $(HANDOFF_REVISION),A))
+HANDOFF_REFERENCE_BOUND := 2
 
 handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK_VIEWS)/$(level)/$(level)_$(corner).lib))
 	mkdir -p $(VIEW_CHECK_OUT)
@@ -126,7 +140,7 @@ handoff-check: $(foreach level,$(PARTITIONS),$(foreach corner,SS FF,$(VIEW_CHECK
 		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/vue_top.$(mode).sdc) --corner SS --corner FF \
 		| tee $(VIEW_CHECK_OUT)/view_check.txt
 	$(call port_reference,$(call handoff_run,vue_top),$(VIEW_CHECK_VIEWS)) --grade "$(HANDOFF_GRADE)" \
-		$(foreach mode,$(HANDOFF_MODES),--named $(HANDOFF)/vue_top/vue_top.$(mode).sdc) \
+		$(foreach mode,$(HANDOFF_MODES),--named $(HANDOFF)/vue_top/vue_top.$(mode).sdc) --named-bound $(HANDOFF_REFERENCE_BOUND) \
 		--out $(VIEW_CHECK_OUT)/port_reference | tee $(VIEW_CHECK_OUT)/port_reference.txt
 
 # Revision B

@@ -107,8 +107,11 @@ def main():
     out += ["To time the engine flat, read ``vue_top/vue_top.v``, link ``vue_top``, read",
             "``vue_top/vue_top_<corner>.spef`` for the top, and each partition's SPEF with",
             "``read_spef -path`` on every instance of it. To time it on the partitions' views instead,",
-            "read their Liberty and the top module alone. The SDC files name their reference pins",
-            "(the register nearest the mean clock arrival at SS and FF) and need no helper.", ""]
+            "read their Liberty and the top module alone. The SDC files name their reference pins and",
+            "need no helper. A partition's is the register nearest its registers' mean clock arrival at",
+            "SS and FF. The engine's is the top register nearest, at SS and at FF, to the one that the",
+            "top's sign-off run counted the port budgets from at that corner, whose arrival the",
+            "integration notes (Clock and ports) give as the projector's clock.", ""]
     out += ["Files", "-----", ""]
     out += [".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Size", "     - What it is"]
     unknown = []

@@ -39,13 +39,17 @@ Both columns are from the release 1.4 run: a clean checkout of commit
 `f5a1e00` ran `make -j3 signoff SIGNOFF_FLAGS=--record`, the whole
 sign-off of every level and the own checks of every variant (run record
 Release 1.4, `runs/release_1_4.rst`). Revision B's figures equal release
-1.3's.
+1.3's. The port budgets' row is from the sign-off runs of a later build
+from an empty `build/` (run record of the port budgets' reference,
+`runs/port_reference.rst`), whose final DEFs equal release 1.4's byte for
+byte.
 
 | Target (specification) | Limit | Revision B, one lane | Dual-lane grade |
 |---|---|---|---|
 | Sustained throughput | group cycles x lanes at most 1,960; the grade's goal at most 980 cycles with 2 lanes | 1,845 x 1 | 946 x 2 (`FIGURE group_cycles 946`, `lanes 2`) |
 | Changed-voxel counts in the status beat | exact, 0 to 1,800 | every status beat checked against the model in every bench run | the same, at two lanes |
 | Setup at SS, hold at SS and FF, 5% OCV, 30/8 ps | no negative slack | tile +13.8 / +9.1 ps; hub +27.4 / +8.0 ps; top +12.3 / +8.1 ps | tile +5.8 / +9.9 ps; hub +46.0 / +8.0 ps; top +20.4 / +20.4 / +7.1 ps (setup, hold at SS and FF) |
+| Ingress input delay and egress output delay, counted from the port reference register, whose arrival the projector's clock must match (revision B 460.4 / 254.1 ps, grade 485.9 / 272.7 ps after `clk` at SS / FF) | 425 ps each, hold 0 ps; no negative slack | ingress setup +146.8 ps, hold +98.6 / +27.8 ps; egress setup +132.9 ps, hold +95.1 / +26.9 ps | ingress setup +129.4 ps, hold +112.0 / +31.8 ps; egress setup +106.2 ps, hold +110.4 / +33.8 ps |
 | Flat timing across both levels, extracted | no negative slack | setup +12.0 ps at SS, hold +20.9 / +8.0 ps | setup +20.1 ps at SS, hold +13.7 / +7.1 ps |
 | Outline, tile / hub / top | the freeze's outline (release 25,516 / 8,191 / 130,120 um2; grade 31,012 / 8,376 / 154,544 um2) | 25,515.5 / 8,190.9 / 130,118.9 um2 | 31,011.4 / 8,375.7 / 154,543.3 um2 |
 | Utilization at RTL freeze, tile / hub | 54% / 52% | 53.6% / 51.7% | 53.7% / 51.7% (`runs/dual_freeze.rst`) |
@@ -62,6 +66,21 @@ Release 1.4, `runs/release_1_4.rst`). Revision B's figures equal release
 | Spare-cell groups | about 1% of standard-cell area a level | none (released without) | tile 74, hub 24, top 5 groups; 1.00% / 0.99% / 0.73% of the final standard cells (integration notes, Dual-lane grade) |
 
 ## Status
+
+**Port budgets.** The top's constraints count the 425 ps port budgets
+from the register that sign-off's helper picks nearest the mean clock
+arrival of the top's registers at each corner. The integration notes
+(Clock and ports) give that register and its arrival for each grade as
+the projector's clock, and the port reference check (`make checks`,
+`checks-revb`, `checks-dual`) fails if the sign-off run's reference lies
+more than 1 ps from them; the hub port registers' means that the notes
+gave before lay 3.6 to 16.0 ps off (`runs/port_reference.rst`). The
+engine's hand-off SDC names one register for both corners, within 0.5 ps
+(revisions A and B) and 1.4 ps (dual-lane grade) of the table, and `make
+handoff-check` holds it to 2 ps. Only a comment of the constraints
+changed. A build of this tree from an empty `build/` (not a clean
+checkout) rebuilt every final DEF of release 1.4 byte for byte and gave
+SIGNOFF PASS for all eight configurations again.
 
 **Release 1.4** (commit `f5a1e00`, tag `v1.4`) is signed off: one `make -j3
 signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty
@@ -157,7 +176,7 @@ redone when the content of its inputs changes. Build outputs go to
 | `make views` | each partition's LEF and timing views for the top |
 | `make layout` | both partitions and the top to the assembled GDS |
 | `make signoff` | the whole sign-off of every level of release 1.2, revision B and the dual-lane grade, then the own checks of each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks of the targets that sign-off does not measure, the measured idle ratio among them, on release 1.2; `make checks-revb` on revision B |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, the measured idle ratio among them, and the port reference check (the register that the top's sign-off counted the port budgets from, within 1 ps of the projector's clock arrival in the integration notes), on release 1.2; `make checks-revb` on revision B |
 | `make revb-src`, `sim-revb`, `sim-xreset-revb` | revision B's RTL, model and bench: the patches of `eco/` applied to copies under `build/revb/src`, every bench run on them, the four-state reset test |
 | `make revb-synth`, `eco-hub`, `revb-layout`, `revb-picture` | synthesis of the patched hub, the scripted ECO on release 1.2's routed hub to GDS and views, revision B's engine GDS, the ECO picture |
 | `make signoff-vue_hub_revb`, `signoff-vue_top_revb`, `signoff-revb` | revision B's whole sign-off runs; `signoff-revb` runs revision B alone, from its layout to its own checks |
@@ -166,7 +185,7 @@ redone when the content of its inputs changes. Build outputs go to
 | `make signoff-dual`, `checks-dual`, `handoff-dual`, `handoff-check-dual` | the dual-lane grade alone: its layouts, whole sign-off runs, views from the partitions' runs, its own checks and hand-off |
 | `make htree-report` | the H-tree report of every top rebuild: taps, root to the latest register, flat skew and hub port registers on the flow's extraction |
 | `make handoff` | every hand-off view of the engine and the partitions from the final databases and the sign-off runs: revision B's into `build/revb/handoff/` (`make handoff-revb` alone), the dual-lane grade's into `build/dual/handoff/` (`make handoff-dual` alone), release 1.2's into `build/handoff/`, each with a README of its files and its revision or grade |
-| `make handoff-check` | the top timed on the partitions' views against flat timing, path for path, for both revisions and the dual-lane grade (`make handoff-check-revb`, `handoff-check-dual` alone) |
+| `make handoff-check` | the top timed on the partitions' views against flat timing, path for path, and the hand-off SDC's port reference held to the projector's clock arrival, for both revisions and the dual-lane grade (`make handoff-check-revb`, `handoff-check-dual` alone) |
 | `make sim-scan`, `sim-xreset`, `sim-scan-revb` | the scan shift simulation of every chain and the four-state reset test; the scan simulation of the ECO hub and of revision B's engine |
 
 CI runs `.ci/run`, which installs what the build uses and calls `make ci`.
