@@ -680,10 +680,14 @@ The layout files are the functional ones with ``scan_en`` free, so that the
 flow repairs shift paths for hold at the functional clock. The timing
 views are written from them too, so the views carry the shift paths, and
 the chip holds ``scan_en`` at 0 in its own functional constraints. Each
-file takes its port delays from the registers' mean clock arrival through
-sign-off's helper. The hand-off SDC files are written from a session on
-the final layout instead, with the reference register named, and need no
-helper.
+file takes its port delays from the register nearest the registers' mean
+clock arrival through sign-off's helper. The hand-off SDC files are written
+from a session on the final layout instead, with the reference register
+named (for the engine, the one of Clock and ports), and need no helper.
+Read flat, as the project's flat timing check reads them, the engine's
+files count from the register nearest the mean of every register of the
+engine, partitions included, which is not the projector's; the port
+budgets are judged by the top's sign-off run.
 
 Checking the views
 ------------------

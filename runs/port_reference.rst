@@ -117,3 +117,29 @@ takes ``d`` from one side's setup or hold slack and gives it to the
 other's. The largest, 16.0 ps at FF on revision B, leaves its egress hold
 at +26.9 - 16.0 = +10.9 ps, and the dual-lane grade's 9.8 ps at SS leaves
 its egress setup at +96.4 ps.
+
+The build
+---------
+
+The figures above come from one build of this tree from an empty
+``build/`` on a new machine (``TOOL_THREADS=4``), in the working checkout
+rather than a clean clone: ``make -j3 signoff`` gave SIGNOFF PASS for
+``vue_tile`` (29 checks), ``vue_hub`` (29), ``vue_top`` (30),
+``vue_hub_revb`` (31), ``vue_top_revb`` (31), ``vue_tile_dual`` (29),
+``vue_hub_dual`` (30) and ``vue_top_dual`` (31). The functional SDC's new
+comment was in place before any level was synthesized. The notes' table
+was mended while the tops' runs went on, before the own checks read it.
+It ended with exit status 0 after 3 hours 28 minutes, with ``make
+checks``, ``make checks-revb`` and ``make checks-dual`` passing, the port
+reference check among them. ``make handoff`` then wrote the 31 views of
+each of revision A, revision B and the dual-lane grade, and ``make
+handoff-check`` passed on all three, the hand-off SDC's register within
+0.5 ps of the table on revisions A and B and 1.4 ps on the dual-lane
+grade. ``make dual-sim-scan`` ran beside the build: every chain of the
+dual tile, hub and engine passes, and the three copies with a cut link
+fail, the engine's among them.
+
+A clean clone of ``8c01380`` started the same ``make -j3 signoff`` and was
+stopped after its runs of ``vue_tile``, ``vue_hub``, ``vue_hub_revb`` and
+``vue_hub_dual`` had passed, since the whole run would not have ended
+within the session.

@@ -82,3 +82,5 @@ release-5,vue_top_revb,sign-off,1,6244,,3.5,12.3,0,8.1,0,0,870.5,release_1_4.rst
 release-5,vue_tile_dual,sign-off,2,68071,,15.9,5.8,0,9.9,0,0,11359.0,release_1_4.rst
 release-5,vue_hub_dual,sign-off,2,19519,,6.1,46.0,0,8.0,0,0,3688.2,release_1_4.rst
 release-5,vue_top_dual,sign-off,2,6410,,7.6,20.4,0,7.1,0,0,890.7,release_1_4.rst
+portref-1,vue_top_revb,sign-off,1,6244,,3.5,12.3,0,8.1,0,0,870.5,port_reference.rst
+portref-1,vue_top_dual,sign-off,2,6410,,7.6,20.4,0,7.1,0,0,890.7,port_reference.rst

@@ -124,7 +124,10 @@ The dual-lane grade, in that run:
   signoff`) passes on every chain of the dual tile (3 x 5,077 to 5,078
   flops), hub (2 x 3,350) and engine (16 chains) in the release clone, and
   the tile's and hub's copies with a cut link fail; the engine's cut copy
-  was still running at this commit (it fails in the working build).
+  was still running when release 1.4 was recorded. A later build of the
+  same final netlists (that of the port budgets' run record) ran the whole
+  `make dual-sim-scan`: every chain passes and all three cut copies fail,
+  the engine's among them.
 - CI (`make ci`, release 1.2, revision B and the grade side by side)
   passed in a fresh clone of `f5a1e00` with an empty home in 1,112 s, the
   first seven minutes beside the release run's last check (one thread).
@@ -140,6 +143,13 @@ since (`runs/release_1_3_recipe.rst`, `make race-check` in CI).
 
 ### Known weaknesses
 
+- The flat timing check reads the top's constraints flat, where the port
+  budgets count from the register nearest the mean of every register of
+  the engine, not from the projector's clock arrival. The budgets against
+  that arrival are judged by the tops' sign-off runs and held by the port
+  reference check.
+- The engine's hand-off SDC names one reference register for both
+  corners, 1.4 ps from the projector's arrival on the dual-lane grade.
 - Release 1.2's top and its sign-off time the partitions on the layout
   views, whose boundary arcs stand up to about 2.1 ps off flat timing.
   Revision B's and the dual-lane grade's tops are timed on views written
