@@ -127,7 +127,18 @@ rather than a clean clone: ``make -j3 signoff`` gave SIGNOFF PASS for
 ``vue_tile`` (29 checks), ``vue_hub`` (29), ``vue_top`` (30),
 ``vue_hub_revb`` (31), ``vue_top_revb`` (31), ``vue_tile_dual`` (29),
 ``vue_hub_dual`` (30) and ``vue_top_dual`` (31). The functional SDC's new
-comment was in place before any level was synthesized. The notes' table
+comment was in place before any level was synthesized.
+
+::
+
+    SIGNOFF PASS vue_top_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vue_top_dual: 31 passed; not applicable: frozen, antenna, rebuilt
+
+    vue_top_revb timing/func/SS: reference clk u_config.shadow_huber_t[8]$_DFFE_PP_/CLK 0.460365
+    vue_top_revb timing/func/FF: reference clk g_link[2].u_st_cfg.q[12]$_DFF_N_/CLK 0.254115
+    vue_top_dual timing/func/SS: reference clk gck_ack$_DFF_P_/CLK 0.485869
+    vue_top_dual timing/func/FF: reference clk g_link[2].u_st_feed.q[38]$_DFF_N_/CLK 0.272660
+ The notes' table
 was mended while the tops' runs went on, before the own checks read it.
 It ended with exit status 0 after 3 hours 28 minutes, with ``make
 checks``, ``make checks-revb`` and ``make checks-dual`` passing, the port
