@@ -40,7 +40,7 @@ Both columns are from the release 1.4 run: a clean checkout of commit
 sign-off of every level and the own checks of every variant (run record
 Release 1.4, `runs/release_1_4.rst`). Revision B's figures equal release
 1.3's. The port budgets' row is from the sign-off runs of a later build
-from an empty `build/` (run record of the port budgets' reference,
+of commit `8c01380` from an empty `build/` (run record of the port budgets' reference,
 `runs/port_reference.rst`), whose final DEFs equal release 1.4's byte for
 byte.
 
@@ -78,9 +78,11 @@ gave before lay 3.6 to 16.0 ps off (`runs/port_reference.rst`). The
 engine's hand-off SDC names one register for both corners, within 0.5 ps
 (revisions A and B) and 1.4 ps (dual-lane grade) of the table, and `make
 handoff-check` holds it to 2 ps. Only a comment of the constraints
-changed. A build of this tree from an empty `build/` (not a clean
+changed. A build of commit `8c01380` from an empty `build/` (not a clean
 checkout) rebuilt every final DEF of release 1.4 byte for byte and gave
-SIGNOFF PASS for all eight configurations again.
+SIGNOFF PASS for all eight configurations again; `make checks`,
+`checks-revb`, `checks-dual`, `make handoff` and `make handoff-check`
+passed on it.
 
 **Release 1.4** (commit `f5a1e00`, tag `v1.4`) is signed off: one `make -j3
 signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty
