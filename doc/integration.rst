@@ -183,7 +183,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF. The
 projector must therefore clock its own port registers at that register's
 arrival, which the table gives for each grade.
 
-.. list-table:: Projector clock arrival, from ``clk`` (top sign-off runs, sign-off's extraction)
+.. list-table:: Projector clock arrival, from ``clk`` (top sign-off runs of the port budgets' run record)
    :header-rows: 1
 
    * - Grade
@@ -229,7 +229,7 @@ worst slack in the same runs (functional mode; ingress covers the paths
 from ``in_valid`` and ``in_data`` and to ``in_ready``, egress those from
 ``out_ready`` and to ``out_valid`` and ``out_data``).
 
-.. list-table:: Port paths, worst slack (top sign-off runs)
+.. list-table:: Port paths, worst slack (the same runs)
    :header-rows: 1
 
    * - Grade
@@ -1358,7 +1358,7 @@ extraction.
 All 775 registers on port paths are in the hub. The report finds 1,121
 registers without a clock, and 975 of them are the spare flops, whose clock
 pins are tied low. The projector's clock arrival is the grade's row of the
-table in Clock and ports, from the top's sign-off run below.
+table in Clock and ports.
 
 .. list-table:: Sign-off figures, from the derivative's whole sign-off runs
    :header-rows: 1
