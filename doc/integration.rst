@@ -324,10 +324,9 @@ Reset
 ``rst_n`` is synchronous and active low and is the only reset. It must stay
 low for at least 16 cycles of ``clk``, which must run throughout. The hub
 registers it twice and the top fans it out by registers, so the tiles see
-it about five cycles after the pin. ``in_ready`` and ``out_valid`` are low
-while the reset spreads, and the first ingress beat can be taken at most 8
-cycles after ``rst_n`` rises. The interface specification, section Reset,
-gives what a reset clears.
+it about five cycles after the pin. The interface specification, section
+Reset, gives the edges at which ``in_ready`` and ``out_valid`` fall and rise,
+and what a reset clears.
 
 Power
 ~~~~~

@@ -359,7 +359,7 @@ Ordering
 Two counters follow the launches: ``pending`` (launched, not yet started,
 decremented by ``bar_start``) and ``outstanding`` (launched, not yet
 completed, decremented by ``bar_done``). A header waits at the head of the
-parser, with ``in_ready`` low, until its rule holds:
+input queue until its rule holds:
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +633,7 @@ cycles after the last tile stage has seen the change. At the 16-cycle
 minimum length every flop at the end of the fan-out sees at least 11 edges
 with reset asserted, and a register without reset behind it is flushed by
 its source within two edges. The hub raises ``in_ready`` at cycle 6 after
-``rst_n`` rises, inside the 8 cycles that the interface allows.
+``rst_n`` rises.
 
 Floorplan
 ---------
